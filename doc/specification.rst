@@ -1,0 +1,264 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst  Design specification of brx
+.. ---------------------------------------------------------------------------
+
+=====================================
+parnaiba-brx: Design Specification
+=====================================
+
+1. Design
+=========
+
+parnaiba-brx is a four-port 1G-EPON upstream burst receiver with RS(255,239)
+forward error correction. An OLT line card carries four instances, one for
+each quad of PON ports. The block is one flat level, ``brx``, in sky130hd at
+82.5 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+
+Data flows from west to east. Four lane front ends on the west edge align and
+decode the SerDes lanes and pass bytes through asynchronous FIFOs to four
+port buffers, which store frames in their codeword buffers. A shared decoder
+reads each codeword back, corrects it and streams the frame to the MAC bridge
+on the east edge. A REPORT parser watches that stream, updates the ranging
+table and sends records to the DBA engine. The Interface Datasheet states
+what is seen at the ports and registers. This document states how the block
+is built.
+
+2. Units
+========
+
+The units are listed below with their clocks. Cell counts are those of the
+first synthesis (runs/ holds the record).
+
+==================== ====== ============================ =====================================================
+Unit                 Copies Clock, region                Module
+==================== ====== ============================ =====================================================
+Lane front end       4      rx_clk{p}, gated             brx_lane_frontend
+Lane FIFO            4      rx_clk{p} and PORT{p}        brx_async_fifo
+Port buffer          4      PORT{p}                      brx_port_buffer
+Decoder scheduler    1      DEC                          brx_scheduler
+Syndrome stage       1      DEC                          brx_syndrome
+Key equation stage   1      DEC                          brx_key_equation
+Chien and Forney     1      DEC                          brx_chien_forney (P = 8)
+Error queue          1      DEC                          brx_error_queue
+Output stage         1      DEC                          brx_output_stage
+REPORT parser        1      RPT                          brx_report_parser
+Register bank        1      reg_clk and always-on core   brx_register_bank
+Clock control        1      always-on core, rx_clk{p}    brx_clock_control
+==================== ====== ============================ =====================================================
+
+SRAMs, clock gates and synchronizers stand only behind the wrappers
+brx_sram_2p, brx_clock_gate, brx_sync and brx_reset_sync.
+
+3. Lane front end and FIFO
+==========================
+
+The front end takes the 20-bit word of each rx_clk{p} cycle, finds the comma,
+aligns the code groups in pairs and decodes both code groups of a pair in the
+same cycle, the second with the running disparity left by the first. The
+delimiter search of the Interface Datasheet, section 2.2, runs on a window of
+the last eight decoded code groups, so that data reaches the FIFO three
+cycles late and no byte of a delimiter is ever written as data.
+
+Each FIFO word carries up to two bytes and is 20 bits wide. The word kinds
+are listed below. A frame is always a START, its DATA and PARITY words, and
+one END or ABORT.
+
+===== ========= ===============================================================
+Code  Kind      Contents
+===== ========= ===============================================================
+1     START     Bit 0: 1 for an FEC frame
+2     DATA      Bytes and their error flags
+3     PARITY    Bytes and their error flags
+4     END       Frame complete
+5     ABORT     Frame aborted
+===== ========= ===============================================================
+
+The FIFO word is 22 bits wide, as listed below. A one-byte word (bit 16
+clear) occurs only as the last DATA word of a frame with an odd data length.
+Parity always comes in two-byte words.
+
+======== =====================================================================
+Bits     Field
+======== =====================================================================
+21       Error flag of the first byte (errored code group)
+20       Error flag of the second byte
+19:17    Kind
+16       Second byte valid
+15:8     First byte
+7:0      Second byte (for START, bit 0 is the FEC flag)
+======== =====================================================================
+
+The FIFO holds 8 words. The front end writes at most one word a cycle (2
+bytes in 16 ns) and the port buffer reads up to one a core cycle, so the FIFO
+never fills while the core side runs. When it is full, the front end drops
+the word and aborts the frame.
+
+4. Port buffer
+==============
+
+4.1 Layout
+----------
+
+Each port buffer holds two SRAMs, u_port{p}_ram_a for the even words and
+u_port{p}_ram_b for the odd words, so that one address holds an 8-byte beat.
+Lane i of a beat is byte i in stream order; lanes 0 to 3 are in ram_a (lane 0
+in bits 7:0) and lanes 4 to 7 in ram_b. The 512 beats form a ring. A frame
+occupies consecutive beats from its start beat s, as listed below.
+
+==================== =========================================================
+Beat                 Contents
+==================== =========================================================
+s                    Header: ram_a holds the frame fields, ram_b the arrival time
+s + 1 + 32k          Codeword k: ceil(m_k / 8) data beats, then 2 parity beats
+s + 1 (non-FEC)      ceil(d / 8) data beats
+==================== =========================================================
+
+Codeword k of an FEC frame starts at beat s + 1 + 32k. A full codeword has 30
+data beats, the last holding 7 bytes, and its 16 parity bytes follow in the
+next 2 beats. The last codeword's parity follows its last data beat. A frame
+of d data bytes in c codewords therefore takes 1 + 32 (c - 1) + ceil(m / 8) +
+2 beats, and a non-FEC frame 1 + ceil(d / 8). The next frame starts directly
+after. The minimum FEC frame (d = 71) takes 12 beats, the maximum (d = 1673)
+226.
+
+The header's ram_a word holds the data length d in bits 10:0, the FEC flag in
+bit 11, the codeword count in bits 14:12 and the code error flag (any errored
+code group in the frame's data or parity) in bit 15. The writer writes the
+header last, when the frame is complete, and writes only whole beats to both
+SRAMs at one address.
+
+Allocating by beats rather than by fixed codeword slots matters when short
+frames follow long ones. A port that holds a maximum frame (226 beats) still
+has room for 23 minimum frames, where 256-byte slots would leave room for
+nine.
+
+4.2 Writer
+----------
+
+The writer reads the FIFO, assembles beats and writes them through SRAM port
+0, which it alone uses. It samples mpcp_time when it takes a START word; this
+is the arrival time. Its write pointer, high-water mark and the release
+pointer are 10 bits wide (one wrap bit over 512 beats). Before each write it
+checks that the beat lies less than 512 beats ahead of the release pointer;
+otherwise the frame is dropped and counted in OVERFLOWS. An ABORT word, an
+overflow and a lane hold all rewind the write pointer to the frame's start,
+so an aborted frame leaves no trace.
+
+On END the writer writes the header and pulses frame_done. The port buffer
+counts complete frames not yet issued to the decoder, and the decoder reads
+each header itself.
+
+4.3 Read side
+-------------
+
+SRAM port 1 of both SRAMs is driven by the decoder. Read data leaves the SRAM
+after the falling edge of its clock and is captured at the dout1 pins by the
+wrapper's own flip-flops on the next rising edge, on the clock branch of that
+port. A read therefore returns its beat two cycles after the address is
+given. The release pointer moves to the end of a frame when the output stage
+releases it.
+
+5. Decoder
+==========
+
+The decoder takes complete frames in the order in which they completed. For
+each FEC frame the scheduler reads every codeword through port 1 for the
+syndrome stage, and the output stage later reads it again for correction.
+Codewords pass the stages listed below, with two-entry buffers between the
+syndrome and key equation stages and between the key equation and Chien
+stages.
+
+=================== ============================== ==============================
+Stage               Work for a codeword            Cycles (n = m + 16 bytes)
+=================== ============================== ==============================
+Syndrome            16 syndromes, 8 bytes a cycle  ceil(m / 8) + 2 + 1
+Key equation        Inversionless Berlekamp-Massey 16, back to back
+Chien and Forney    8 positions a cycle            ceil(n / 8) + 2
+Output              Second read, correction        ceil(m / 8) + 1
+=================== ============================== ==============================
+
+A codeword whose syndromes are all zero passes the key equation and Chien
+stages in one cycle each. Non-FEC frames are not read for syndromes at all,
+and the output stage passes them straight through. The syndrome read has
+priority on port 1. The error queue holds the correction of each codeword
+(up to 8 byte positions and values) until the output stage reads that
+codeword again, and holds at least ten codewords, which is one maximum frame
+plus the codewords in flight.
+
+The Chien and Forney stage evaluates the error locator and evaluator at 8
+positions a cycle. The error values need 8 field inversions a cycle, done by
+composite-field GF((2^4)^2) inverters over two pipeline stages.
+
+6. REPORT parser and ranging table
+==================================
+
+The parser watches the transfers of the MAC stream, together with each
+frame's port and arrival time from the output stage. It decodes the fields of
+the Interface Datasheet, section 4, computes the FCS, and at the last beat of
+an accepted REPORT performs the read-modify-write of its ranging entry in
+u_rng_ram. Writes use SRAM port 0 and reads port 1, whose data is captured at
+the dout1 pins. The entry written last is forwarded to a read of the same
+entry in the next cycles. Register accesses to the table queue behind an
+update in progress. After every core reset the parser writes zero to all 512
+entries before anything else.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+============== ================ ============= ===================== ==============
+Clock          Function mode    Shift mode    Uncertainty (hold, setup) Reset
+============== ================ ============= ===================== ==============
+core_clk       12.121 ns        40 ns         0.05, 0.36 ns         core_rst_n
+rx_clk0 .. 3   16 ns            40 ns         0.05, 0.5 ns          rx{p}_rst_n
+reg_clk        20 ns            40 ns         0.05, 0.5 ns          reg_rst_n
+============== ================ ============= ===================== ==============
+
+7.2 Regional clock gates
+------------------------
+
+Six regional gates (sky130_fd_sc_hd__sdlclkp, test enable from scan_en) stand
+at the core_clk root: u_gate_port0 to u_gate_port3, u_gate_dec and
+u_gate_rpt. Each is driven by one enable flip-flop on the ungated root clock,
+placed beside it, through at most three gates. The register bank,
+synchronizers and clock control form the always-on branch. The wake path of
+port p is rx{p}_sd, a two-stage synchronizer on the ungated core clock, the
+PORT{p} enable flip-flop and the gate. Each rx_clk{p} has its own gate
+u_gate_rx{p} and enable flip-flop on the ungated lane clock, which follows the
+synchronized rx{p}_sd and the lane's busy state. The run conditions are those
+of the Interface Datasheet, section 6.
+
+7.3 Lane hold handshake
+-----------------------
+
+A lane is held while its lane reset or the core reset is asserted, and while
+the ranging table is cleared. The handshake runs through synchronizers in both
+directions:
+
+1. The core side sees the hold request, stops reading the FIFO, makes the
+   writer abort its open frame and raises read_held.
+2. The lane side sees read_held, stops writing, clears its write pointer and
+   raises write_cleared.
+3. The core side sees write_cleared and clears its read pointer and its copy
+   of the write pointer.
+4. When the request ends, the core side lowers read_held, the lane side sees
+   it and lowers write_cleared, and the lane resumes at the next start
+   delimiter.
+
+Neither pointer changes while the other side may still use it, so no
+synchronizer ever sees a pointer jump, and a lane reset alone cannot make the
+core read stale words. Both clock gates stay open until the handshake ends.
+The register port uses the same rule: the core side of its handshake holds
+while reg_rst_n is seen, and the register side ignores an acknowledge that
+does not answer its own outstanding request.
+
+7.4 Scan
+--------
+
+scan_mode makes each synchronized reset follow its reset pin, so that shift
+data never resets a flip-flop. All clock gates are open while scan_en is high.
+Sixteen chains are stitched by location after the first global placement.
