@@ -81,8 +81,9 @@ A burst starts when rx{p}_sd rises. The lane then sends idle ordered sets
 (/K28.5/D16.2/ or /K28.5/D5.6/) until the first frame. At least 16 idle
 ordered sets (256 ns) must follow rx{p}_sd rising before the first start
 delimiter, because the lane clock starts and the front end aligns in that
-time. At least one idle ordered set must precede each later frame. A burst
-ends when rx{p}_sd falls.
+time. At least six idle ordered sets (12 code groups, the inter-frame gap)
+must separate the last code group of a frame from the next start delimiter.
+A burst ends when rx{p}_sd falls.
 
 The table below gives the code groups of the delimiters. Byte values follow
 the usual naming (D16.2 is 0x50, K28.5 is 0xBC).

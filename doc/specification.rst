@@ -262,3 +262,51 @@ does not answer its own outstanding request.
 scan_mode makes each synchronized reset follow its reset pin, so that shift
 data never resets a flip-flop. All clock gates are open while scan_en is high.
 Sixteen chains are stitched by location after the first global placement.
+
+8. Throughput
+=============
+
+8.1 Line rate
+-------------
+
+Each lane carries two code groups (2 bytes) in 16 ns, 125 MB/s. A frame of d
+data bytes in c codewords takes 4 + d + 6 + 16c code groups for S_FEC, data,
+T_FEC and parity, one /R/ when d is odd, and at least 12 code groups of
+inter-frame gap. The table below gives the interval between frames of one
+port and between frames of the four ports together, in core cycles of
+12.121 ns.
+
+============ ===== ================ ============= =============== ====================
+Frame        c     Code groups      One port      Four ports      Per codeword
+============ ===== ================ ============= =============== ====================
+d = 71       1     110              72.6          18.15           18.15
+d = 239      1     278              183.5         45.9            45.9
+d = 240      2     294              194.0         48.5            24.3
+d = 1525     7     1660             1095.6        273.9           39.1
+d = 1673     7     1808             1193.3        298.3           42.6
+============ ===== ================ ============= =============== ====================
+
+The minimum frame (a 64-byte Ethernet frame, d = 71) sets the interval that
+each stage must meet for every frame, 18.15 cycles. The maximum frame sets the
+codeword interval, 39.1 cycles.
+
+8.2 Stage margins
+-----------------
+
+The stage times of section 5 give the margins below against those intervals
+(minimum frames: one codeword of n = 87 bytes in 18.15 cycles; maximum
+frames: six full codewords and one of m = 91 in 273.9 cycles). Every stage
+keeps at least 10%.
+
+================== =================== ============ =================== ============
+Stage              Minimum frame       Margin       Maximum frame       Margin
+================== =================== ============ =================== ============
+Syndrome           12 + 1 header read  28%          6 x 33 + 15 + 1     22%
+Key equation       16                  11.8%        7 x 16              59%
+Chien and Forney   13                  28%          6 x 34 + 16         20%
+Output             10                  45%          6 x 31 + 13         27%
+================== =================== ============ =================== ============
+
+At 82.5 MHz the Chien and Forney stage limits a backlog of full codewords to
+255 bytes in 34 cycles, 619 MB/s, against the 500 MB/s that four ports deliver
+with every codeword corrected.

@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst  Review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+=============================
+parnaiba-brx: Design Review
+=============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. A second review of the plan followed
+(section 3). Each finding below names its failing case, its severity, the fix
+or the reason for none, and the testbench run or layout run that covers it.
+Run names are those of the testbench (``+test=NAME``) and of the records in
+runs/.
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+R1   Syndrome and output reads of one frame collide  High     Syndrome read has priority on port 1; error      workload (decoder_mbps at least 500),
+     on port 1; 340 to 400 MB/s under backlog                 queue holds one maximum frame plus the            lengths, single
+                                                              codewords in flight
+R2   Direct hand-over between syndrome, key          High     Two-entry buffers between the three stages        lengths (240-byte and mixed frames)
+     equation and Chien stalls on mixed codeword
+     lengths (240-byte frames)
+R3   DEC and RPT stop in mid-burst and cut off the   High     DEC runs while any PORT runs or a stage is        Stop-rule assertions in brx_clock_control,
+     parser's last REPORT                                     busy; RPT while DEC runs, the parser is busy,     report (burst ending with a REPORT)
+                                                              a record waits or a table access is pending
+R4   Ranging table read through dout0 without a      Medium   Reads on port 1, captured at dout1; writes on     report (two REPORTs of one LLID), sign-off
+     capture flip-flop                                        port 0; forwarding of the last written entry      timing of the capture paths
+R5   A reset of one domain alone corrupts a          High     Both sides of a crossing are held by a            reset_core, reset_lane, reset_reg
+     crossing (stale FIFO entries, pointer jump,              handshake; the register side ignores an
+     stale acknowledge)                                       acknowledge it did not request
+R6   A frame cut by loss of signal keeps its port    High     Abort on loss of signal, lane reset, new start    los (idle regions afterwards, next burst's
+     region clocked and corrupts the next burst               or over-length; aborted frames free their space   first frame intact)
+R7   Shift data resets flip-flops through the reset  Medium   scan_mode makes each synchronized reset follow    Scan shift simulation through every chain
+     synchronizers                                            its pin; all clocks timed together in shift
+R8   SRAM address and mask pins cannot meet their    Medium   Drivers within about 20 um of the pin groups,     Sign-off electrical and timing checks, CI
+     0.04 ns transition limit                                 an achievable limit in the SDC, pins listed       floorplan check of the keep-outs
+                                                              with the reason
+R9   met4 straps land on the SRAMs' met4 signal      Medium   Straps stop 10 um short of the SRAM pin faces     CI floorplan check, router violations
+     pins
+R10  Setting P to reach 38,000 cells is logic added  Medium   None: P is the design's sizing parameter within   First synthesis record in runs/
+     to reach a size                                          8 to 16, and a larger P shortens the Chien
+                                                              stage
+==== =============================================== ======== ================================================ =============================================
+
+The lesser points were handled as follows. The wake path takes about six core
+cycles, within the limit of seven, and an assertion counts it. The port buffer
+no longer keeps descriptors in flip-flops, since each frame's header is stored
+in its first beat. The throughput figure counts codeword bytes, data and
+parity. The channel-facing SRAM pins (addr1[2:6], csb1, addr1[7:8]) are
+reached through the channels. DBA backpressure across several REPORTs is
+specified (8 records wait, later ones are dropped and counted) and exercised
+by the backpressure run. The key equation stage runs 16 cycles back to back,
+which leaves 11.8% margin at the minimum-frame interval of 18.15 cycles, so
+no second copy is needed.
+
+3. Second review
+================
+
+The cases of the second review are listed below. Each was checked against the
+design as built.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+1    Fixed 256-byte slots overflow when minimum      High     Beat allocation in a 512-beat ring; a minimum     lengths (a maximum frame followed by minimum
+     frames follow a maximum frame and the port is            frame takes 12 beats, and a full buffer holds     frames on every port)
+     served last                                              42 of them
+2    A lane reset alone clears the write pointer     High     Hold handshake: the core stops and aborts, the    reset_lane, reset_core
+     before the core holds; stale words are popped            lane clears its pointer, then the core clears
+     and a cut frame leaves as complete                       its own; pointers have no asynchronous reset
+3    REPORTs update the table and the DBA engine     High     The parser checks the FCS and mac_err and         report, cases (reports)
+     with no frame check                                      commits only at the last beat of a good frame
+4    The ranging table is read and modified before   Medium   All 512 entries are cleared after every core      reset_core, registers
+     anything initialises it                                  reset; lanes are held and table accesses wait
+                                                              meanwhile
+==== =============================================== ======== ================================================ =============================================
