@@ -72,7 +72,11 @@ to g) at every bit offset. While no frame is open, each comma found sets the
 alignment so that the K28.5 becomes the first code group of an aligned pair.
 Alignment and running disparity are lost when rx{p}_sd is low. A code group
 is errored when it is not in the 8b/10b table for the current running
-disparity. The running disparity then follows the received code group.
+disparity, and the value of its byte is not defined. The running disparity
+then follows the received code group. On alignment the running disparity is
+taken from the polarity of the comma. A code group is received correctly when
+it decodes without error, under the current running disparity, as the
+expected code group.
 
 2.2 Bursts and framing
 ----------------------
@@ -82,7 +86,8 @@ A burst starts when rx{p}_sd rises. The lane then sends idle ordered sets
 ordered sets (256 ns) must follow rx{p}_sd rising before the first start
 delimiter, because the lane clock starts and the front end aligns in that
 time. At least six idle ordered sets (12 code groups, the inter-frame gap)
-must separate the last code group of a frame from the next start delimiter.
+must separate the last code group of a frame from the next start delimiter,
+except a start delimiter that aborts an open frame.
 A burst ends when rx{p}_sd falls.
 
 The table below gives the code groups of the delimiters. Byte values follow
@@ -100,7 +105,7 @@ T_FEC           K29.7 K23.7 K28.5 D10.1 K29.7 K23.7           Directly after the
 An FEC frame on the line is S_FEC, d data bytes, T_FEC, then the 16 parity
 bytes of each codeword in codeword order, then one /R/ (K23.7) when d is odd,
 then idle. A non-FEC frame is /S/, d data bytes, /T/, /R/, one more /R/ when d
-is odd, then idle. The data bytes are the seven bytes of the EPON preamble
+is even, then idle. The data bytes are the seven bytes of the EPON preamble
 that follow /S/, then the Ethernet frame from the destination address through
 the FCS. Bytes 4 and 5 of the data carry the LLID, most significant byte
 first. The block does not check the other preamble bytes or the preamble's
@@ -111,8 +116,9 @@ correctly on an aligned pair boundary. T_FEC is recognised when at least 4 of
 its 6 code groups are received correctly, at either position of a pair, while
 an FEC frame collects data. The data of an FEC frame ends directly before the
 recognised T_FEC. /S/ and /T/ are recognised only when received correctly.
-Inside an open FEC frame a lone /S/ is an errored data byte, and a lone /T/
-is data until T_FEC is recognised.
+Every control code group inside a frame that is not part of a recognised
+delimiter is an errored data byte. A lone /T/ therefore does not end an FEC
+frame, and a lone /S/ inside an FEC frame is an errored data byte.
 
 2.3 FEC encoding
 ----------------
@@ -178,7 +184,9 @@ except on the last beat, where bits 0 to (L-1) mod 8 are set for a frame of
 L bytes. mac_sof marks the first beat and mac_eof the last, and a one-beat
 frame has both. mac_port and mac_llid hold for the whole frame. mac_err is 0
 except on the last beat, where it is 1 when an FEC frame held an
-uncorrectable codeword or a non-FEC frame held an errored code group.
+uncorrectable codeword or a non-FEC frame held an errored code group
+(preamble bytes included). mac_llid is taken from data bytes 4 and 5 after
+correction.
 
 The frames of one port leave in the order in which they arrived. Frames of
 different ports leave in the order in which their last code group reached the
@@ -239,8 +247,9 @@ Bits   Field     Meaning
 
 An accepted REPORT reads its entry and writes it back with COUNT increased
 by one. Without a timestamp error it also stores RTT[15:0] and sets VALID.
-The REPORT has drift when VALID was set and RTT[15:0] differs from the stored
-RTT by more than DRIFT_LIMIT in either direction. Timestamp errors and drift
+The REPORT has drift when VALID was set and RTT[15:0] and the stored RTT,
+taken as unsigned numbers, differ by more than DRIFT_LIMIT. Drift is judged
+for every accepted REPORT, with or without a timestamp error. Timestamp errors and drift
 count in TS_ERRORS and DRIFT_EVENTS.
 
 4.2 DBA records
@@ -325,10 +334,13 @@ k    Name             Counts
 2    CW_UNCORRECTABLE Uncorrectable codewords
 3    ABORTS           Aborted frames (section 2.4)
 4    OVERFLOWS        Frames dropped for want of buffer space
-5    CODE_ERRORS      Errored code groups in open frames, delimiters excluded
+5    CODE_ERRORS      Errored code groups in the data and parity of open frames
 6    REPORTS          Accepted REPORTs
 7    REPORTS_BAD      REPORTs rejected for mac_err or a wrong FCS
 ==== ================ =========================================================
+
+CODE_ERRORS counts the errored code groups of a frame whether or not the
+frame is later aborted.
 
 6. Clock regions
 ================

@@ -210,13 +210,13 @@ entries before anything else.
 
 The clocks are listed below.
 
-============== ================ ============= ===================== ==============
+============== ================ ============= ========================= ==============
 Clock          Function mode    Shift mode    Uncertainty (hold, setup) Reset
-============== ================ ============= ===================== ==============
-core_clk       12.121 ns        40 ns         0.05, 0.36 ns         core_rst_n
-rx_clk0 .. 3   16 ns            40 ns         0.05, 0.5 ns          rx{p}_rst_n
-reg_clk        20 ns            40 ns         0.05, 0.5 ns          reg_rst_n
-============== ================ ============= ===================== ==============
+============== ================ ============= ========================= ==============
+core_clk       12.121 ns        40 ns         0.05, 0.36 ns             core_rst_n
+rx_clk0 .. 3   16 ns            40 ns         0.05, 0.5 ns              rx{p}_rst_n
+reg_clk        20 ns            40 ns         0.05, 0.5 ns              reg_rst_n
+============== ================ ============= ========================= ==============
 
 7.2 Regional clock gates
 ------------------------
