@@ -197,8 +197,10 @@ frame's port and arrival time from the output stage. It decodes the fields of
 the Interface Datasheet, section 4, computes the FCS, and at the last beat of
 an accepted REPORT performs the read-modify-write of its ranging entry in
 u_rng_ram. Writes use SRAM port 0 and reads port 1, whose data is captured at
-the dout1 pins. The entry written last is forwarded to a read of the same
-entry in the next cycles. Register accesses to the table queue behind an
+the dout1 pins. An update holds the table from its read to its write, and a
+register access takes one table cycle outside that time, so a read never
+meets a pending write and no forwarding is needed. Two REPORTs of one LLID
+back to back therefore both count. Register accesses to the table queue behind an
 update in progress. After every core reset the parser writes zero to all 512
 entries before anything else.
 
@@ -229,7 +231,9 @@ synchronizers and clock control form the always-on branch. The wake path of
 port p is rx{p}_sd, a two-stage synchronizer on the ungated core clock, the
 PORT{p} enable flip-flop and the gate. Each rx_clk{p} has its own gate
 u_gate_rx{p} and enable flip-flop on the ungated lane clock, which follows the
-synchronized rx{p}_sd and the lane's busy state. The run conditions are those
+synchronized rx{p}_sd, the lane's busy state and the PORT{p} enable
+synchronized to the lane clock, so that a hold started by the core can finish
+while the lane is idle. The run conditions are those
 of the Interface Datasheet, section 6.
 
 7.3 Lane hold handshake
