@@ -34,7 +34,7 @@ R3   DEC and RPT stop in mid-burst and cut off the   High     DEC runs while any
      parser's last REPORT                                     busy; RPT while DEC runs, the parser is busy,     report (burst ending with a REPORT)
                                                               a record waits or a table access is pending
 R4   Ranging table read through dout0 without a      Medium   Reads on port 1, captured at dout1; writes on     report (two REPORTs of one LLID), sign-off
-     capture flip-flop                                        port 0; forwarding of the last written entry      timing of the capture paths
+     capture flip-flop                                        port 0; a read never overlaps a pending write     timing of the capture paths
 R5   A reset of one domain alone corrupts a          High     Both sides of a crossing are held by a            reset_core, reset_lane, reset_reg
      crossing (stale FIFO entries, pointer jump,              handshake; the register side ignores an
      stale acknowledge)                                       acknowledge it did not request

@@ -384,9 +384,9 @@ core_rst_n
   cleared. After the reset ends, all 512 table entries are written to 0,
   which takes 512 core cycles, and STATUS bit 0 is 1 meanwhile. A register
   request made during the reset is completed after it (a ranging table
-  access after the clearing). A request in progress when the reset starts may
-be carried out again after it, and a read may then return the value from
-before the reset.
+  access after the clearing). A request in progress when the reset starts
+  may be carried out again after it, and a read may then return the value
+  from before the reset.
 
 rx{p}_rst_n
   Clears lane p's front end, so its alignment is lost, and holds the lane.
