@@ -356,7 +356,7 @@ Region   Clock runs while
 ======== ======================================================================
 rx{p}    rx{p}_sd is high, a frame or abort marker is still being written, or
          the lane is held
-PORT{p}  rx{p}_sd is high, its lane FIFO is not empty, any of its frames is
+PORT{p}  rx{p}_sd is high, its lane is busy or its lane FIFO is not empty, any of its frames is
          neither released nor aborted, or its lane is held
 DEC      Any PORT region runs, a complete frame waits, or a stage or the MAC
          stream is busy

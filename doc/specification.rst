@@ -59,7 +59,7 @@ delimiter search of the Interface Datasheet, section 2.2, runs on a window of
 the last eight decoded code groups, so that data reaches the FIFO three
 cycles late and no byte of a delimiter is ever written as data.
 
-Each FIFO word carries up to two bytes and is 20 bits wide. The word kinds
+Each FIFO word carries up to two bytes. The word kinds
 are listed below. A frame is always a START, its DATA and PARITY words, and
 one END or ABORT.
 
@@ -90,8 +90,9 @@ Bits     Field
 
 The FIFO holds 8 words. The front end writes at most one word a cycle (2
 bytes in 16 ns) and the port buffer reads up to one a core cycle, so the FIFO
-never fills while the core side runs. When it is full, the front end drops
-the word and aborts the frame.
+never fills while the core side runs. While the FIFO is full, the front end
+holds up to four words of its own. When these overflow, the frame is lost
+and its ABORT is written once there is room.
 
 4. Port buffer
 ==============
@@ -122,7 +123,7 @@ after. The minimum FEC frame (d = 71) takes 12 beats, the maximum (d = 1673)
 226.
 
 The header's ram_a word holds the data length d in bits 10:0, the FEC flag in
-bit 11, the codeword count in bits 14:12 and the code error flag (any errored
+bit 11, the codeword count in bits 14:12 (0 for a non-FEC frame) and the code error flag (any errored
 code group in the frame's data or parity) in bit 15. The writer writes the
 header last, when the frame is complete, and writes only whole beats to both
 SRAMs at one address.
@@ -136,8 +137,9 @@ nine.
 ----------
 
 The writer reads the FIFO, assembles beats and writes them through SRAM port
-0, which it alone uses. It samples mpcp_time when it takes a START word; this
-is the arrival time. Its write pointer, high-water mark and the release
+0, which it alone uses. It samples mpcp_time when it takes up a START word, one
+core cycle after reading it from the FIFO. This is the arrival time. A frame
+dropped for overflow is not counted again when its ABORT arrives. Its write pointer, high-water mark and the release
 pointer are 10 bits wide (one wrap bit over 512 beats). Before each write it
 checks that the beat lies less than 512 beats ahead of the release pointer;
 otherwise the frame is dropped and counted in OVERFLOWS. An ABORT word, an
@@ -233,7 +235,9 @@ PORT{p} enable flip-flop and the gate. Each rx_clk{p} has its own gate
 u_gate_rx{p} and enable flip-flop on the ungated lane clock, which follows the
 synchronized rx{p}_sd, the lane's busy state and the PORT{p} enable
 synchronized to the lane clock, so that a hold started by the core can finish
-while the lane is idle. The run conditions are those
+while the lane is idle. The PORT{p} enable also follows the lane's busy
+state, synchronized to core_clk, because the write pointer reaches the core
+side only on the gated port clock. The run conditions are those
 of the Interface Datasheet, section 6.
 
 7.3 Lane hold handshake
@@ -251,7 +255,9 @@ directions:
    of the write pointer.
 4. When the request ends, the core side lowers read_held, the lane side sees
    it and lowers write_cleared, and the lane resumes at the next start
-   delimiter.
+   delimiter. The core side raises read_held again only after it has seen
+   write_cleared fall, and after a core reset it trusts write_cleared only
+   after 15 core cycles.
 
 Neither pointer changes while the other side may still use it, so no
 synchronizer ever sees a pointer jump, and a lane reset alone cannot make the

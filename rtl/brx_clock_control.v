@@ -53,6 +53,8 @@ module brx_clock_control (
     // -----------------------------------------------------------------------
 
     wire [3:0] flush_core;
+    wire [3:0] lane_busy_lane;
+    wire [3:0] lane_busy_core;
 
     brx_sync #(
         .WIDTH       (4),
@@ -74,6 +76,18 @@ module brx_clock_control (
         .q     (flush_core)
     );
 
+    // The write pointer reaches the core only on the gated port clock, so the
+    // lane's busy state must open that clock too.
+    brx_sync #(
+        .WIDTH       (4),
+        .RESET_VALUE (1'b0)
+    ) u_lane_busy_sync (
+        .clk   (core_clk),
+        .rst_n (core_rst_n),
+        .d     (lane_busy_lane),
+        .q     (lane_busy_core)
+    );
+
     // Regions start open, so each sees its first edges straight after reset
     reg [3:0] port_enable_q;
     reg       dec_enable_q;
@@ -85,7 +99,7 @@ module brx_clock_control (
             dec_enable_q  <= 1'b1;
             rpt_enable_q  <= 1'b1;
         end else begin
-            port_enable_q <= sd_core | port_busy | flush_core;
+            port_enable_q <= sd_core | port_busy | flush_core | lane_busy_core;
             dec_enable_q  <= (|port_enable_q) | dec_busy;
             rpt_enable_q  <= dec_enable_q | rpt_busy | table_pending;
         end
@@ -183,16 +197,20 @@ module brx_clock_control (
 
             // Open in reset, so the hold handshake can run
             reg rx_enable_q;
+            reg busy_q;
 
             always @(posedge rx_clk[lane] or negedge rx_rst_n[lane]) begin
                 if (!rx_rst_n[lane]) begin
                     rx_enable_q <= 1'b1;
+                    busy_q      <= 1'b0;
                 end else begin
                     rx_enable_q <= rx_sd_sync[lane] | lane_busy[lane] | port_on_lane;
+                    busy_q      <= lane_busy[lane];
                 end
             end
 
-            assign rx_enable[lane] = rx_enable_q;
+            assign rx_enable[lane]      = rx_enable_q;
+            assign lane_busy_lane[lane] = busy_q;
 
         end
     endgenerate
