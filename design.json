@@ -1,0 +1,141 @@
+{
+  "top": "brx",
+  "files": [
+    "rtl/brx.v",
+    "rtl/brx_8b10b_decode.v",
+    "rtl/brx_async_fifo.v",
+    "rtl/brx_chien_forney.v",
+    "rtl/brx_clock_control.v",
+    "rtl/brx_clock_gate.v",
+    "rtl/brx_comma_align.v",
+    "rtl/brx_counter.v",
+    "rtl/brx_crc32.v",
+    "rtl/brx_decoder.v",
+    "rtl/brx_decoder_fifo.v",
+    "rtl/brx_error_queue.v",
+    "rtl/brx_gf_inv.v",
+    "rtl/brx_gf_mul.v",
+    "rtl/brx_key_equation.v",
+    "rtl/brx_lane_framer.v",
+    "rtl/brx_lane_frontend.v",
+    "rtl/brx_lane_queue.v",
+    "rtl/brx_output_aligner.v",
+    "rtl/brx_output_stage.v",
+    "rtl/brx_port_buffer.v",
+    "rtl/brx_register_bank.v",
+    "rtl/brx_register_counters.v",
+    "rtl/brx_register_port.v",
+    "rtl/brx_report_fcs.v",
+    "rtl/brx_report_parser.v",
+    "rtl/brx_report_queue.v",
+    "rtl/brx_reset_sync.v",
+    "rtl/brx_rs_alpha_mul.v",
+    "rtl/brx_rs_buffer.v",
+    "rtl/brx_rs_composite_mul.v",
+    "rtl/brx_rs_from_composite.v",
+    "rtl/brx_rs_stream_scale.v",
+    "rtl/brx_rs_to_composite.v",
+    "rtl/brx_scheduler.v",
+    "rtl/brx_sram_2p.v",
+    "rtl/brx_sync.v",
+    "rtl/brx_syndrome.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 12.121,
+      "target_ns": 12.121
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "brx_tb",
+    "files": [],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/brx_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/brx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decoder_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
