@@ -107,15 +107,31 @@
   ],
   "bench": {
     "top": "brx_tb",
-    "files": [],
+    "files": [
+      "tb/brx_tb_codec.sv",
+      "tb/brx_tb_frames.sv",
+      "tb/brx_tb_board.sv",
+      "tb/brx_tb.sv"
+    ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lengths",
+      "+test=single",
+      "+test=errors",
+      "+test=los",
+      "+test=backpressure",
+      "+test=report",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_reg",
+      "+test=registers",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

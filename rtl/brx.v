@@ -464,7 +464,12 @@ module brx (
     rpt_follows_dec: assert property (@(posedge core_clk) disable iff (!rst_core_n)
         region_enable[4] |=> region_enable[5]);
     rpt_stop: assert property (@(posedge core_clk) disable iff (!rst_core_n)
-        (dba_valid || rpt_busy || table_pending || (mac_valid && mac_ready)) |-> region_enable[5]);
+        (dba_valid || rpt_busy || (mac_valid && mac_ready)) |-> region_enable[5]);
+
+    // A table request comes from the always-on register bank, so the
+    // parser's clock may start one cycle after it.
+    rpt_table: assert property (@(posedge core_clk) disable iff (!rst_core_n)
+        table_pending |=> region_enable[5]);
 
     // -----------------------------------------------------------------------
     // Scan

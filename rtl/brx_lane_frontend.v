@@ -19,10 +19,16 @@ module brx_lane_frontend (
     // ------------------------------------------------------------------
 
     reg [19:0] capture_data;
+    reg [19:0] delay_data;
+    reg [19:0] aligned_data;
     reg        capture_valid;
 
+    // sd arrives through a two-stage synchronizer, so the data waits two
+    // cycles too: words sent after the laser goes off are never taken.
     always @(posedge clk) begin
         capture_data <= rx_data;
+        delay_data   <= capture_data;
+        aligned_data <= delay_data;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -45,7 +51,7 @@ module brx_lane_frontend (
     brx_comma_align u_align (
         .clk        (clk),
         .rst_n      (rst_n),
-        .word       (capture_data),
+        .word       (aligned_data),
         .word_valid (capture_valid),
         .held       (held),
         .freeze     (hold_alignment),
