@@ -8,8 +8,8 @@ module brx_decoder (
 
     input  wire [3:0]   frame_done,
 
-    output reg  [3:0]   ram_read_enable,
-    output reg  [35:0]  ram_read_addr,
+    output wire [3:0]   ram_read_enable,
+    output wire [35:0]  ram_read_addr,
     input  wire [255:0] ram_read_data,
 
     output wire [3:0]   release_valid,
@@ -283,23 +283,30 @@ module brx_decoder (
 
     wire [3:0] output_grant_port = output_read_grant ? (4'd1 << output_read_port) : 4'd0;
 
-    integer port;
+    genvar port;
+    generate
+        for (port = 0; port < 4; port = port + 1) begin : g_read_port
+            reg       enable_q;
+            reg [8:0] addr_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            ram_read_enable <= 4'd0;
-            ram_read_addr   <= 36'd0;
-        end else begin
-            for (port = 0; port < 4; port = port + 1) begin
-                ram_read_enable[port] <= scheduler_read_valid[port] || output_grant_port[port];
-                if (scheduler_read_valid[port]) begin
-                    ram_read_addr[9*port +: 9] <= scheduler_read_addr[9*port +: 9];
-                end else if (output_grant_port[port]) begin
-                    ram_read_addr[9*port +: 9] <= output_read_addr;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    enable_q <= 1'b0;
+                    addr_q   <= 9'd0;
+                end else begin
+                    enable_q <= scheduler_read_valid[port] || output_grant_port[port];
+                    if (scheduler_read_valid[port]) begin
+                        addr_q <= scheduler_read_addr[9*port +: 9];
+                    end else if (output_grant_port[port]) begin
+                        addr_q <= output_read_addr;
+                    end
                 end
             end
+
+            assign ram_read_enable[port]      = enable_q;
+            assign ram_read_addr[9*port +: 9] = addr_q;
         end
-    end
+    endgenerate
 
     assign busy = scheduler_busy || output_busy;
 

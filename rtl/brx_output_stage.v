@@ -41,7 +41,7 @@ module brx_output_stage #(
     output wire [31:0]             mac_arrival,
 
     output reg  [3:0]              release_valid,
-    output reg  [39:0]             release_pointer,
+    output wire [39:0]             release_pointer,
     output reg  [3:0]              count_frame,
     output reg  [3:0]              count_cw_corrected,
     output reg  [3:0]              count_cw_uncorrectable,
@@ -223,15 +223,21 @@ module brx_output_stage #(
     integer entry;
     integer lane;
 
+    reg [7:0] entry_in_use;
+
+    always @(*) begin
+        for (copy_entry = 0; copy_entry < 8; copy_entry = copy_entry + 1) begin
+            entry_in_use[copy_entry] = (copy_entry < queue_entry_count);
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             copy_valid <= 8'd0;
             copy_apply <= 1'b0;
         end else if (queue_pop) begin
             copy_apply <= !queue_fail;
-            for (copy_entry = 0; copy_entry < 8; copy_entry = copy_entry + 1) begin
-                copy_valid[copy_entry] <= (copy_entry < queue_entry_count);
-            end
+            copy_valid <= entry_in_use;
         end
     end
 
@@ -397,7 +403,6 @@ module brx_output_stage #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             release_valid          <= 4'd0;
-            release_pointer        <= 40'd0;
             count_frame            <= 4'd0;
             count_cw_corrected     <= 4'd0;
             count_cw_uncorrectable <= 4'd0;
@@ -409,7 +414,6 @@ module brx_output_stage #(
             if (frame_leave) begin
                 release_valid[mac_port]            <= 1'b1;
                 count_frame[mac_port]              <= 1'b1;
-                release_pointer[10*mac_port +: 10] <= record_end[record_read];
             end
             if (queue_pop) begin
                 count_cw_corrected[queue_tag]     <= queue_corrected;
@@ -417,6 +421,24 @@ module brx_output_stage #(
             end
         end
     end
+
+    // Release pointers, one register a port
+    genvar release_port;
+    generate
+        for (release_port = 0; release_port < 4; release_port = release_port + 1) begin : g_release
+            reg [9:0] pointer_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    pointer_q <= 10'd0;
+                end else if (frame_leave && mac_port == release_port) begin
+                    pointer_q <= record_end[record_read];
+                end
+            end
+
+            assign release_pointer[10*release_port +: 10] = pointer_q;
+        end
+    endgenerate
 
     assign busy = issue_active || (record_count != 2'd0) || (|return_track) || mac_valid ||
                   (|release_valid) || (|count_frame) || (|count_cw_corrected) ||

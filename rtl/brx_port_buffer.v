@@ -159,6 +159,9 @@ module brx_port_buffer (
             op_start <= 1'b0;
             op_abort <= 1'b0;
             op_header <= 1'b0;
+            op_address <= 10'd0;
+            op_data <= 64'd0;
+            op_frame_end <= 10'd0;
             count_code_errors <= 2'd0;
         end else begin
             op_write <= 1'b0;

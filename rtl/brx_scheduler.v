@@ -15,7 +15,7 @@ module brx_scheduler #(
     input  wire [3:0]         frame_done,
 
     output reg  [3:0]         read_valid,
-    output reg  [35:0]        read_addr,
+    output wire [35:0]        read_addr,
     input  wire [255:0]       ram_read_data,
 
     input  wire               cw_ready,
@@ -44,8 +44,8 @@ module brx_scheduler #(
     // outnumber the queue; only their order is then relaxed. Each port has
     // one count of completions and one of entries, both only counting up,
     // to keep an add-or-subtract carry chain off the push choice.
-    reg  [35:0] done_count;
-    reg  [35:0] queued_count;
+    wire [35:0] done_count;
+    wire [35:0] queued_count;
     wire [3:0]  deferred_any;
     wire        order_push;
     reg  [1:0]  order_push_port;
@@ -80,23 +80,30 @@ module brx_scheduler #(
 
     wire [3:0] push_select = order_push ? (4'd1 << order_push_port) : 4'd0;
 
-    integer count_port;
+    genvar count_port;
+    generate
+        for (count_port = 0; count_port < 4; count_port = count_port + 1) begin : g_count
+            reg [8:0] done_q;
+            reg [8:0] queued_q;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            done_count   <= 36'd0;
-            queued_count <= 36'd0;
-        end else begin
-            for (count_port = 0; count_port < 4; count_port = count_port + 1) begin
-                if (frame_done[count_port]) begin
-                    done_count[9*count_port +: 9] <= done_count[9*count_port +: 9] + 9'd1;
-                end
-                if (push_select[count_port]) begin
-                    queued_count[9*count_port +: 9] <= queued_count[9*count_port +: 9] + 9'd1;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    done_q   <= 9'd0;
+                    queued_q <= 9'd0;
+                end else begin
+                    if (frame_done[count_port]) begin
+                        done_q <= done_q + 9'd1;
+                    end
+                    if (push_select[count_port]) begin
+                        queued_q <= queued_q + 9'd1;
+                    end
                 end
             end
+
+            assign done_count[9*count_port +: 9]   = done_q;
+            assign queued_count[9*count_port +: 9] = queued_q;
         end
-    end
+    endgenerate
 
     brx_decoder_fifo #(
         .WIDTH   (2),
@@ -144,7 +151,7 @@ module brx_scheduler #(
     reg  [1:0]  fetch_port;
     reg  [9:0]  fetch_start;
     reg  [3:0]  header_track;
-    reg  [39:0] next_frame;
+    wire [39:0] next_frame;
     reg  [10:0] header_length;
     reg         header_fec;
     reg  [2:0]  header_codewords;
@@ -220,7 +227,6 @@ module brx_scheduler #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_state <= FETCH_IDLE;
-            next_frame  <= 40'd0;
         end else begin
             case (fetch_state)
                 FETCH_IDLE: begin
@@ -241,7 +247,6 @@ module brx_scheduler #(
                 end
                 default: begin
                     fetch_state <= FETCH_IDLE;
-                    next_frame[10*fetch_port +: 10] <= frame_end;
                 end
             endcase
         end
@@ -414,21 +419,53 @@ module brx_scheduler #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 4'd0;
-            read_addr  <= 36'd0;
             cw_start   <= 1'b0;
         end else begin
             cw_start   <= issue_read && (issue_beat == 5'd0);
             read_valid <= 4'd0;
             if (header_grant) begin
                 read_valid[order_port]       <= 1'b1;
-                read_addr[9*order_port +: 9] <= fetch_pointer[8:0];
             end
             if (issue_read) begin
                 read_valid[issue_port]       <= 1'b1;
-                read_addr[9*issue_port +: 9] <= issue_addr;
             end
         end
     end
+
+    // Next-frame pointers and read addresses, one register a port, so that
+    // no register is written through a computed part-select.
+    wire fetch_done = (fetch_state != FETCH_IDLE) && (fetch_state != FETCH_WAIT) &&
+                      (fetch_state != FETCH_LENGTH) && (fetch_state != FETCH_BEATS);
+
+    genvar pointer_port;
+    generate
+        for (pointer_port = 0; pointer_port < 4; pointer_port = pointer_port + 1) begin : g_pointer
+            reg [9:0] next_q;
+            reg [8:0] addr_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    next_q <= 10'd0;
+                end else if (fetch_done && fetch_port == pointer_port) begin
+                    next_q <= frame_end;
+                end
+            end
+
+            // A codeword read wins its port over a header read
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    addr_q <= 9'd0;
+                end else if (issue_read && issue_port == pointer_port) begin
+                    addr_q <= issue_addr;
+                end else if (header_grant && order_port == pointer_port) begin
+                    addr_q <= fetch_pointer[8:0];
+                end
+            end
+
+            assign next_frame[10*pointer_port +: 10] = next_q;
+            assign read_addr[9*pointer_port +: 9]    = addr_q;
+        end
+    endgenerate
 
     // -----------------------------------------------------------------------
     // Beats to the syndrome stage
