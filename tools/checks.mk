@@ -1,0 +1,33 @@
+# ---------------------------------------------------------------------------
+# checks.mk  Team tool command lines of the project checks
+# ---------------------------------------------------------------------------
+
+CHECK_TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+CHECK_THREADS   ?= 4
+
+# ---------------------------------------------------------------------------
+# Layout tool
+# ---------------------------------------------------------------------------
+# $(call pnr_check_command,SCRIPT)
+pnr_check_command = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) $(1)
+
+# ---------------------------------------------------------------------------
+# Equivalence
+# ---------------------------------------------------------------------------
+# $(call equiv_check_command,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES)
+equiv_check_command = bash $(CHECK_TOOLS_DIR)equiv.sh $(1) $(2) $(3) $(4)
+
+# ---------------------------------------------------------------------------
+# Simulation
+# ---------------------------------------------------------------------------
+# $(call sim_check_command,TOP): four states, kit cell models without timing
+sim_check_command = $(SIM_TOOL) sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --top $(1)
+
+# $(call sim_build_command,TOP,DIR): two states, compiled, writes SAIF
+sim_build_command = $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-underscore -Wno-fatal \
+                    -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                    -j $(CHECK_THREADS) --top-module $(1) -Mdir $(2)
+
+# $(call sim_binary,TOP,DIR)
+sim_binary    = $(2)/V$(1)
+SIM_RUN_FLAGS = +verilator+rand+reset+2
