@@ -1,0 +1,200 @@
+.. ---------------------------------------------------------------------------
+.. checks.rst  Project checks beside sign-off, first runs
+.. ---------------------------------------------------------------------------
+
+==================================
+parnaiba-brx: Project Checks Run
+==================================
+
+1. Design and checks
+====================
+
+The project's own checks cover what the sign-off command does not measure:
+equivalence of the placed netlist in CI, the scan shift, the control outputs
+after reset, the clock tree figures, the regional enables, the idle power and
+the outline. Each check is a make target in ``scripts/checks.mk`` and fails
+when it cannot run. Each has a second target that builds a bad input from
+``tests/cases/checks/`` and passes only if the check fails on it. The command lines
+of the team tools behind them stand in ``tools/checks.mk`` and
+``tools/equiv.sh``.
+
+The targets and what each reads are listed below. ``CHECK_NETLIST`` is
+``build/brx/placed.v`` unless given, so the final netlist can be checked with
+the same targets later.
+
+=================== ========================================================= ======================================
+Target              Reads                                                     Passes when
+=================== ========================================================= ======================================
+``equiv``           ``EQUIV_NETLIST``, the synthesis stage folder, the RTL    the equivalence checker proves the
+                    of design.json                                            netlist equal (exit 0)
+``scan-sim``        ``SCAN_NETLIST``, the stitch report                       each chain is traced in the netlist at
+                                                                              the reported length, and 64 bits shift
+                                                                              through it at exactly that length
+``reset-sim``       the RTL of design.json, and ``RESET_NETLIST`` if given    no control output is unknown later
+                                                                              than 200 ns after any reset is released
+``enable-check``    ``ENABLE_NETLIST``                                        each gate's enable has one flip-flop
+                                                                              on its ungated clock and at most three
+                                                                              gates
+``clock-report``    ``CLOCK_DB`` (DEF or database with a clock tree),         every latency and skew target is met at
+                    ``CLOCK_SPEF`` if given                                   ss_100C_1v60, tt_025C_1v80 and
+                                                                              ff_n40C_1v95
+``power-ratio``     ``POWER_NETLIST``, the bench files of design.json         idle standard-cell power is at most 15%
+                    (``BENCH_FILES``), ``POWER_SPEF`` if given                of full load at tt_025C_1v80
+``outline-check``   the floorplan check on the placed DEF                     starting utilization 0.45 and aspect
+                                                                              ratio 1.9 to 2.1
+=================== ========================================================= ======================================
+
+2. Results
+==========
+
+The results on the current design are listed below. The placed runs used
+the placement rebuilt from the current RTL (``build/brx/placed.v``, 16 chains
+of 736 or 737 flip-flops, 11,786 scan flip-flops). The routed runs used a
+copy of the flow's tree and routed databases in ``build/checks/flow_tree/``,
+with a netlist and a typical extraction written from the routed one, and
+passed them in ``CLOCK_DB``, ``*_NETLIST`` and ``POWER_SPEF``. The power runs
+named the bench files in ``BENCH_FILES``, and the outline figures come from
+the floorplan check on ``build/brx/placed.def``.
+
+================= ======== ======== ============================================================ =========
+Target            Layout   Result   Figures                                                      Time
+================= ======== ======== ============================================================ =========
+equiv             placed   pass     proved in 14 s; 9 SRAMs compared at their pins, scan_en      17 s
+                                    and scan_mode held at 0, scan outputs removed from both
+scan-sim          placed   pass     16 chains traced and shifted, 64 of 64 bits equal on each,   4 s
+                                    none unknown; 10 lockup latches on chains 2, 3, 6, 7, 13
+scan-sim          routed   pass     as placed                                                    5 s
+reset-sim         placed   pass     RTL and netlist: no control sample unknown after the first   1 s
+                                    release, through each of the six resets alone
+reset-sim         routed   pass     as placed                                                    1 s
+enable-check      placed   pass     regional cones of 1 or 2 buffers or inverters, lane cones    2 s
+                                    of none
+enable-check      routed   pass     one buffer on DEC and PORT0, none on the others              4 s
+clock-report      tree     pass     17 of 17 targets, parasitics estimated from placement        2 s
+clock-report      routed   pass     17 of 17 targets, extracted with the kit's rules by corner   14 s
+power-ratio       placed   pass     idle 3.333 mW, full load 60.250 mW, 5.5%, no parasitics      131 s
+power-ratio       routed   pass     idle 6.982 mW, full load 91.000 mW, 7.7%, typical            9 min
+                                    extraction
+outline-check     placed   pass     start utilization 0.4499, aspect ratio 2.000, every other    2 s
+                                    floorplan item passed
+================= ======== ======== ============================================================ =========
+
+The clock figures of the routed database are listed below in ns, with the
+extraction rules max, nom and min at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95. Every regional gate stands at the same arrival, so the six gates
+share one row.
+
+================================ ====== ============ ============ ============
+Target                           Limit  ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+================================ ====== ============ ============ ============
+core_clk insertion               3.50   3.110        1.696        1.126
+core_clk skew                    0.60   0.333        0.168        0.129
+core_clk pin to each gate        1.20   0.767        0.430        0.293
+rx_clk0 insertion, skew          3.00,  2.086, 0.046 1.172, 0.061 0.793, 0.063
+                                 0.50
+rx_clk1 insertion, skew          3.00,  2.348, 0.036 1.318, 0.045 0.889, 0.056
+                                 0.50
+rx_clk2 insertion, skew          3.00,  1.645, 0.112 0.906, 0.074 0.615, 0.066
+                                 0.50
+rx_clk3 insertion, skew          3.00,  2.444, 0.136 1.335, 0.072 0.885, 0.053
+                                 0.50
+reg_clk skew                     0.60   0.015        0.020        0.019
+================================ ====== ============ ============ ============
+
+The power figures of both layouts are split as follows. The SRAMs are left
+out of the ratio. All figures are at the typical corner, and the SRAM figures
+rest on its typical-only view, so all are estimates. The placed netlist has
+no clock tree and no wires, which is why its figures are lower.
+
+========================== ======== ========== ======== ==========
+Power, mW, tt_025C_1v80    Placed   Placed     Routed   Routed
+                           idle     full load  idle     full load
+========================== ======== ========== ======== ==========
+Sequential                 3.100    41.600     3.110    42.700
+Combinational              0.212    13.200     0.972    23.700
+Clock network              0.021    5.450      2.900    24.600
+Standard cells             3.333    60.250     6.982    91.000
+SRAMs (not counted)        0.160    41.200     0.160    41.200
+========================== ======== ========== ======== ==========
+
+The windows came from the workload run of the bench on each netlist, which
+passed there (``BENCH PASS``): idle from 7,703 to 12,703 ns and full load from
+14,843 to 45,635 ns. Each window's activity was dumped by a run of its own
+that stops at the window's end, and every pin was annotated (275,657 placed,
+278,502 routed).
+
+3. Bad inputs
+=============
+
+Each check was seen to fail on its bad input, as listed below. The files
+named stand in ``tests/cases/checks/``.
+
+==================== ===================================================== ==================================================== ======
+Target               Bad input                                             Failure seen                                         Time
+==================== ===================================================== ==================================================== ======
+equiv-test           one NAND2 feeding a flip-flop made a NOR2             not equivalent after 95 s, the changed gate named    2 min
+                     (``changed_gate.py``)                                 as the suspect
+scan-sim-test        one scan input looped to its own flip-flop's output   chain 12 traced to 48 of 736 flip-flops, 64 of 64    5 s
+                     (``cut_chain.py``)                                    shifted bits unknown
+reset-sim-test       reset of the DBA queue's count removed                dba_valid unknown in 202 samples after the settle    1 s
+                     (``unreset_register.py``)                             time
+enable-check-test    four buffers before the RPT gate's enable, and a      5 gates, at most 3; 2 flip-flops in the enable       8 s
+                     second flip-flop ANDed into it (``enable_cone.py``)   cone
+clock-report-test    eight buffers after the RPT gate in the tree          core_clk skew 1.883, 1.011 and 0.678 ns              3 s
+                     database (``late_branch.tcl``)
+power-ratio-test     full-load activity taken for the idle window          idle 100.0% of full load                             6 s
+outline-check-test   flipped SRAM (the floorplan check's own bad input)    not run here, since it rebuilds the placement        -
+==================== ===================================================== ==================================================== ======
+
+4. Findings
+===========
+
+The first equivalence run gave no answer. It compared a placement of the
+earlier decoder RTL with the RTL that had changed since, and the checker
+used up its 540 s budget (exit 2, 473 s), so the target failed as it must.
+The placement rebuilt from the current RTL was proved in 14 s.
+
+The enable cones are formed by the placement's repair buffers, since each
+enable flip-flop also drives the register bank and the lane synchronizers.
+The first placement left three on PORT3's enable, at the limit. The rebuilt
+placement and the routed database have fewer, as shown below.
+
+=========== ============================== ============================== ==========
+Gate        First placement                Rebuilt placement              Routed
+=========== ============================== ============================== ==========
+PORT0       buf_2                          inv_2, inv_4                   bufbuf_16
+PORT1       none                           inv_2, inv_2                   none
+PORT2       inv_2, inv_4                   clkbuf_4                       none
+PORT3       clkbuf_4, inv_6, inv_8         inv_12, inv_4                  none
+DEC         inv_2, inv_2                   inv_6, inv_6                   buf_6
+RPT         none                           buf_2                          none
+=========== ============================== ============================== ==========
+
+Before the flow's tree existed, the clock report was first run on a scratch
+tree built in ``build/checks/`` with the tree builder's stock settings. That
+tree buffered the trunk ahead of the gates and missed 9 of 17 targets (core_clk
+insertion 7.059 ns and the PORT3 gate at 5.300 ns at the slow corner), which
+showed that the report catches a tree of the wrong shape. The flow's tree
+meets all targets. Its sink arrivals at the slow corner with estimated
+parasitics (2.609 to 2.881 ns, gates at 0.748 ns) equal those of the flow's
+own clock report.
+
+Idle power rose from 5.5% to 7.7% of full load between the placed and the
+routed netlist. The ungated trunk and the always-on branch now toggle at
+82.5 MHz in the idle window, and their clock buffers add 2.9 mW there.
+
+5. Open items
+=============
+
+design.json lists no bench files yet, so ``make power-ratio`` fails until
+they are listed. The runs above named the four bench files on the command
+line. The routed power run takes about nine minutes, most of it in dumping
+the activity of a netlist that holds the filler cells.
+
+The clock report reads the newest of ``build/brx/final.def``, the final
+database, the routed database and the tree database by default. The routed
+results above came from a copy of the routed database before the ECO and
+finishing steps, so they will be taken again on the final database.
+
+``check_floorplan_test`` was not run, because it rebuilds the placement that
+the flow was using at the time.

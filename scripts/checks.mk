@@ -1,0 +1,177 @@
+# ---------------------------------------------------------------------------
+# checks.mk  Project checks beside sign-off, and their bad inputs
+# ---------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECKS_DIR    := build/checks
+CHECK_NETLIST ?= build/brx/placed.v
+CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+.PHONY: checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
+        enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
+        outline-check outline-check-test
+
+checks: equiv scan-sim reset-sim enable-check clock-report power-ratio outline-check
+
+checks-test: equiv-test scan-sim-test reset-sim-test enable-check-test clock-report-test power-ratio-test \
+             outline-check-test
+
+# ---------------------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# ---------------------------------------------------------------------------
+EQUIV_NETLIST ?= $(CHECK_NETLIST)
+EQUIV_STAGES  ?= build/brx/synth/stages
+
+equiv:
+	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(RTL_FILES))
+
+equiv-test:
+	@mkdir -p $(CHECKS_DIR)/equiv_test
+	@python3 tests/cases/checks/changed_gate.py $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv_test/changed_gate.v
+	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(RTL_FILES)); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
+	echo "equiv-test: PASS, the changed gate is found"
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_REPORT  ?= $(ORFS_REPORTS)/scan_chains.rpt
+
+scan-sim:
+	@SIM_CHECK="$(call sim_check_command,scan_shift_tb)" \
+	bash scripts/scan_sim.sh $(SCAN_NETLIST) $(SCAN_REPORT) $(CHECKS_DIR)/scan
+
+scan-sim-test:
+	@mkdir -p $(CHECKS_DIR)/scan_test
+	@python3 tests/cases/checks/cut_chain.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_test/cut_chain.v
+	@SIM_CHECK="$(call sim_check_command,scan_shift_tb)" \
+	bash scripts/scan_sim.sh $(CHECKS_DIR)/scan_test/cut_chain.v $(SCAN_REPORT) $(CHECKS_DIR)/scan_test; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^scan_shift: FAIL' $(CHECKS_DIR)/scan_test/shift.log; then \
+	    echo "scan-sim-test: FAIL, the shift simulation passed the cut chain"; exit 1; fi; \
+	echo "scan-sim-test: PASS, the cut chain fails the shift simulation"
+
+# ---------------------------------------------------------------------------
+# Control outputs after reset, four states
+# ---------------------------------------------------------------------------
+# The RTL of design.json is always run, and a netlist too when RESET_NETLIST
+# is given.
+RESET_NETLIST ?=
+
+reset-sim:
+	@SIM_CHECK="$(call sim_check_command,reset_check_tb)" \
+	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset/rtl $(RTL_FILES)
+	@$(if $(RESET_NETLIST),SIM_CHECK="$(call sim_check_command,reset_check_tb)" \
+	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset/netlist $(RESET_NETLIST))
+
+reset-sim-test:
+	@mkdir -p $(CHECKS_DIR)/reset_test
+	@python3 tests/cases/checks/unreset_register.py rtl/brx_report_queue.v $(CHECKS_DIR)/reset_test/brx_report_queue.v count
+	@SIM_CHECK="$(call sim_check_command,reset_check_tb)" \
+	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset_test \
+	    $(patsubst rtl/brx_report_queue.v,$(CHECKS_DIR)/reset_test/brx_report_queue.v,$(RTL_FILES)); \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^reset_check: FAIL' $(CHECKS_DIR)/reset_test/reset.log; then \
+	    echo "reset-sim-test: FAIL, the register without reset was not seen"; exit 1; fi; \
+	echo "reset-sim-test: PASS, dba_valid stays unknown without the reset of the queue count"
+
+# ---------------------------------------------------------------------------
+# Regional and lane clock gate enables
+# ---------------------------------------------------------------------------
+ENABLE_NETLIST ?= $(CHECK_NETLIST)
+
+enable-check:
+	@mkdir -p $(CHECKS_DIR)/enable
+	@set -o pipefail; python3 scripts/check_enables.py $(ENABLE_NETLIST) | tee $(CHECKS_DIR)/enable/enable.log
+
+enable-check-test:
+	@mkdir -p $(CHECKS_DIR)/enable_test
+	@for kind in gates flop; do \
+	    python3 tests/cases/checks/enable_cone.py $(ENABLE_NETLIST) $(CHECKS_DIR)/enable_test/$$kind.v $$kind || exit 1; \
+	    if python3 scripts/check_enables.py $(CHECKS_DIR)/enable_test/$$kind.v > $(CHECKS_DIR)/enable_test/$$kind.log; then \
+	        echo "enable-check-test: FAIL, the $$kind bad input passed"; exit 1; fi; \
+	    grep -E 'FAIL|at most 3$$|flip-flops in' $(CHECKS_DIR)/enable_test/$$kind.log | grep -v PASS; \
+	done; \
+	echo "enable-check-test: PASS, both bad enable cones fail"
+
+# ---------------------------------------------------------------------------
+# Clock latency and skew
+# ---------------------------------------------------------------------------
+# The latest layout database with a clock tree, unless CLOCK_DB is given.
+# Parasitics are estimated from placement unless CLOCK_SPEF is given.
+CLOCK_DB   ?= $(firstword $(wildcard build/brx/final.def $(ORFS_RESULTS)/../eco/6_final.odb \
+                                     $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/4_cts.odb))
+CLOCK_SPEF ?=
+
+define clock_corners
+@test -n "$(1)" || (echo "clock-report: FAIL, no layout database with a clock tree yet"; exit 1)
+@mkdir -p $(2)
+@for corner in $(CHECK_CORNERS); do \
+    CLOCK_DB=$(1) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_OUT=$(2)/$$corner.tsv \
+    $(call pnr_check_command,scripts/clock_report.tcl) > $(2)/$$corner.log 2>&1 \
+        || { tail -5 $(2)/$$corner.log; echo "clock-report: FAIL, no report at $$corner"; exit 1; }; \
+    grep '^clock_report:' $(2)/$$corner.log; \
+done
+endef
+
+clock-report:
+	$(call clock_corners,$(CLOCK_DB),$(CHECKS_DIR)/clock)
+	@set -o pipefail; python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(corner).tsv) \
+	    | tee $(CHECKS_DIR)/clock/clock_report.txt
+
+clock-report-test:
+	@test -n "$(CLOCK_DB)" || (echo "clock-report-test: FAIL, no layout database with a clock tree yet"; exit 1)
+	@mkdir -p $(CHECKS_DIR)/clock_test
+	@CLOCK_DB=$(CLOCK_DB) LATE_DEF=$(CHECKS_DIR)/clock_test/late_branch.def \
+	$(call pnr_check_command,tests/cases/checks/late_branch.tcl) > $(CHECKS_DIR)/clock_test/late_branch.log 2>&1 \
+	    || { tail -5 $(CHECKS_DIR)/clock_test/late_branch.log; exit 1; }
+	$(call clock_corners,$(CHECKS_DIR)/clock_test/late_branch.def,$(CHECKS_DIR)/clock_test)
+	@python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_test/$(corner).tsv) \
+	    > $(CHECKS_DIR)/clock_test/clock_report.txt; \
+	status=$$?; \
+	grep -E '^(target|core_clk skew)' $(CHECKS_DIR)/clock_test/clock_report.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^core_clk skew .*FAIL$$' $(CHECKS_DIR)/clock_test/clock_report.txt; then \
+	    echo "clock-report-test: FAIL, the late region passed the skew target"; exit 1; fi; \
+	echo "clock-report-test: PASS, the late region fails the core_clk skew target"
+
+# ---------------------------------------------------------------------------
+# Idle against full-load power
+# ---------------------------------------------------------------------------
+POWER_NETLIST ?= $(CHECK_NETLIST)
+POWER_SPEF    ?=
+BENCH_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+POWER_DIR     := $(CHECKS_DIR)/power
+
+power-ratio:
+	@SIM_BUILD="$(call sim_build_command,power_run_tb,$(POWER_DIR)/model)" \
+	SIM_BINARY=$(call sim_binary,power_run_tb,$(POWER_DIR)/model) SIM_RUN_FLAGS=$(SIM_RUN_FLAGS) \
+	PNR_CHECK="$(call pnr_check_command)" POWER_SPEF=$(POWER_SPEF) \
+	bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_DIR) $(BENCH_FILES)
+
+# The full-load activity stands in for the idle window, so idle equals full load.
+power-ratio-test:
+	@test -f $(POWER_DIR)/full_window.saif || (echo "power-ratio-test: FAIL, run power-ratio first"; exit 1)
+	@mkdir -p $(CHECKS_DIR)/power_test
+	@for name in idle full; do \
+	    POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR)/full_window.saif \
+	    POWER_SCOPE=power_run_tb/bench/dut POWER_OUT=$(CHECKS_DIR)/power_test/$${name}_power.json \
+	    $(call pnr_check_command,scripts/power_report.tcl) > $(CHECKS_DIR)/power_test/$${name}_power.log 2>&1 || exit 1; \
+	done
+	@python3 scripts/power_summary.py $(foreach name,idle full,$(CHECKS_DIR)/power_test/$(name)_power.json \
+	    $(CHECKS_DIR)/power_test/$(name)_power.log) > $(CHECKS_DIR)/power_test/summary.txt; \
+	status=$$?; \
+	tail -2 $(CHECKS_DIR)/power_test/summary.txt; \
+	if [ $$status -eq 0 ]; then echo "power-ratio-test: FAIL, equal windows passed"; exit 1; fi; \
+	echo "power-ratio-test: PASS, idle equal to full load fails"
+
+# ---------------------------------------------------------------------------
+# Starting utilization and aspect ratio
+# ---------------------------------------------------------------------------
+# The floorplan check already holds both targets, with its own bad input.
+outline-check: check_floorplan
+
+outline-check-test: check_floorplan_test

@@ -1,0 +1,206 @@
+# ---------------------------------------------------------------------------
+# clock_report.tcl  Clock latency and skew by region at one corner
+# ---------------------------------------------------------------------------
+# Run by the layout tool with CLOCK_DB (.odb or .def), CLOCK_CORNER and
+# CLOCK_OUT set, and CLOCK_SPEF where extracted parasitics exist.
+
+set database $::env(CLOCK_DB)
+set corner   $::env(CLOCK_CORNER)
+set out_file $::env(CLOCK_OUT)
+set spef     [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set kit      $::env(PDK_ROOT)/sky130A/libs.ref
+set sram     sky130_sram_2kbyte_1rw1r_32x512_8
+
+# ---------------------------------------------------------------------------
+# Design at the corner
+# ---------------------------------------------------------------------------
+# The SRAM has a typical view only, and only its clock pin load counts here.
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $kit/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+
+if {[file extension $database] eq ".odb"} {
+    read_db $database
+} else {
+    read_lef $platform/lef/sky130_fd_sc_hd.tlef
+    read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
+    read_lef $kit/sky130_sram_macros/lef/$sram.lef
+    read_def $database
+}
+
+read_sdc constraints/brx_func.sdc
+set_propagated_clock [all_clocks]
+
+# Latency and skew are reported without the on-chip variation derates.
+unset_timing_derate
+
+set block [ord::get_db_block]
+
+# Routed wires are extracted with the kit's rules for the corner, and placed
+# ones estimated, unless an extraction is given.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+set rules [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "read from [file tail $spef]"
+} elseif {$routed} {
+    set spef [file rootname $out_file].spef
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.[dict get $rules $corner].calibre
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted with the [dict get $rules $corner] rules"
+} else {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+}
+
+# ---------------------------------------------------------------------------
+# Clock network walk
+# ---------------------------------------------------------------------------
+# Every clock port is followed forward through buffers, inverters and clock
+# gates. A sink is any other pin the clock reaches, and its region is the
+# last clock gate passed, or the port itself for the ungated branch.
+set pass_through {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|clkinv|clkinvlp|inv|dlygate4sd\d+|dlymetal6s\d+s)_\d+$}
+set clock_gate   {^sky130_fd_sc_hd__sdlclkp_\d+$}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc walk {net clock region} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[regexp $::clock_gate $master]} {
+            if {$pin ne "CLK"} continue
+            dict set ::gates [$inst getName] [list $clock [$inst getName]/CLK]
+            set next [output_net $inst]
+            if {$next ne "NULL"} { walk $next $clock [$inst getName] }
+        } elseif {[regexp $::pass_through $master]} {
+            set next [output_net $inst]
+            if {$next ne "NULL"} { walk $next $clock $region }
+        } else {
+            dict lappend ::sinks $clock [list [$inst getName]/$pin $region]
+        }
+    }
+}
+
+set gates {}
+set sinks {}
+foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk} {
+    set port [$block findBTerm $clock]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        error "clock_report: no clock port $clock"
+    }
+    walk [$port getNet] $clock $clock
+}
+
+# ---------------------------------------------------------------------------
+# Enable flip-flops
+# ---------------------------------------------------------------------------
+# The flip-flop behind each gate's enable stands at the root by design and
+# is left out of the skew.
+proc enable_flops {gate_name} {
+    set found {}
+    set nets [list [[[$::block findInst $gate_name] findITerm GATE] getNet]]
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                if {[$inst findITerm CLK] ne "NULL" && ![regexp $::clock_gate [[$inst getMaster] getName]]} {
+                    lappend found [$inst getName]
+                    continue
+                }
+                foreach input [$inst getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        lappend next [$input getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+set excluded {}
+dict for {gate info} $gates {
+    foreach flop [enable_flops $gate] {
+        dict set excluded $flop/CLK $gate
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Arrivals
+# ---------------------------------------------------------------------------
+proc arrival {pin_name} {
+    set pin [get_pins $pin_name]
+    set value [get_property $pin arrival_max_rise]
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+        error "clock_report: no clock arrival at $pin_name"
+    }
+    return $value
+}
+
+set rows {}
+proc row {item value} {
+    lappend ::rows [format "%s\t%s\t%.4f" $::corner $item $value]
+}
+
+proc spread {values} {
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
+dict for {clock clock_sinks} $sinks {
+    set all {}
+    set balanced {}
+    set by_region {}
+    foreach sink $clock_sinks {
+        lassign $sink pin region
+        set value [arrival $pin]
+        lappend all $value
+        if {![dict exists $excluded $pin]} {
+            lappend balanced $value
+            dict lappend by_region $region $value
+        }
+    }
+    lassign [spread $all] - latest
+    lassign [spread $balanced] earliest balanced_latest
+    row $clock/insertion $latest
+    row $clock/skew [expr {$balanced_latest - $earliest}]
+    row $clock/sinks [llength $all]
+    dict for {region values} $by_region {
+        lassign [spread $values] low high
+        set name [expr {$region eq $clock ? "ungated" : [lindex [split $region .] end-1]}]
+        row $clock/$name/min $low
+        row $clock/$name/max $high
+        row $clock/$name/sinks [llength $values]
+    }
+}
+
+dict for {gate info} $gates {
+    lassign $info clock pin
+    row $clock/[lindex [split $gate .] end-1]/gate [arrival $pin]
+}
+
+set channel [open $out_file w]
+puts $channel [join $rows \n]
+close $channel
+puts "clock_report: $corner, $database, parasitics $parasitics, [dict size $gates] clock gates,\
+[dict size $excluded] enable flip-flops left out of the skew, written to $out_file"

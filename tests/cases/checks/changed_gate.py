@@ -1,0 +1,27 @@
+# ---------------------------------------------------------------------------
+# changed_gate.py  Netlist copy with one NAND2 turned into a NOR2
+# ---------------------------------------------------------------------------
+# python3 tests/cases/checks/changed_gate.py IN.v OUT.v
+
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "scripts"))
+import netlist
+
+source, target = sys.argv[1:3]
+design = netlist.Netlist(source)
+drivers, loads = design.connectivity(netlist.pin_directions())
+
+# The first NAND2 that feeds a flip-flop's data pin, so the change is seen
+# at the next clock edge.
+for instance in design.instances:
+    if instance.cell != "sky130_fd_sc_hd__nand2_1":
+        continue
+    output = instance.pins.get("Y")
+    if any(pin == "D" and load != "PORT" and "__sdf" in load.cell for load, pin in loads.get(output, [])):
+        instance.cell = "sky130_fd_sc_hd__nor2_1"
+        design.write(target)
+        print(f"changed_gate: {netlist.plain(instance.name)} is now a NOR2 in {target}")
+        sys.exit(0)
+sys.exit("changed_gate: no NAND2 feeds a flip-flop")
