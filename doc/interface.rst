@@ -164,7 +164,7 @@ below. Each abort counts in ABORTS of its port.
 * The frame ends with fewer than 8 data bytes.
 
 A frame for which the port's codeword buffer has no room is dropped whole and
-counts in OVERFLOWS. The buffer holds 4 KB for each port (section 9 of the
+counts in OVERFLOWS. The buffer holds 4 KB for each port (section 4.1 of the
 Specification derives the space that each frame takes).
 
 3. MAC stream
