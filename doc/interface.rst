@@ -74,7 +74,8 @@ Alignment and running disparity are lost when rx{p}_sd is low. A code group
 is errored when it is not in the 8b/10b table for the current running
 disparity, and the value of its byte is not defined. The running disparity
 then follows the received code group. On alignment the running disparity is
-taken from the polarity of the comma. A code group is received correctly when
+taken from the polarity of the comma. A code group that is not complete when
+rx{p}_sd falls is not received. A code group is received correctly when
 it decodes without error, under the current running disparity, as the
 expected code group.
 
@@ -193,11 +194,15 @@ different ports leave in the order in which their last code group reached the
 core, and frames of several ports completed in the same core cycle leave in
 ascending port order. Since the lanes are asynchronous to the core, the order
 of two frames of different ports that end within 200 ns of each other is
-free.
+free. When more than 168 complete frames wait in the four buffers, which only
+frames of fewer than 71 data bytes allow, a frame that completes meanwhile
+keeps its place within its port but may leave after later frames of
+lower-numbered ports.
 
 mac_ready may stay low for any time. Frames then wait in the codeword buffers,
 and a frame that finds its buffer full is dropped (section 2.4). No frame is
-ever cut short on the MAC stream.
+ever cut short on the MAC stream, except by core_rst_n, which ends a frame in
+progress without mac_eof.
 
 4. REPORT processing
 ====================
@@ -285,8 +290,8 @@ The register port works on reg_clk. The host raises reg_req with reg_write,
 reg_addr and reg_wdata, and holds all four until the cycle in which reg_ack is
 high. That cycle completes the access, and for a read reg_rdata holds the
 data (it is 0 for a write). reg_ack is high for one cycle for each request.
-A new request may start in the next cycle. A request normally completes
-within 16 reg_clk cycles. An access to the ranging table can take longer: it
+A new request may start in the next cycle. Outside the ranging table, every
+request completes within 16 reg_clk cycles. An access to the ranging table can take longer: it
 waits for the table's initialisation (section 7) and for a REPORT update in
 progress.
 
@@ -322,7 +327,8 @@ STATUS holds the initialisation flag in bit 0 (1 while the ranging table is
 being cleared), rx0_sd to rx3_sd as seen by the core in bits 4:1, and the
 clock enables of regions PORT0 to PORT3, DEC and RPT in bits 10:5.
 
-Every counter is 16 bits wide, reads 0 in bits 31:16, stops at 0xFFFF and is
+Bits 31:16 of RTT_MAX and DRIFT_LIMIT read 0 and ignore writes. Every counter
+is 16 bits wide, reads 0 in bits 31:16, stops at 0xFFFF and is
 cleared by any write (type RC). When a write clears a counter in the same
 cycle as an event, the event is lost. The port counters are listed below.
 

@@ -124,7 +124,8 @@ after. The minimum FEC frame (d = 71) takes 12 beats, the maximum (d = 1673)
 
 The header's ram_a word holds the data length d in bits 10:0, the FEC flag in
 bit 11, the codeword count in bits 14:12 (0 for a non-FEC frame) and the code error flag (any errored
-code group in the frame's data or parity) in bit 15. The writer writes the
+code group in the frame's data or parity) in bit 15. Bits 31:16 are 0. The
+decoder does not read the codeword count of a non-FEC frame. The writer writes the
 header last, when the frame is complete, and writes only whole beats to both
 SRAMs at one address.
 
@@ -158,7 +159,8 @@ after the falling edge of its clock and is captured at the dout1 pins by the
 wrapper's own flip-flops on the next rising edge, on the clock branch of that
 port. A read therefore returns its beat two cycles after the address is
 given. The release pointer moves to the end of a frame when the output stage
-releases it.
+releases it, one cycle after the frame's last beat has been transferred on the
+MAC stream.
 
 5. Decoder
 ==========
@@ -176,8 +178,16 @@ Stage               Work for a codeword            Cycles (n = m + 16 bytes)
 Syndrome            16 syndromes, 8 bytes a cycle  ceil(m / 8) + 2 + 1
 Key equation        Inversionless Berlekamp-Massey 16, back to back
 Chien and Forney    8 positions a cycle            ceil(n / 8) + 2
-Output              Second read, correction        ceil(m / 8) + 1
+Output              Second read, correction        ceil(m / 8), 1 more a frame
 =================== ============================== ==============================
+
+The scheduler keeps the completion order in a queue of 168 port numbers,
+enough for 42 minimum frames in each buffer, and fills it from one count of
+completed frames for each port. It reads each frame's header beat at the
+port's next-frame pointer, which is beat 0 after reset and moves on by the
+frame's size, and passes the frame's description to the output stage through
+a queue of six frames. The scheduler's reads, header or syndrome, have
+priority on port 1, and the output stage reads in any other cycle.
 
 A codeword whose syndromes are all zero passes the key equation and Chien
 stages in one cycle each. Non-FEC frames are not read for syndromes at all,
