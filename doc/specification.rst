@@ -12,7 +12,11 @@ parnaiba-brx: Design Specification
 parnaiba-brx is a four-port 1G-EPON upstream burst receiver with RS(255,239)
 forward error correction. An OLT line card carries four instances, one for
 each quad of PON ports. The block is one flat level, ``brx``, in sky130hd at
-82.5 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros.
+82.5 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 60,000
+standard cells. The Chien and Forney stage evaluates P = 8 positions a cycle,
+the smallest value that the requirements accept. The first synthesis gave
+60,142 cells at P = 8, so the planned size of 38,000 cells is corrected to
+60,000 here, and nothing was cut or added to reach either figure.
 
 Data flows from west to east. Four lane front ends on the west edge align and
 decode the SerDes lanes and pass bytes through asynchronous FIFOs to four
@@ -26,8 +30,8 @@ is built.
 2. Units
 ========
 
-The units are listed below with their clocks. Cell counts are those of the
-first synthesis (runs/ holds the record).
+The units are listed below with their clocks. The record of the first
+synthesis in runs/ gives the cells of each.
 
 ==================== ====== ============================ =====================================================
 Unit                 Copies Clock, region                Module
