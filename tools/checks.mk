@@ -31,3 +31,13 @@ sim_build_command = $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-
 # $(call sim_binary,TOP,DIR)
 sim_binary    = $(2)/V$(1)
 SIM_RUN_FLAGS = +verilator+rand+reset+2
+
+# ---------------------------------------------------------------------------
+# Tools present
+# ---------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(OPENROAD_EXE) $(SIM_TOOL) $(EQUIV_TOOL); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "synthesis, layout, simulation and equivalence tools present"
