@@ -9,7 +9,7 @@ THREADS ?= 8
 include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: all test function model-test cases equiv tools-check clean
+.PHONY: all test function model-test cases clean
 
 all: place
 

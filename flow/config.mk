@@ -70,3 +70,37 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/check_placed.tcl
 export PLACE_DENSITY                 = 0.50
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 0
+
+# ---------------------------------------------------------------------------
+# Placement repair
+# ---------------------------------------------------------------------------
+# Clock gates, their enables and the SRAM read capture are placed before
+# repair, so that repair sizes their nets as they will stand.
+export PRE_RESIZE_TCL       = $(FLOW_DIR)/clock_root.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tie_padding.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# The trunk and the root are built by PRE_CTS_TCL. Timing is repaired in
+# POST_CTS_TCL, once the functional constraints are read on the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export CTS_ARGS               = -max_skew 0.3 -apply_ndr root_only
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN     = 0.10
+export HOLD_SLACK_MARGIN      = 0.10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/antenna_repair.tcl
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL with a ratio margin instead.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------------------
+# Metal fill
+# ---------------------------------------------------------------------------
+export USE_FILL = 1

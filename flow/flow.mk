@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# flow.mk  Synthesis and layout targets through global placement
+# flow.mk  Synthesis, layout, hand-off views and pictures
 # ---------------------------------------------------------------------------
 
 FLOW_CONFIG := $(abspath flow/config.mk)
@@ -36,8 +36,15 @@ content_key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 SYNTH_KEY     := $(call content_key,$(SOURCES) $(RTL_FILES) $(MODE_SDC) $(SYNTHESIS_SCRIPT) flow/sram_views.tcl tools/tools.mk,$(SYNTH_VERSION) $(RTL_INCS))
 FLOORPLAN_KEY := $(call content_key,flow/flow.mk flow/config.mk flow/flow_constraints.tcl flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl,$(PNR_VERSION) $(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,flow/first_place.tcl flow/scan_stitch.tcl flow/io_pins.tcl flow/check_placed.tcl flow/write_def.tcl,$(FLOORPLAN_KEY))
+RESIZE_KEY    := $(call content_key,flow/clock_root.tcl flow/tie_padding.tcl,$(PLACE_KEY))
+CTS_KEY       := $(call content_key,flow/clock_trunk.tcl flow/post_cts.tcl flow/flow_constraints.tcl flow/clock_figures.tcl flow/clock_report.tcl,$(RESIZE_KEY))
+ROUTE_KEY     := $(call content_key,flow/route_setup.tcl flow/antenna_repair.tcl,$(CTS_KEY))
+ECO_KEY       := $(call content_key,eco/eco_timing.tcl $(MODE_SDC),$(ROUTE_KEY))
+FINAL_KEY     := $(call content_key,flow/stream_tech.tcl,$(ECO_KEY))
+HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.tcl $(MODE_SDC),$(FINAL_KEY))
 
 .PHONY: synth floorplan place early check_floorplan check_floorplan_test
+.PHONY: resize cts route eco final handoff pictures
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -91,3 +98,119 @@ check_floorplan: place
 
 check_floorplan_test: place
 	$(call pnr_command,tests/cases/check_floorplan_flipped_macro.tcl)
+
+# ---------------------------------------------------------------------------
+# Placement repair: gates and read capture placed, repair, legalization
+# ---------------------------------------------------------------------------
+resize: $(STAMP_DIR)/resize.$(RESIZE_KEY)
+
+$(STAMP_DIR)/resize.$(RESIZE_KEY): $(STAMP_DIR)/place.$(PLACE_KEY)
+	rm -f $(STAMP_DIR)/resize.*
+	$(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Clock trees and timing repair on them
+# ---------------------------------------------------------------------------
+cts: $(STAMP_DIR)/cts.$(CTS_KEY)
+
+$(STAMP_DIR)/cts.$(CTS_KEY): $(STAMP_DIR)/resize.$(RESIZE_KEY)
+	rm -f $(STAMP_DIR)/cts.*
+	mkdir -p $(FLOW_BUILD)/reports
+	$(ORFS_MAKE) do-4_1_cts do-4_cts
+	FLOW_DB=$(ORFS_RESULTS)/4_cts.odb FLOW_SDC=$(ORFS_RESULTS)/4_cts.sdc CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_cts.rpt \
+	    $(call pnr_command,flow/clock_figures.tcl) > $(FLOW_BUILD)/clock_cts.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Global route, antenna repair, detailed route and filler cells
+# ---------------------------------------------------------------------------
+route: $(STAMP_DIR)/route.$(ROUTE_KEY)
+
+$(STAMP_DIR)/route.$(ROUTE_KEY): $(STAMP_DIR)/cts.$(CTS_KEY)
+	rm -f $(STAMP_DIR)/route.*
+	$(ORFS_MAKE) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# ---------------------------------------------------------------------------
+# ECO on the routed database
+# ---------------------------------------------------------------------------
+# The ECO writes its database into a flow variant of its own, from which the
+# finishing steps below start.
+ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+
+eco: $(STAMP_DIR)/eco.$(ECO_KEY)
+
+$(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
+	rm -f $(STAMP_DIR)/eco.* $(FLOW_BUILD)/reports/eco.rpt
+	mkdir -p $(ECO_RESULTS) $(FLOW_BUILD)/reports
+	ECO_MODE=func ECO_INPUT=$(ORFS_RESULTS)/5_route.odb ECO_OUTPUT=$(ECO_RESULTS)/5_route_func.odb \
+	    ECO_REPORT=$(FLOW_BUILD)/reports/eco.rpt \
+	    $(call pnr_command,eco/eco_timing.tcl) > $(FLOW_BUILD)/eco_func.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_func.log; exit 1)
+	ECO_MODE=shift ECO_INPUT=$(ECO_RESULTS)/5_route_func.odb ECO_OUTPUT=$(ECO_RESULTS)/5_route.odb \
+	    ECO_REPORT=$(FLOW_BUILD)/reports/eco.rpt \
+	    $(call pnr_command,eco/eco_timing.tcl) > $(FLOW_BUILD)/eco_shift.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_shift.log; exit 1)
+	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Metal fill, final database, GDS and the sign-off DEF
+# ---------------------------------------------------------------------------
+STREAM_TECH := $(FLOW_BUILD)/views/sky130hd.lyt
+
+final: $(STAMP_DIR)/final.$(FINAL_KEY)
+
+$(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
+	rm -f $(STAMP_DIR)/final.*
+	mkdir -p $(FLOW_BUILD)/reports
+	tclsh flow/stream_tech.tcl $(STREAM_TECH)
+	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_MAKE) FLOW_VARIANT=eco KLAYOUT_TECH_FILE=$(abspath $(STREAM_TECH)) do-gds
+	cp $(ECO_RESULTS)/6_final.def $(FLOW_BUILD)/final.def
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(ECO_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_final.rpt \
+	    $(call pnr_command,flow/clock_figures.tcl) > $(FLOW_BUILD)/clock_final.log
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Each corner's timing view and extraction is written in a session of its
+# own, so that no other corner's data leaks into it.
+HANDOFF_DIR     := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(STAMP_DIR)/handoff.$(HANDOFF_KEY)
+
+$(STAMP_DIR)/handoff.$(HANDOFF_KEY): $(STAMP_DIR)/final.$(FINAL_KEY)
+	rm -f $(STAMP_DIR)/handoff.*
+	rm -rf $(HANDOFF_DIR) $(FLOW_BUILD)/handoff_work
+	mkdir -p $(HANDOFF_DIR) $(FLOW_BUILD)/handoff_work
+	cp $(FLOW_BUILD)/final.gds $(HANDOFF_DIR)/brx.gds
+	cp $(FLOW_BUILD)/final.v $(HANDOFF_DIR)/brx.v
+	$(foreach mode,func shift,FLOW_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$(mode) \
+	    HANDOFF_WORK=$(FLOW_BUILD)/handoff_work \
+	    $(call pnr_command,flow/handoff_views.tcl) > $(FLOW_BUILD)/handoff_work/$(mode).log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/handoff_work/$(mode).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),FLOW_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(corner) \
+	    HANDOFF_WORK=$(FLOW_BUILD)/handoff_work \
+	    $(call pnr_command,flow/handoff_corner.tcl) > $(FLOW_BUILD)/handoff_work/$(corner).log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/handoff_work/$(corner).log; exit 1; };)
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Pictures of the placed and the routed layout
+# ---------------------------------------------------------------------------
+# The layout tool draws no pictures, so OpenROAD's own viewer renders them
+# from the DEF copies, off screen.
+picture_command = QT_QPA_PLATFORM=offscreen openroad -gui -no_init -threads $(NUM_CORES) $(1)
+
+pictures: $(STAMP_DIR)/final.$(FINAL_KEY)
+	mkdir -p $(FLOW_BUILD)/pictures
+	LAYOUT_DEF=$(abspath $(FLOW_BUILD)/placed.def) LAYOUT_IMAGE=$(abspath $(FLOW_BUILD)/pictures/placed_full.png) \
+	    $(call picture_command,flow/layout_picture.tcl) > $(FLOW_BUILD)/pictures/placed.log 2>&1
+	convert $(FLOW_BUILD)/pictures/placed_full.png -resize 1200x $(FLOW_BUILD)/pictures/brx_placed.png
+	LAYOUT_DEF=$(abspath $(FLOW_BUILD)/final.def) LAYOUT_IMAGE=$(abspath $(FLOW_BUILD)/pictures/routed_full.png) \
+	    $(call picture_command,flow/layout_picture.tcl) > $(FLOW_BUILD)/pictures/routed.log 2>&1
+	convert $(FLOW_BUILD)/pictures/routed_full.png -resize 1200x $(FLOW_BUILD)/pictures/brx_routed.png

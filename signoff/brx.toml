@@ -22,6 +22,292 @@ name = "shift"
 sdc = ["constraints/brx_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Supplies
+# ---------------------------------------------------------------------------
+# Written by flow/power_sources.tcl from the final database: both ends of
+# every met5 strap, on the west and east core edges. Run it again when the
+# die changes.
+[power]
+sources.VDD = [
+    ["met5", 10.62, 38.08],
+    ["met5", 10.62, 65.28],
+    ["met5", 10.62, 92.48],
+    ["met5", 10.62, 119.68],
+    ["met5", 10.62, 146.88],
+    ["met5", 10.62, 174.08],
+    ["met5", 10.62, 201.28],
+    ["met5", 10.62, 228.48],
+    ["met5", 10.62, 255.68],
+    ["met5", 10.62, 282.88],
+    ["met5", 10.62, 310.08],
+    ["met5", 10.62, 337.28],
+    ["met5", 10.62, 364.48],
+    ["met5", 10.62, 391.68],
+    ["met5", 10.62, 418.88],
+    ["met5", 10.62, 446.08],
+    ["met5", 10.62, 473.28],
+    ["met5", 10.62, 500.48],
+    ["met5", 10.62, 527.68],
+    ["met5", 10.62, 554.88],
+    ["met5", 10.62, 582.08],
+    ["met5", 10.62, 609.28],
+    ["met5", 10.62, 636.48],
+    ["met5", 10.62, 663.68],
+    ["met5", 10.62, 690.88],
+    ["met5", 10.62, 718.08],
+    ["met5", 10.62, 745.28],
+    ["met5", 10.62, 772.48],
+    ["met5", 10.62, 799.68],
+    ["met5", 10.62, 826.88],
+    ["met5", 10.62, 854.08],
+    ["met5", 10.62, 881.28],
+    ["met5", 10.62, 908.48],
+    ["met5", 10.62, 935.68],
+    ["met5", 10.62, 962.88],
+    ["met5", 10.62, 990.08],
+    ["met5", 10.62, 1017.28],
+    ["met5", 10.62, 1044.48],
+    ["met5", 10.62, 1071.68],
+    ["met5", 10.62, 1098.88],
+    ["met5", 10.62, 1126.08],
+    ["met5", 10.62, 1153.28],
+    ["met5", 10.62, 1180.48],
+    ["met5", 10.62, 1207.68],
+    ["met5", 10.62, 1234.88],
+    ["met5", 10.62, 1262.08],
+    ["met5", 10.62, 1289.28],
+    ["met5", 10.62, 1316.48],
+    ["met5", 10.62, 1343.68],
+    ["met5", 10.62, 1370.88],
+    ["met5", 10.62, 1398.08],
+    ["met5", 10.62, 1425.28],
+    ["met5", 10.62, 1452.48],
+    ["met5", 10.62, 1479.68],
+    ["met5", 10.62, 1506.88],
+    ["met5", 10.62, 1534.08],
+    ["met5", 10.62, 1561.28],
+    ["met5", 10.62, 1588.48],
+    ["met5", 10.62, 1615.68],
+    ["met5", 10.62, 1642.88],
+    ["met5", 10.62, 1670.08],
+    ["met5", 10.62, 1697.28],
+    ["met5", 10.62, 1724.48],
+    ["met5", 10.62, 1751.68],
+    ["met5", 10.62, 1778.88],
+    ["met5", 10.62, 1806.08],
+    ["met5", 10.62, 1833.28],
+    ["met5", 10.62, 1860.48],
+    ["met5", 3740.68, 38.08],
+    ["met5", 3740.68, 65.28],
+    ["met5", 3740.68, 92.48],
+    ["met5", 3740.68, 119.68],
+    ["met5", 3740.68, 146.88],
+    ["met5", 3740.68, 174.08],
+    ["met5", 3740.68, 201.28],
+    ["met5", 3740.68, 228.48],
+    ["met5", 3740.68, 255.68],
+    ["met5", 3740.68, 282.88],
+    ["met5", 3740.68, 310.08],
+    ["met5", 3740.68, 337.28],
+    ["met5", 3740.68, 364.48],
+    ["met5", 3740.68, 391.68],
+    ["met5", 3740.68, 418.88],
+    ["met5", 3740.68, 446.08],
+    ["met5", 3740.68, 473.28],
+    ["met5", 3740.68, 500.48],
+    ["met5", 3740.68, 527.68],
+    ["met5", 3740.68, 554.88],
+    ["met5", 3740.68, 582.08],
+    ["met5", 3740.68, 609.28],
+    ["met5", 3740.68, 636.48],
+    ["met5", 3740.68, 663.68],
+    ["met5", 3740.68, 690.88],
+    ["met5", 3740.68, 718.08],
+    ["met5", 3740.68, 745.28],
+    ["met5", 3740.68, 772.48],
+    ["met5", 3740.68, 799.68],
+    ["met5", 3740.68, 826.88],
+    ["met5", 3740.68, 854.08],
+    ["met5", 3740.68, 881.28],
+    ["met5", 3740.68, 908.48],
+    ["met5", 3740.68, 935.68],
+    ["met5", 3740.68, 962.88],
+    ["met5", 3740.68, 990.08],
+    ["met5", 3740.68, 1017.28],
+    ["met5", 3740.68, 1044.48],
+    ["met5", 3740.68, 1071.68],
+    ["met5", 3740.68, 1098.88],
+    ["met5", 3740.68, 1126.08],
+    ["met5", 3740.68, 1153.28],
+    ["met5", 3740.68, 1180.48],
+    ["met5", 3740.68, 1207.68],
+    ["met5", 3740.68, 1234.88],
+    ["met5", 3740.68, 1262.08],
+    ["met5", 3740.68, 1289.28],
+    ["met5", 3740.68, 1316.48],
+    ["met5", 3740.68, 1343.68],
+    ["met5", 3740.68, 1370.88],
+    ["met5", 3740.68, 1398.08],
+    ["met5", 3740.68, 1425.28],
+    ["met5", 3740.68, 1452.48],
+    ["met5", 3740.68, 1479.68],
+    ["met5", 3740.68, 1506.88],
+    ["met5", 3740.68, 1534.08],
+    ["met5", 3740.68, 1561.28],
+    ["met5", 3740.68, 1588.48],
+    ["met5", 3740.68, 1615.68],
+    ["met5", 3740.68, 1642.88],
+    ["met5", 3740.68, 1670.08],
+    ["met5", 3740.68, 1697.28],
+    ["met5", 3740.68, 1724.48],
+    ["met5", 3740.68, 1751.68],
+    ["met5", 3740.68, 1778.88],
+    ["met5", 3740.68, 1806.08],
+    ["met5", 3740.68, 1833.28],
+    ["met5", 3740.68, 1860.48],
+]
+sources.VSS = [
+    ["met5", 10.62, 24.48],
+    ["met5", 10.62, 51.68],
+    ["met5", 10.62, 78.88],
+    ["met5", 10.62, 106.08],
+    ["met5", 10.62, 133.28],
+    ["met5", 10.62, 160.48],
+    ["met5", 10.62, 187.68],
+    ["met5", 10.62, 214.88],
+    ["met5", 10.62, 242.08],
+    ["met5", 10.62, 269.28],
+    ["met5", 10.62, 296.48],
+    ["met5", 10.62, 323.68],
+    ["met5", 10.62, 350.88],
+    ["met5", 10.62, 378.08],
+    ["met5", 10.62, 405.28],
+    ["met5", 10.62, 432.48],
+    ["met5", 10.62, 459.68],
+    ["met5", 10.62, 486.88],
+    ["met5", 10.62, 514.08],
+    ["met5", 10.62, 541.28],
+    ["met5", 10.62, 568.48],
+    ["met5", 10.62, 595.68],
+    ["met5", 10.62, 622.88],
+    ["met5", 10.62, 650.08],
+    ["met5", 10.62, 677.28],
+    ["met5", 10.62, 704.48],
+    ["met5", 10.62, 731.68],
+    ["met5", 10.62, 758.88],
+    ["met5", 10.62, 786.08],
+    ["met5", 10.62, 813.28],
+    ["met5", 10.62, 840.48],
+    ["met5", 10.62, 867.68],
+    ["met5", 10.62, 894.88],
+    ["met5", 10.62, 922.08],
+    ["met5", 10.62, 949.28],
+    ["met5", 10.62, 976.48],
+    ["met5", 10.62, 1003.68],
+    ["met5", 10.62, 1030.88],
+    ["met5", 10.62, 1058.08],
+    ["met5", 10.62, 1085.28],
+    ["met5", 10.62, 1112.48],
+    ["met5", 10.62, 1139.68],
+    ["met5", 10.62, 1166.88],
+    ["met5", 10.62, 1194.08],
+    ["met5", 10.62, 1221.28],
+    ["met5", 10.62, 1248.48],
+    ["met5", 10.62, 1275.68],
+    ["met5", 10.62, 1302.88],
+    ["met5", 10.62, 1330.08],
+    ["met5", 10.62, 1357.28],
+    ["met5", 10.62, 1384.48],
+    ["met5", 10.62, 1411.68],
+    ["met5", 10.62, 1438.88],
+    ["met5", 10.62, 1466.08],
+    ["met5", 10.62, 1493.28],
+    ["met5", 10.62, 1520.48],
+    ["met5", 10.62, 1547.68],
+    ["met5", 10.62, 1574.88],
+    ["met5", 10.62, 1602.08],
+    ["met5", 10.62, 1629.28],
+    ["met5", 10.62, 1656.48],
+    ["met5", 10.62, 1683.68],
+    ["met5", 10.62, 1710.88],
+    ["met5", 10.62, 1738.08],
+    ["met5", 10.62, 1765.28],
+    ["met5", 10.62, 1792.48],
+    ["met5", 10.62, 1819.68],
+    ["met5", 10.62, 1846.88],
+    ["met5", 10.62, 1874.08],
+    ["met5", 3740.68, 24.48],
+    ["met5", 3740.68, 51.68],
+    ["met5", 3740.68, 78.88],
+    ["met5", 3740.68, 106.08],
+    ["met5", 3740.68, 133.28],
+    ["met5", 3740.68, 160.48],
+    ["met5", 3740.68, 187.68],
+    ["met5", 3740.68, 214.88],
+    ["met5", 3740.68, 242.08],
+    ["met5", 3740.68, 269.28],
+    ["met5", 3740.68, 296.48],
+    ["met5", 3740.68, 323.68],
+    ["met5", 3740.68, 350.88],
+    ["met5", 3740.68, 378.08],
+    ["met5", 3740.68, 405.28],
+    ["met5", 3740.68, 432.48],
+    ["met5", 3740.68, 459.68],
+    ["met5", 3740.68, 486.88],
+    ["met5", 3740.68, 514.08],
+    ["met5", 3740.68, 541.28],
+    ["met5", 3740.68, 568.48],
+    ["met5", 3740.68, 595.68],
+    ["met5", 3740.68, 622.88],
+    ["met5", 3740.68, 650.08],
+    ["met5", 3740.68, 677.28],
+    ["met5", 3740.68, 704.48],
+    ["met5", 3740.68, 731.68],
+    ["met5", 3740.68, 758.88],
+    ["met5", 3740.68, 786.08],
+    ["met5", 3740.68, 813.28],
+    ["met5", 3740.68, 840.48],
+    ["met5", 3740.68, 867.68],
+    ["met5", 3740.68, 894.88],
+    ["met5", 3740.68, 922.08],
+    ["met5", 3740.68, 949.28],
+    ["met5", 3740.68, 976.48],
+    ["met5", 3740.68, 1003.68],
+    ["met5", 3740.68, 1030.88],
+    ["met5", 3740.68, 1058.08],
+    ["met5", 3740.68, 1085.28],
+    ["met5", 3740.68, 1112.48],
+    ["met5", 3740.68, 1139.68],
+    ["met5", 3740.68, 1166.88],
+    ["met5", 3740.68, 1194.08],
+    ["met5", 3740.68, 1221.28],
+    ["met5", 3740.68, 1248.48],
+    ["met5", 3740.68, 1275.68],
+    ["met5", 3740.68, 1302.88],
+    ["met5", 3740.68, 1330.08],
+    ["met5", 3740.68, 1357.28],
+    ["met5", 3740.68, 1384.48],
+    ["met5", 3740.68, 1411.68],
+    ["met5", 3740.68, 1438.88],
+    ["met5", 3740.68, 1466.08],
+    ["met5", 3740.68, 1493.28],
+    ["met5", 3740.68, 1520.48],
+    ["met5", 3740.68, 1547.68],
+    ["met5", 3740.68, 1574.88],
+    ["met5", 3740.68, 1602.08],
+    ["met5", 3740.68, 1629.28],
+    ["met5", 3740.68, 1656.48],
+    ["met5", 3740.68, 1683.68],
+    ["met5", 3740.68, 1710.88],
+    ["met5", 3740.68, 1738.08],
+    ["met5", 3740.68, 1765.28],
+    ["met5", 3740.68, 1792.48],
+    ["met5", 3740.68, 1819.68],
+    ["met5", 3740.68, 1846.88],
+    ["met5", 3740.68, 1874.08],
+]
+
+# ---------------------------------------------------------------------------
 # SRAM
 # ---------------------------------------------------------------------------
 [[macro]]
@@ -65,3 +351,46 @@ scheme = "other"
 from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n", "reg_rst_n"]
 modes = ["shift"]
 reason = "in shift, scan_mode makes each synchronized reset follow its pin, so shift data never resets a flip-flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_fifo.write_gray", "g_port[*].u_fifo.read_gray"]
+reason = "lane FIFO pointers are Gray-coded and cross through two-stage synchronizers, one bit change per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_port[*].u_fifo.read_held", "g_port[*].u_fifo.write_cleared", "g_port[*].u_fifo.flush_request"]
+reason = "levels of the lane FIFO hold handshake, each held until the other side answers through its own synchronizer. flush_request also reaches the clock control as lane_flush_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_port[*].u_fifo.memory"]
+to = ["g_port[*].u_buffer.word"]
+reason = "lane FIFO words are written on rx_clk and read on core_clk only behind the synchronized write pointer, so a word is stable when it is read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_control.g_lane[*].busy_q", "u_clock_control.port_enable_q"]
+reason = "a lane's busy state opens its port region, and a port region's enable holds its lane clock open; both are levels that cross through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_bank.u_port.request_level", "u_register_bank.seen_q", "u_register_bank.answered_q"]
+reason = "four-phase register handshake: the request level crosses to core_clk, the seen and answered levels cross back to reg_clk as a pair"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_bank.core_running"]
+reason = "core_running rises one cycle after the core reset is released and tells the reg_clk side, through its own synchronizer, that the core is out of reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.u_port.request_addr", "u_register_bank.u_port.request_write", "u_register_bank.u_port.request_wdata"]
+to = ["u_register_bank.access_addr", "u_register_bank.access_write", "u_register_bank.access_wdata"]
+reason = "the request fields are held on reg_clk while the request level is high and taken on core_clk only after its synchronized copy rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.access_rdata"]
+to = ["u_register_bank.u_port.reg_rdata"]
+reason = "read data is held on core_clk while answered is high and taken on reg_clk only after the synchronized answer rises"

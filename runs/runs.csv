@@ -1,0 +1,11 @@
+run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,core area um2,cells,note
+000,2026-12-20,285d418,synth,,,,,,,60142,first synthesis at full size with P = 8 (579147 um2 of cells); split by unit in 000_first_synthesis.rst
+001,2026-12-20,a7af818,cts,,,,,,6961860,,stock tree from the port; core_clk insertion 3.79 to 3.95 ns and pin to gate 1.21 to 2.53 ns (derated); scratch sessions
+002,2026-12-20,a7af818,cts,,,,,,6961860,,gates fixed and root net kept; insertion 2.90 to 3.19 ns and pin to gate 0.79 ns (derated); scratch session
+003,2026-12-20,a7af818,route,0.19,0.00,0.14,1448 tracks on 1042 edges,0,6961860,,first route; figures on the kit's extraction with scan_en held at 0 (-0.78 ns with scan_en free)
+004,2026-12-20,a7af818,grt,,,,10 to 1942 tracks,,6961860,,global-route layer settings and a partial blockage studied on the run 003 tree
+005,2026-12-20,a7af818,final,,,,36 tracks on 35 edges,0,6961860,,sign-off timing fails removal in shift (-0.249 ns) and slew on the scan_mode net (7 pins)
+006,2026-12-20,a7af818,final,0.148,0.000,0.134,as run 005 (same route inputs),0,6961860,,two-mode ECO; sign-off slack and electrical pass; clocks fail port skew in shift (2.14 ns)
+007,2026-12-20,a7af818,final,0.219,0.000,0.134,50 tracks on 45 edges,0,6961860,76599,enable flip-flops on the always-on branch; full sign-off: layout and timing pass and drc fails ct.1_b (6 markers)
+008,2026-12-20,470f05c,final,1.053,0.000,0.129,30 tracks on 30 edges,0,6980600,75916,trunk rule on met3-met4 of the trunk net; scan_en out of the flow's setup repair; full sign-off fails only mutants and record
+009,2026-12-20,470f05c,route,,,,160 tracks on 143 edges,0,6980600,,trial in a scratch copy: u_rng_ram 20.7 um lower; overflow stays in the pinch and grows; floorplan kept
