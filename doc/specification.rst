@@ -334,3 +334,12 @@ Output             10                  45%          6 x 31 + 13         27%
 At 82.5 MHz the Chien and Forney stage limits a backlog of full codewords to
 255 bytes in 34 cycles, 619 MB/s, against the 500 MB/s that four ports deliver
 with every codeword corrected.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at the tag rtl-freeze. The die outline at the freeze is
+3755.90 x 1890.40 um (7.100 mm2), with a core of 3735.66 x 1868.64 um at a
+starting utilization of 45% and an aspect ratio of 2.00. After the freeze, an
+RTL change needs a reason from a report, a review finding or a failing test,
+and the same review as the plan.

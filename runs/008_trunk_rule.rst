@@ -29,11 +29,14 @@ it.
 =========
 
 The full sign-off run took 49 minutes and passed 28 checks, drc among them.
-It failed only on mutants, whose survivors lie in the testbench's reach, and
+It failed only on mutants, whose survivors lay in the testbench's reach, and
 on record, which is written at the integrator's request::
 
     fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent)
     figures: bench_decoder_mbps=695 core_area_um2=6.9806e+06 power_mw=159.99 setup_slack_ns=1.053 hold_slack_ns=0.12871
+
+The same layout passed sign-off in run 010, once the testbench caught more
+mutants.
 
 The figures of runs 007 and 008 are compared below. Clock figures are from
 ``flow/clock_report.tcl`` on the extracted final database, at ss_100C_1v60

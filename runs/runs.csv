@@ -9,3 +9,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 007,2026-12-20,a7af818,final,0.219,0.000,0.134,50 tracks on 45 edges,0,6961860,76599,enable flip-flops on the always-on branch; full sign-off: layout and timing pass and drc fails ct.1_b (6 markers)
 008,2026-12-20,470f05c,final,1.053,0.000,0.129,30 tracks on 30 edges,0,6980600,75916,trunk rule on met3-met4 of the trunk net; scan_en out of the flow's setup repair; full sign-off fails only mutants and record
 009,2026-12-20,470f05c,route,,,,160 tracks on 143 edges,0,6980600,,trial in a scratch copy: u_rng_ram 20.7 um lower; overflow stays in the pinch and grows; floorplan kept
+010,2026-12-20,76db5f0,signoff,1.053,0.000,0.129,30 tracks on 30 edges,0,6980604,75997,recorded full sign-off of the run 008 layout: SIGNOFF PASS

@@ -97,74 +97,74 @@ sources.VDD = [
     ["met5", 10.62, 1806.08],
     ["met5", 10.62, 1833.28],
     ["met5", 10.62, 1860.48],
-    ["met5", 3740.68, 38.08],
-    ["met5", 3740.68, 65.28],
-    ["met5", 3740.68, 92.48],
-    ["met5", 3740.68, 119.68],
-    ["met5", 3740.68, 146.88],
-    ["met5", 3740.68, 174.08],
-    ["met5", 3740.68, 201.28],
-    ["met5", 3740.68, 228.48],
-    ["met5", 3740.68, 255.68],
-    ["met5", 3740.68, 282.88],
-    ["met5", 3740.68, 310.08],
-    ["met5", 3740.68, 337.28],
-    ["met5", 3740.68, 364.48],
-    ["met5", 3740.68, 391.68],
-    ["met5", 3740.68, 418.88],
-    ["met5", 3740.68, 446.08],
-    ["met5", 3740.68, 473.28],
-    ["met5", 3740.68, 500.48],
-    ["met5", 3740.68, 527.68],
-    ["met5", 3740.68, 554.88],
-    ["met5", 3740.68, 582.08],
-    ["met5", 3740.68, 609.28],
-    ["met5", 3740.68, 636.48],
-    ["met5", 3740.68, 663.68],
-    ["met5", 3740.68, 690.88],
-    ["met5", 3740.68, 718.08],
-    ["met5", 3740.68, 745.28],
-    ["met5", 3740.68, 772.48],
-    ["met5", 3740.68, 799.68],
-    ["met5", 3740.68, 826.88],
-    ["met5", 3740.68, 854.08],
-    ["met5", 3740.68, 881.28],
-    ["met5", 3740.68, 908.48],
-    ["met5", 3740.68, 935.68],
-    ["met5", 3740.68, 962.88],
-    ["met5", 3740.68, 990.08],
-    ["met5", 3740.68, 1017.28],
-    ["met5", 3740.68, 1044.48],
-    ["met5", 3740.68, 1071.68],
-    ["met5", 3740.68, 1098.88],
-    ["met5", 3740.68, 1126.08],
-    ["met5", 3740.68, 1153.28],
-    ["met5", 3740.68, 1180.48],
-    ["met5", 3740.68, 1207.68],
-    ["met5", 3740.68, 1234.88],
-    ["met5", 3740.68, 1262.08],
-    ["met5", 3740.68, 1289.28],
-    ["met5", 3740.68, 1316.48],
-    ["met5", 3740.68, 1343.68],
-    ["met5", 3740.68, 1370.88],
-    ["met5", 3740.68, 1398.08],
-    ["met5", 3740.68, 1425.28],
-    ["met5", 3740.68, 1452.48],
-    ["met5", 3740.68, 1479.68],
-    ["met5", 3740.68, 1506.88],
-    ["met5", 3740.68, 1534.08],
-    ["met5", 3740.68, 1561.28],
-    ["met5", 3740.68, 1588.48],
-    ["met5", 3740.68, 1615.68],
-    ["met5", 3740.68, 1642.88],
-    ["met5", 3740.68, 1670.08],
-    ["met5", 3740.68, 1697.28],
-    ["met5", 3740.68, 1724.48],
-    ["met5", 3740.68, 1751.68],
-    ["met5", 3740.68, 1778.88],
-    ["met5", 3740.68, 1806.08],
-    ["met5", 3740.68, 1833.28],
-    ["met5", 3740.68, 1860.48],
+    ["met5", 3745.28, 38.08],
+    ["met5", 3745.28, 65.28],
+    ["met5", 3745.28, 92.48],
+    ["met5", 3745.28, 119.68],
+    ["met5", 3745.28, 146.88],
+    ["met5", 3745.28, 174.08],
+    ["met5", 3745.28, 201.28],
+    ["met5", 3745.28, 228.48],
+    ["met5", 3745.28, 255.68],
+    ["met5", 3745.28, 282.88],
+    ["met5", 3745.28, 310.08],
+    ["met5", 3745.28, 337.28],
+    ["met5", 3745.28, 364.48],
+    ["met5", 3745.28, 391.68],
+    ["met5", 3745.28, 418.88],
+    ["met5", 3745.28, 446.08],
+    ["met5", 3745.28, 473.28],
+    ["met5", 3745.28, 500.48],
+    ["met5", 3745.28, 527.68],
+    ["met5", 3745.28, 554.88],
+    ["met5", 3745.28, 582.08],
+    ["met5", 3745.28, 609.28],
+    ["met5", 3745.28, 636.48],
+    ["met5", 3745.28, 663.68],
+    ["met5", 3745.28, 690.88],
+    ["met5", 3745.28, 718.08],
+    ["met5", 3745.28, 745.28],
+    ["met5", 3745.28, 772.48],
+    ["met5", 3745.28, 799.68],
+    ["met5", 3745.28, 826.88],
+    ["met5", 3745.28, 854.08],
+    ["met5", 3745.28, 881.28],
+    ["met5", 3745.28, 908.48],
+    ["met5", 3745.28, 935.68],
+    ["met5", 3745.28, 962.88],
+    ["met5", 3745.28, 990.08],
+    ["met5", 3745.28, 1017.28],
+    ["met5", 3745.28, 1044.48],
+    ["met5", 3745.28, 1071.68],
+    ["met5", 3745.28, 1098.88],
+    ["met5", 3745.28, 1126.08],
+    ["met5", 3745.28, 1153.28],
+    ["met5", 3745.28, 1180.48],
+    ["met5", 3745.28, 1207.68],
+    ["met5", 3745.28, 1234.88],
+    ["met5", 3745.28, 1262.08],
+    ["met5", 3745.28, 1289.28],
+    ["met5", 3745.28, 1316.48],
+    ["met5", 3745.28, 1343.68],
+    ["met5", 3745.28, 1370.88],
+    ["met5", 3745.28, 1398.08],
+    ["met5", 3745.28, 1425.28],
+    ["met5", 3745.28, 1452.48],
+    ["met5", 3745.28, 1479.68],
+    ["met5", 3745.28, 1506.88],
+    ["met5", 3745.28, 1534.08],
+    ["met5", 3745.28, 1561.28],
+    ["met5", 3745.28, 1588.48],
+    ["met5", 3745.28, 1615.68],
+    ["met5", 3745.28, 1642.88],
+    ["met5", 3745.28, 1670.08],
+    ["met5", 3745.28, 1697.28],
+    ["met5", 3745.28, 1724.48],
+    ["met5", 3745.28, 1751.68],
+    ["met5", 3745.28, 1778.88],
+    ["met5", 3745.28, 1806.08],
+    ["met5", 3745.28, 1833.28],
+    ["met5", 3745.28, 1860.48],
 ]
 sources.VSS = [
     ["met5", 10.62, 24.48],
@@ -236,75 +236,75 @@ sources.VSS = [
     ["met5", 10.62, 1819.68],
     ["met5", 10.62, 1846.88],
     ["met5", 10.62, 1874.08],
-    ["met5", 3740.68, 24.48],
-    ["met5", 3740.68, 51.68],
-    ["met5", 3740.68, 78.88],
-    ["met5", 3740.68, 106.08],
-    ["met5", 3740.68, 133.28],
-    ["met5", 3740.68, 160.48],
-    ["met5", 3740.68, 187.68],
-    ["met5", 3740.68, 214.88],
-    ["met5", 3740.68, 242.08],
-    ["met5", 3740.68, 269.28],
-    ["met5", 3740.68, 296.48],
-    ["met5", 3740.68, 323.68],
-    ["met5", 3740.68, 350.88],
-    ["met5", 3740.68, 378.08],
-    ["met5", 3740.68, 405.28],
-    ["met5", 3740.68, 432.48],
-    ["met5", 3740.68, 459.68],
-    ["met5", 3740.68, 486.88],
-    ["met5", 3740.68, 514.08],
-    ["met5", 3740.68, 541.28],
-    ["met5", 3740.68, 568.48],
-    ["met5", 3740.68, 595.68],
-    ["met5", 3740.68, 622.88],
-    ["met5", 3740.68, 650.08],
-    ["met5", 3740.68, 677.28],
-    ["met5", 3740.68, 704.48],
-    ["met5", 3740.68, 731.68],
-    ["met5", 3740.68, 758.88],
-    ["met5", 3740.68, 786.08],
-    ["met5", 3740.68, 813.28],
-    ["met5", 3740.68, 840.48],
-    ["met5", 3740.68, 867.68],
-    ["met5", 3740.68, 894.88],
-    ["met5", 3740.68, 922.08],
-    ["met5", 3740.68, 949.28],
-    ["met5", 3740.68, 976.48],
-    ["met5", 3740.68, 1003.68],
-    ["met5", 3740.68, 1030.88],
-    ["met5", 3740.68, 1058.08],
-    ["met5", 3740.68, 1085.28],
-    ["met5", 3740.68, 1112.48],
-    ["met5", 3740.68, 1139.68],
-    ["met5", 3740.68, 1166.88],
-    ["met5", 3740.68, 1194.08],
-    ["met5", 3740.68, 1221.28],
-    ["met5", 3740.68, 1248.48],
-    ["met5", 3740.68, 1275.68],
-    ["met5", 3740.68, 1302.88],
-    ["met5", 3740.68, 1330.08],
-    ["met5", 3740.68, 1357.28],
-    ["met5", 3740.68, 1384.48],
-    ["met5", 3740.68, 1411.68],
-    ["met5", 3740.68, 1438.88],
-    ["met5", 3740.68, 1466.08],
-    ["met5", 3740.68, 1493.28],
-    ["met5", 3740.68, 1520.48],
-    ["met5", 3740.68, 1547.68],
-    ["met5", 3740.68, 1574.88],
-    ["met5", 3740.68, 1602.08],
-    ["met5", 3740.68, 1629.28],
-    ["met5", 3740.68, 1656.48],
-    ["met5", 3740.68, 1683.68],
-    ["met5", 3740.68, 1710.88],
-    ["met5", 3740.68, 1738.08],
-    ["met5", 3740.68, 1765.28],
-    ["met5", 3740.68, 1792.48],
-    ["met5", 3740.68, 1819.68],
-    ["met5", 3740.68, 1846.88],
-    ["met5", 3740.68, 1874.08],
+    ["met5", 3745.28, 24.48],
+    ["met5", 3745.28, 51.68],
+    ["met5", 3745.28, 78.88],
+    ["met5", 3745.28, 106.08],
+    ["met5", 3745.28, 133.28],
+    ["met5", 3745.28, 160.48],
+    ["met5", 3745.28, 187.68],
+    ["met5", 3745.28, 214.88],
+    ["met5", 3745.28, 242.08],
+    ["met5", 3745.28, 269.28],
+    ["met5", 3745.28, 296.48],
+    ["met5", 3745.28, 323.68],
+    ["met5", 3745.28, 350.88],
+    ["met5", 3745.28, 378.08],
+    ["met5", 3745.28, 405.28],
+    ["met5", 3745.28, 432.48],
+    ["met5", 3745.28, 459.68],
+    ["met5", 3745.28, 486.88],
+    ["met5", 3745.28, 514.08],
+    ["met5", 3745.28, 541.28],
+    ["met5", 3745.28, 568.48],
+    ["met5", 3745.28, 595.68],
+    ["met5", 3745.28, 622.88],
+    ["met5", 3745.28, 650.08],
+    ["met5", 3745.28, 677.28],
+    ["met5", 3745.28, 704.48],
+    ["met5", 3745.28, 731.68],
+    ["met5", 3745.28, 758.88],
+    ["met5", 3745.28, 786.08],
+    ["met5", 3745.28, 813.28],
+    ["met5", 3745.28, 840.48],
+    ["met5", 3745.28, 867.68],
+    ["met5", 3745.28, 894.88],
+    ["met5", 3745.28, 922.08],
+    ["met5", 3745.28, 949.28],
+    ["met5", 3745.28, 976.48],
+    ["met5", 3745.28, 1003.68],
+    ["met5", 3745.28, 1030.88],
+    ["met5", 3745.28, 1058.08],
+    ["met5", 3745.28, 1085.28],
+    ["met5", 3745.28, 1112.48],
+    ["met5", 3745.28, 1139.68],
+    ["met5", 3745.28, 1166.88],
+    ["met5", 3745.28, 1194.08],
+    ["met5", 3745.28, 1221.28],
+    ["met5", 3745.28, 1248.48],
+    ["met5", 3745.28, 1275.68],
+    ["met5", 3745.28, 1302.88],
+    ["met5", 3745.28, 1330.08],
+    ["met5", 3745.28, 1357.28],
+    ["met5", 3745.28, 1384.48],
+    ["met5", 3745.28, 1411.68],
+    ["met5", 3745.28, 1438.88],
+    ["met5", 3745.28, 1466.08],
+    ["met5", 3745.28, 1493.28],
+    ["met5", 3745.28, 1520.48],
+    ["met5", 3745.28, 1547.68],
+    ["met5", 3745.28, 1574.88],
+    ["met5", 3745.28, 1602.08],
+    ["met5", 3745.28, 1629.28],
+    ["met5", 3745.28, 1656.48],
+    ["met5", 3745.28, 1683.68],
+    ["met5", 3745.28, 1710.88],
+    ["met5", 3745.28, 1738.08],
+    ["met5", 3745.28, 1765.28],
+    ["met5", 3745.28, 1792.48],
+    ["met5", 3745.28, 1819.68],
+    ["met5", 3745.28, 1846.88],
+    ["met5", 3745.28, 1874.08],
 ]
 
 # ---------------------------------------------------------------------------
