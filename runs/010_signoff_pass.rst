@@ -44,3 +44,12 @@ Placed cells                            75,997
 The sign-off leaves metal density, the inside of the SRAMs, and timing that
 rests on their typical-only views (estimates) unchecked. The global route
 still ends with the overflow of run 008.
+
+3. After the run
+================
+
+The supply feed points in the sign-off configuration had been written from
+the layout of run 007, whose core ended 3.2 um further west, so the east
+points stood on the straps short of their ends. They were written again from
+this layout with ``flow/power_sources.tcl``. Power, ir and record passed
+again with them (``--only power,ir,record``), at a static drop of 0.56%.

@@ -183,18 +183,37 @@ Idle power rose from 5.5% to 7.7% of full load between the placed and the
 routed netlist. The ungated trunk and the always-on branch now toggle at
 82.5 MHz in the idle window, and their clock buffers add 2.9 mW there.
 
-5. Open items
+5. Final layout
+===============
+
+Every check was run again on the final layout of run 010 (``make
+final-checks``, netlist build/brx/final.v, database build/brx/final.def, SPEF
+of the typical corner from the hand-off views). The results are listed below.
+
+=============== ======================================================== ======
+Check           Result on the final layout                               Status
+=============== ======================================================== ======
+equiv           equivalent, proof in 17 s                                pass
+scan-sim        16 chains shift 64 bits each at their lengths            pass
+reset-sim       control outputs known within 200 ns of each release      pass
+enable-check    6 regional and 4 lane gates, one flip-flop each          pass
+clock-report    17 targets met at 3 corners (reg_clk skew 0.024 ns)      pass
+power-ratio     idle 6.916 mW, 7.4% of full load 93.700 mW               pass
+outline-check   start utilization 0.4498, aspect 1.999                   pass
+=============== ======================================================== ======
+
+The first run of the clock report on the final layout read 0.705 ns of
+reg_clk skew, against 0.6 ns. Its 89th sink, at 0.22 ns, was an antenna diode
+on the reg_clk port net, which the report had counted as a clock pin. The
+report now counts only the clock pins of registers, latches and SRAMs, and
+reads 0.024 ns over the 88 real sinks.
+
+6. Open items
 =============
 
-design.json lists no bench files yet, so ``make power-ratio`` fails until
-they are listed. The runs above named the four bench files on the command
-line. The routed power run takes about nine minutes, most of it in dumping
-the activity of a netlist that holds the filler cells.
-
-The clock report reads the newest of ``build/brx/final.def``, the final
-database, the routed database and the tree database by default. The routed
-results above came from a copy of the routed database before the ECO and
-finishing steps, so they will be taken again on the final database.
-
-``check_floorplan_test`` was not run, because it rebuilds the placement that
-the flow was using at the time.
+The bad-input test of the clock report (``make clock-report-test``) stops with
+an extraction error (RCX-0577) on the final DEF, so on that database the test
+ends in a crash rather than in a failed verdict. It was seen to fail properly
+on the routed database, as section 3 records. The routed power run takes
+about nine minutes, most of it in dumping the activity of a netlist that
+holds the filler cells.

@@ -65,8 +65,9 @@ if {$spef ne ""} {
 # Clock network walk
 # ---------------------------------------------------------------------------
 # Every clock port is followed forward through buffers, inverters and clock
-# gates. A sink is any other pin the clock reaches, and its region is the
-# last clock gate passed, or the port itself for the ungated branch.
+# gates. A sink is a register's, latch's or SRAM's clock pin that the clock
+# reaches, and its region is the last clock gate passed, or the port itself
+# for the ungated branch. Antenna diodes and other loads are not sinks.
 set pass_through {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|clkinv|clkinvlp|inv|dlygate4sd\d+|dlymetal6s\d+s)_\d+$}
 set clock_gate   {^sky130_fd_sc_hd__sdlclkp_\d+$}
 
@@ -93,7 +94,7 @@ proc walk {net clock region} {
         } elseif {[regexp $::pass_through $master]} {
             set next [output_net $inst]
             if {$next ne "NULL"} { walk $next $clock $region }
-        } else {
+        } elseif {[regexp {^(CLK|CLK_N|GATE|GATE_N|clk0|clk1)$} $pin]} {
             dict lappend ::sinks $clock [list [$inst getName]/$pin $region]
         }
     }
