@@ -338,7 +338,7 @@ with every codeword corrected.
 9. RTL freeze
 =============
 
-The RTL is frozen at the tag rtl-freeze. The die outline at the freeze is
+The RTL is frozen at the tag rtl-freeze (commit 743c888). The die outline at the freeze is
 3755.90 x 1890.40 um (7.100 mm2), with a core of 3735.66 x 1868.64 um at a
 starting utilization of 45% and an aspect ratio of 2.00. After the freeze, an
 RTL change needs a reason from a report, a review finding or a failing test,
