@@ -40,7 +40,9 @@ export FAST_LIB_FILES  = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRA
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# DIE_AREA and CORE_AREA come from the synthesized cell area.
+# DIE_AREA and CORE_AREA come from the synthesized cell area, and keep the
+# outline of the RTL freeze from then on.
+FROZEN_DIE_SIZE = 3755.90 1890.40
 -include $(BRX_BUILD)/floorplan.mk
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
 # floorplan_size.tcl  Die and core size from the synthesis areas
 # ---------------------------------------------------------------------------
-# tclsh flow/floorplan_size.tcl SYNTH_AREA_REPORT OUTPUT.mk
+# tclsh flow/floorplan_size.tcl SYNTH_AREA_REPORT OUTPUT.mk ?DIE_WIDTH DIE_HEIGHT?
 
-lassign $argv area_report output_file
+lassign $argv area_report output_file frozen_width frozen_height
 
 set channel [open $area_report r]
 foreach line [split [read $channel] \n] {
@@ -43,6 +43,24 @@ set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# ---------------------------------------------------------------------------
+# Outline of the RTL freeze
+# ---------------------------------------------------------------------------
+# Once the outline is frozen, every later layout keeps it. A netlist whose
+# own size would differ by more than 1% of the core area is stopped, since
+# such a change needs the review of an RTL change.
+if {$frozen_width ne ""} {
+    set sized_area [expr {$core_width * $core_height}]
+    set core_width  [expr {$frozen_width - 2 * $margin_x}]
+    set core_height [expr {$frozen_height - 2 * $margin_y}]
+    set die_width   $frozen_width
+    set die_height  $frozen_height
+    set change [expr {$sized_area / ($core_width * $core_height) - 1.0}]
+    if {abs($change) > 0.01} {
+        error [format "floorplan_size: the netlist sizes a core %.2f%% off the frozen outline" [expr {100 * $change}]]
+    }
+}
 
 set start_utilization [expr {($figure(cell_area_um2) + $figure(macro_area_um2)) / ($core_width * $core_height)}]
 

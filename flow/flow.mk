@@ -68,7 +68,7 @@ floorplan: $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
 
 $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY): $(STAMP_DIR)/synth.$(SYNTH_KEY)
 	rm -f $(STAMP_DIR)/floorplan.* $(STAMP_DIR)/place.*
-	tclsh flow/floorplan_size.tcl $(SYNTH_DIR)/synth_area.rpt $(FLOW_BUILD)/floorplan.mk
+	tclsh flow/floorplan_size.tcl $(SYNTH_DIR)/synth_area.rpt $(FLOW_BUILD)/floorplan.mk $(FROZEN_DIE_SIZE)
 	rm -rf $(WORK_HOME)
 	$(ORFS_MAKE) do-yosys do-1_synth do-floorplan
 	FLOW_DB=$(ORFS_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOW_BUILD)/floorplan.def \
