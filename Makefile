@@ -42,7 +42,7 @@ signoff: handoff pictures
 	$(MAKE) --no-print-directory final-checks
 
 final-checks: handoff
-	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS) POWER_VIEW=$(HANDOFF_DIR)/brx_power
 
 # ---------------------------------------------------------------------------
 # Housekeeping

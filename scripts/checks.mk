@@ -143,29 +143,34 @@ clock-report-test:
 # ---------------------------------------------------------------------------
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_SPEF    ?=
+POWER_VIEW    ?=
 BENCH_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_DIR     := $(CHECKS_DIR)/power
+POWER_TEST    := $(CHECKS_DIR)/power_test
 
 power-ratio:
 	@SIM_BUILD="$(call sim_build_command,power_run_tb,$(POWER_DIR)/model)" \
 	SIM_BINARY=$(call sim_binary,power_run_tb,$(POWER_DIR)/model) SIM_RUN_FLAGS=$(SIM_RUN_FLAGS) \
-	PNR_CHECK="$(call pnr_check_command)" POWER_SPEF=$(POWER_SPEF) \
+	PNR_CHECK="$(call pnr_check_command)" POWER_SPEF=$(POWER_SPEF) POWER_VIEW=$(POWER_VIEW) \
 	bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_DIR) $(BENCH_FILES)
 
 # The full-load activity stands in for the idle window, so idle equals full load.
 power-ratio-test:
-	@test -f $(POWER_DIR)/full_window.saif || (echo "power-ratio-test: FAIL, run power-ratio first"; exit 1)
-	@mkdir -p $(CHECKS_DIR)/power_test
+	@test -f $(POWER_DIR)/full_window.saif -a -f $(POWER_DIR)/windows.tsv \
+	    || (echo "power-ratio-test: FAIL, run power-ratio first"; exit 1)
+	@rm -rf $(POWER_TEST)
+	@mkdir -p $(POWER_TEST)
+	@sed -n '1p; /^full\t/{p; s/^full/idle/p}' $(POWER_DIR)/windows.tsv > $(POWER_TEST)/windows.tsv
 	@for name in idle full; do \
 	    POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR)/full_window.saif \
-	    POWER_SCOPE=power_run_tb/bench/dut POWER_OUT=$(CHECKS_DIR)/power_test/$${name}_power.json \
-	    $(call pnr_check_command,scripts/power_report.tcl) > $(CHECKS_DIR)/power_test/$${name}_power.log 2>&1 || exit 1; \
+	    POWER_SCOPE=power_run_tb/bench/dut POWER_OUT=$(POWER_TEST)/$$name \
+	    $(call pnr_check_command,scripts/power_report.tcl) > $(POWER_TEST)/$${name}_power.log 2>&1 || exit 1; \
 	done
-	@python3 scripts/power_summary.py $(foreach name,idle full,$(CHECKS_DIR)/power_test/$(name)_power.json \
-	    $(CHECKS_DIR)/power_test/$(name)_power.log) > $(CHECKS_DIR)/power_test/summary.txt; \
+	@python3 scripts/power_summary.py $(POWER_TEST) > $(POWER_TEST)/summary.txt; \
 	status=$$?; \
-	tail -2 $(CHECKS_DIR)/power_test/summary.txt; \
-	if [ $$status -eq 0 ]; then echo "power-ratio-test: FAIL, equal windows passed"; exit 1; fi; \
+	tail -1 $(POWER_TEST)/summary.txt; \
+	if [ $$status -eq 0 ] || ! grep -q '^power_summary: .*FAIL, idle at 100.0% of full load' $(POWER_TEST)/summary.txt; then \
+	    echo "power-ratio-test: FAIL, equal windows passed"; exit 1; fi; \
 	echo "power-ratio-test: PASS, idle equal to full load fails"
 
 # ---------------------------------------------------------------------------
