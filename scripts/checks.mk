@@ -154,24 +154,38 @@ power-ratio:
 	PNR_CHECK="$(call pnr_check_command)" POWER_SPEF=$(POWER_SPEF) POWER_VIEW=$(POWER_VIEW) \
 	bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_DIR) $(BENCH_FILES)
 
-# The full-load activity stands in for the idle window, so idle equals full load.
+# $(call power_window,ACTIVITY,OUT_PREFIX)
+define power_window
+POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) POWER_SCOPE=power_run_tb/bench/dut \
+POWER_OUT=$(2) $(call pnr_check_command,scripts/power_report.tcl) > $(2)_power.log 2>&1 \
+    || { tail -5 $(2)_power.log; echo "power-ratio-test: FAIL, no report from $(1)"; exit 1; }
+endef
+
+# $(call power_bad_input,CASE,EXPECTED_FAILURE)
+define power_bad_input
+@python3 scripts/power_summary.py $(POWER_TEST)/$(1) > $(POWER_TEST)/$(1)/summary.txt; \
+status=$$?; \
+tail -1 $(POWER_TEST)/$(1)/summary.txt; \
+if [ $$status -eq 0 ] || ! grep -Eq '^power_summary: .*FAIL, $(2)' $(POWER_TEST)/$(1)/summary.txt; then \
+    echo "power-ratio-test: FAIL, the $(1) bad input was not failed for its fault"; exit 1; fi
+endef
+
+# Two bad inputs: the full-load activity stands in for the idle window, so
+# idle equals full load, and the idle activity lacks the REPORT parser's cells.
 power-ratio-test:
-	@test -f $(POWER_DIR)/full_window.saif -a -f $(POWER_DIR)/windows.tsv \
+	@test -f $(POWER_DIR)/full_window.saif -a -f $(POWER_DIR)/idle_window.saif -a -f $(POWER_DIR)/windows.tsv \
 	    || (echo "power-ratio-test: FAIL, run power-ratio first"; exit 1)
 	@rm -rf $(POWER_TEST)
-	@mkdir -p $(POWER_TEST)
-	@sed -n '1p; /^full\t/{p; s/^full/idle/p}' $(POWER_DIR)/windows.tsv > $(POWER_TEST)/windows.tsv
-	@for name in idle full; do \
-	    POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR)/full_window.saif \
-	    POWER_SCOPE=power_run_tb/bench/dut POWER_OUT=$(POWER_TEST)/$$name \
-	    $(call pnr_check_command,scripts/power_report.tcl) > $(POWER_TEST)/$${name}_power.log 2>&1 || exit 1; \
-	done
-	@python3 scripts/power_summary.py $(POWER_TEST) > $(POWER_TEST)/summary.txt; \
-	status=$$?; \
-	tail -1 $(POWER_TEST)/summary.txt; \
-	if [ $$status -eq 0 ] || ! grep -q '^power_summary: .*FAIL, idle at 100.0% of full load' $(POWER_TEST)/summary.txt; then \
-	    echo "power-ratio-test: FAIL, equal windows passed"; exit 1; fi; \
-	echo "power-ratio-test: PASS, idle equal to full load fails"
+	@mkdir -p $(POWER_TEST)/equal $(POWER_TEST)/partial
+	@sed -n '1p; /^full\t/{p; s/^full/idle/p}' $(POWER_DIR)/windows.tsv > $(POWER_TEST)/equal/windows.tsv
+	@$(call power_window,$(POWER_DIR)/full_window.saif,$(POWER_TEST)/equal/idle)
+	@$(call power_window,$(POWER_DIR)/full_window.saif,$(POWER_TEST)/equal/full)
+	$(call power_bad_input,equal,idle at 100.0% of full load)
+	@cp $(POWER_DIR)/windows.tsv $(POWER_TEST)/equal/full_* $(POWER_TEST)/partial/
+	@python3 tests/cases/checks/drop_activity.py $(POWER_DIR)/idle_window.saif $(POWER_TEST)/partial/idle_window.saif u_parser.
+	@$(call power_window,$(POWER_TEST)/partial/idle_window.saif,$(POWER_TEST)/partial/idle)
+	$(call power_bad_input,partial,idle activity covers [0-9]+ pins. [1-9][0-9]* without)
+	@echo "power-ratio-test: PASS, idle equal to full load fails, and so does idle activity without the REPORT parser"
 
 # ---------------------------------------------------------------------------
 # Starting utilization and aspect ratio
