@@ -239,7 +239,7 @@ def table_rows(windows, figures):
         add_row("group", "standard_cells", sum(window["unit_counts"]), window["cells"])
         add_row("sram_estimate", "macro", window["counts"]["macro"], window["groups"]["macro"])
         for index, (label, _, _, _) in enumerate(UNITS):
-            add_row("unit", label, window["unit_counts"][index], window["units"][index])
+            add_row("unit", re.sub(r"\W+", "_", label.lower()), window["unit_counts"][index], window["units"][index])
     return rows
 
 
