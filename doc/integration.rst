@@ -102,3 +102,101 @@ The SRAMs have a typical Liberty view only, and their read data leaves after
 the falling edge of the clock. Every timing figure of a path that starts or
 ends at an SRAM pin, and every power figure that includes the SRAMs, rests on
 that view with a 10% derate and is an estimate.
+
+8. Power
+========
+
+The block's power is given for two windows of the testbench's workload run,
+listed below with their times in that run. All clocks run at their rates in
+both windows.
+
+========== ========= ========= ===================================================
+Window     Start, ns End, ns   Traffic
+========== ========= ========= ===================================================
+Idle       7,883     12,883    No burst on any lane (rx{p}_sd low) and no register
+                               access, from 1 us after the ranging table is
+                               initialised
+Full load  15,043    45,835    All four lanes burst FEC frames at line rate, with
+                               8 byte errors in every codeword and a REPORT in
+                               every sixth frame
+========== ========= ========= ===================================================
+
+The workload run is simulated on the final netlist with the kit's cell models,
+without timing, and the SRAM's behavioural model. Each window is dumped as
+SAIF by a run of its own that stops at the window's end. The activity is read
+at tt_025C_1v80 with the typical extraction of the hand-off views, and all
+276,340 pins of the block are annotated in both windows. The simulation has
+no cell delays, so glitches are missing and the combinational switching power
+is a lower bound.
+
+The figures below come from the run 008 layout and will be refreshed on the
+release layout. ``make final-checks`` writes them into build/brx/handoff/ as
+brx_power.txt and brx_power.tsv, from the same run that checks the idle ratio.
+The power of each cell group is listed below in mW. A flip-flop's clock pin
+counts in the sequential group, and the clock tree group holds the buffers and
+inverters of every clock net.
+
+================================ ========= ===========
+Group                            Idle      Full load
+================================ ========= ===========
+Sequential                       3.114     43.457
+Combinational                    0.816     24.062
+Clock gates                      0.021     0.104
+Clock tree                       2.972     26.004
+Standard cells                   6.923     93.627
+SRAMs (estimate)                 0.160     41.225
+Block (estimate)                 7.083     134.851
+================================ ========= ===========
+
+The standard-cell and SRAM power is split into its components as follows, in
+mW.
+
+========== ========= =========== ========= ===========
+Component  Cells,    Cells,      SRAMs,    SRAMs,
+           idle      full load   idle      full load
+========== ========= =========== ========= ===========
+Internal   4.459     53.777      0.000     41.014
+Switching  2.464     39.849      0.0003    0.051
+Leakage    0.0003    0.0003      0.160     0.160
+Total      6.923     93.627      0.160     41.225
+========== ========= =========== ========= ===========
+
+The flat netlist keeps the instance path of each unit in the names of its
+registers, latches and clock gates, so their power is given by unit below, in
+mW. The clock tree and the logic carry no unit in their names and are listed
+apart.
+
+======================== ======================= ======= ======== ===========
+Unit                     Instance path           Cells   Idle     Full load
+======================== ======================= ======= ======== ===========
+Lane front end (4)       g_port[p].u_frontend    1,588   0.015    5.509
+Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.696
+Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.327
+SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.119
+                         u_rng_ram
+Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.169
+Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.953
+Syndrome stage           u_decoder.u_syndrome    564     0.002    2.261
+Key equation stage       u_decoder               920     0.003    3.362
+                         .u_key_equation
+Chien and Forney         u_decoder               600     0.002    2.677
+                         .u_chien_forney
+Error queue              u_decoder               1,552   0.004    5.246
+                         .u_error_queue
+Output stage             u_decoder               844     0.001    3.153
+                         .u_output_stage
+REPORT parser            u_parser                829     0.002    2.885
+Register bank            u_register_bank         762     2.853    2.853
+Clock control            u_clock_control         82      0.242    0.325
+Scan lockup latches      scan_lockup_*           10      0.004    0.024
+Clock tree               none                    1,260   2.972    26.004
+Logic                    none                    62,638  0.816    24.062
+Standard cells                                   75,916  6.923    93.627
+======================== ======================= ======= ======== ===========
+
+Idle standard-cell power is 7.4% of full load, against a limit of 15%. The
+SRAMs are left out of this ratio. Most of the idle power is drawn on the
+ungated clocks, by the register bank's flip-flops (2.853 mW) and by the clock
+tree (2.972 mW), whose gated branches stand still. The SRAM figures rest on
+the typical-only view of section 7 and are estimates. In the idle window they
+are almost all leakage.

@@ -39,7 +39,9 @@ Target              Reads                                                     Pa
                     ``CLOCK_SPEF`` if given                                   ss_100C_1v60, tt_025C_1v80 and
                                                                               ff_n40C_1v95
 ``power-ratio``     ``POWER_NETLIST``, the bench files of design.json         idle standard-cell power is at most 15%
-                    (``BENCH_FILES``), ``POWER_SPEF`` if given                of full load at tt_025C_1v80
+                    (``BENCH_FILES``), ``POWER_SPEF`` if given, and writes    of full load at tt_025C_1v80, every pin
+                    the power view to ``POWER_VIEW`` if given                 is annotated in both windows and the
+                                                                              cells add up to the group totals
 ``outline-check``   the floorplan check on the placed DEF                     starting utilization 0.45 and aspect
                                                                               ratio 1.9 to 2.1
 =================== ========================================================= ======================================
@@ -142,7 +144,9 @@ enable-check-test    four buffers before the RPT gate's enable, and a      5 gat
                      second flip-flop ANDed into it (``enable_cone.py``)   cone
 clock-report-test    eight buffers after the RPT gate in the tree          core_clk skew 1.883, 1.011 and 0.678 ns              3 s
                      database (``late_branch.tcl``)
-power-ratio-test     full-load activity taken for the idle window          idle 100.0% of full load                             6 s
+power-ratio-test     full-load activity taken for the idle window, and     idle 100.0% of full load, and 4,194 pins             23 s
+                     idle activity without the REPORT parser's 829 cells   unannotated in the idle window
+                     (``drop_activity.py``)
 outline-check-test   flipped SRAM (the floorplan check's own bad input)    not run here, since it rebuilds the placement        -
 ==================== ===================================================== ==================================================== ======
 
@@ -198,9 +202,17 @@ scan-sim        16 chains shift 64 bits each at their lengths            pass
 reset-sim       control outputs known within 200 ns of each release      pass
 enable-check    6 regional and 4 lane gates, one flip-flop each          pass
 clock-report    17 targets met at 3 corners (reg_clk skew 0.024 ns)      pass
-power-ratio     idle 6.916 mW, 7.4% of full load 93.700 mW               pass
+power-ratio     idle 6.923 mW, 7.4% of full load 93.627 mW               pass
 outline-check   start utilization 0.4498, aspect 1.999                   pass
 =============== ======================================================== ======
+
+The power row was taken again after the power view was added, with ``make
+power-ratio`` and the variables of ``make final-checks`` (146 s). It read the
+same windows (idle 7,883 to 12,883 ns, full load 15,043 to 45,835 ns) and
+wrote build/brx/handoff/brx_power.txt. The first run had read the group
+totals to three significant digits (6.916 and 93.700 mW), and the view reads
+them to seven.
+The bad-input test on this layout, listed in section 3, took 23 s.
 
 The first run of the clock report on the final layout read 0.705 ns of
 reg_clk skew, against 0.6 ns. Its 89th sink, at 0.22 ns, was an antenna diode
