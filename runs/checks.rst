@@ -207,12 +207,12 @@ outline-check   start utilization 0.4498, aspect 1.999                   pass
 =============== ======================================================== ======
 
 The power row was taken again after the power view was added, with ``make
-power-ratio`` and the variables of ``make final-checks`` (146 s). It read the
-same windows (idle 7,883 to 12,883 ns, full load 15,043 to 45,835 ns) and
-wrote build/brx/handoff/brx_power.txt. The first run had read the group
-totals to three significant digits (6.916 and 93.700 mW), and the view reads
-them to seven.
-The bad-input test on this layout, listed in section 3, took 23 s.
+power-ratio`` and the variables of ``make final-checks`` (146 s). The windows
+ran from 7,883 to 12,883 ns (idle) and from 15,043 to 45,835 ns (full load),
+and the view was written to build/brx/handoff/brx_power.txt. The first run
+read the group totals to three significant digits (6.916 and 93.700 mW),
+while the view reads them to seven. The bad-input test on this layout, listed
+in section 3, took 23 s.
 
 The first run of the clock report on the final layout read 0.705 ns of
 reg_clk skew, against 0.6 ns. Its 89th sink, at 0.22 ns, was an antenna diode
