@@ -251,7 +251,7 @@ def main(arguments):
     try:
         windows = read_windows(work)
         figures = {name: read_window(work, name) for name, _, _ in WINDOWS}
-    except ReportError as error:
+    except (ReportError, KeyError, TypeError, ValueError) as error:
         print(f"power_summary: FAIL, report unreadable ({error})")
         return 1
     idle, full = figures["idle"], figures["full"]
