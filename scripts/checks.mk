@@ -143,30 +143,49 @@ clock-report-test:
 # ---------------------------------------------------------------------------
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_SPEF    ?=
+POWER_VIEW    ?=
 BENCH_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_DIR     := $(CHECKS_DIR)/power
+POWER_TEST    := $(CHECKS_DIR)/power_test
 
 power-ratio:
 	@SIM_BUILD="$(call sim_build_command,power_run_tb,$(POWER_DIR)/model)" \
 	SIM_BINARY=$(call sim_binary,power_run_tb,$(POWER_DIR)/model) SIM_RUN_FLAGS=$(SIM_RUN_FLAGS) \
-	PNR_CHECK="$(call pnr_check_command)" POWER_SPEF=$(POWER_SPEF) \
+	PNR_CHECK="$(call pnr_check_command)" POWER_SPEF=$(POWER_SPEF) POWER_VIEW=$(POWER_VIEW) \
 	bash scripts/power_ratio.sh $(POWER_NETLIST) $(POWER_DIR) $(BENCH_FILES)
 
-# The full-load activity stands in for the idle window, so idle equals full load.
+# $(call power_window,ACTIVITY,OUT_PREFIX)
+define power_window
+POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) POWER_SCOPE=power_run_tb/bench/dut \
+POWER_OUT=$(2) $(call pnr_check_command,scripts/power_report.tcl) > $(2)_power.log 2>&1 \
+    || { tail -5 $(2)_power.log; echo "power-ratio-test: FAIL, no report from $(1)"; exit 1; }
+endef
+
+# $(call power_bad_input,CASE,EXPECTED_FAILURE)
+define power_bad_input
+@python3 scripts/power_summary.py $(POWER_TEST)/$(1) > $(POWER_TEST)/$(1)/summary.txt; \
+status=$$?; \
+tail -1 $(POWER_TEST)/$(1)/summary.txt; \
+if [ $$status -eq 0 ] || ! grep -Eq '^power_summary: .*FAIL, $(2)' $(POWER_TEST)/$(1)/summary.txt; then \
+    echo "power-ratio-test: FAIL, the $(1) bad input was not failed for its fault"; exit 1; fi
+endef
+
+# Two bad inputs: the full-load activity stands in for the idle window, so
+# idle equals full load, and the idle activity lacks the REPORT parser's cells.
 power-ratio-test:
-	@test -f $(POWER_DIR)/full_window.saif || (echo "power-ratio-test: FAIL, run power-ratio first"; exit 1)
-	@mkdir -p $(CHECKS_DIR)/power_test
-	@for name in idle full; do \
-	    POWER_NETLIST=$(POWER_NETLIST) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_DIR)/full_window.saif \
-	    POWER_SCOPE=power_run_tb/bench/dut POWER_OUT=$(CHECKS_DIR)/power_test/$${name}_power.json \
-	    $(call pnr_check_command,scripts/power_report.tcl) > $(CHECKS_DIR)/power_test/$${name}_power.log 2>&1 || exit 1; \
-	done
-	@python3 scripts/power_summary.py $(foreach name,idle full,$(CHECKS_DIR)/power_test/$(name)_power.json \
-	    $(CHECKS_DIR)/power_test/$(name)_power.log) > $(CHECKS_DIR)/power_test/summary.txt; \
-	status=$$?; \
-	tail -2 $(CHECKS_DIR)/power_test/summary.txt; \
-	if [ $$status -eq 0 ]; then echo "power-ratio-test: FAIL, equal windows passed"; exit 1; fi; \
-	echo "power-ratio-test: PASS, idle equal to full load fails"
+	@test -f $(POWER_DIR)/full_window.saif -a -f $(POWER_DIR)/idle_window.saif -a -f $(POWER_DIR)/windows.tsv \
+	    || (echo "power-ratio-test: FAIL, run power-ratio first"; exit 1)
+	@rm -rf $(POWER_TEST)
+	@mkdir -p $(POWER_TEST)/equal $(POWER_TEST)/partial
+	@sed -n '1p; /^full\t/{p; s/^full/idle/p}' $(POWER_DIR)/windows.tsv > $(POWER_TEST)/equal/windows.tsv
+	@$(call power_window,$(POWER_DIR)/full_window.saif,$(POWER_TEST)/equal/idle)
+	@$(call power_window,$(POWER_DIR)/full_window.saif,$(POWER_TEST)/equal/full)
+	$(call power_bad_input,equal,idle at 100.0% of full load)
+	@cp $(POWER_DIR)/windows.tsv $(POWER_TEST)/equal/full_* $(POWER_TEST)/partial/
+	@python3 tests/cases/checks/drop_activity.py $(POWER_DIR)/idle_window.saif $(POWER_TEST)/partial/idle_window.saif u_parser.
+	@$(call power_window,$(POWER_TEST)/partial/idle_window.saif,$(POWER_TEST)/partial/idle)
+	$(call power_bad_input,partial,idle activity covers [0-9]+ pins. [1-9][0-9]* without)
+	@echo "power-ratio-test: PASS, idle equal to full load fails, and so does idle activity without the REPORT parser"
 
 # ---------------------------------------------------------------------------
 # Starting utilization and aspect ratio
