@@ -23,6 +23,28 @@ if {$gate eq "NULL"} {
     error "late_branch: no clock gate u_clock_control.u_gate_rpt.u_cell"
 }
 
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Buffers after the gate
+# ---------------------------------------------------------------------------
+# On a routed database the new buffers need free rows and their nets need
+# wires, because the extraction stops at an open or shorted net.
+# The fillers are taken out and only the touched nets are routed again.
+if {$routed} {
+    remove_fillers
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    global_route -start_incremental
+}
+set existing [$block getInsts]
+
 # Eight small buffers in a row after the gate delay every sink of the region
 set gated_net [[$gate findITerm GCLK] getNet]
 set loads [lsearch -all -inline -not -exact [$gated_net getITerms] [$gate findITerm GCLK]]
@@ -39,6 +61,28 @@ for {set index 0} {$index < 8} {incr index} {
 foreach load $loads {
     $load disconnect
     $load connect $net
+}
+
+# ---------------------------------------------------------------------------
+# Legal places and wires
+# ---------------------------------------------------------------------------
+# Every cell already placed stays where it is, so only the buffers move.
+set locked {}
+foreach inst $existing {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+if {$routed} {
+    odb::dbWire_destroy [$gated_net getWire]
+    global_route -end_incremental
+    detailed_route -output_drc [file rootname $::env(LATE_DEF)]_drc.rpt
 }
 
 write_def $::env(LATE_DEF)
