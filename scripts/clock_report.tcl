@@ -45,6 +45,12 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# The platform's via resistances are set before any extraction. A DEF brings
+# none, and the extraction would otherwise guess them from the via sizes and
+# read a few ps less than on the flow's own database.
+source $platform/setRC.tcl
+
 set rules [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
 if {$spef ne ""} {
     read_spef $spef
@@ -56,7 +62,6 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted with the [dict get $rules $corner] rules"
 } else {
-    source $platform/setRC.tcl
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
