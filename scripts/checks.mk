@@ -102,7 +102,8 @@ enable-check-test:
 # Clock latency and skew
 # ---------------------------------------------------------------------------
 # The latest layout database with a clock tree, unless CLOCK_DB is given.
-# Parasitics are estimated from placement unless CLOCK_SPEF is given.
+# Routed wires are extracted and placed ones estimated, unless CLOCK_SPEF
+# names extractions with % for the corner (build/brx/handoff/brx_%.spef).
 CLOCK_DB   ?= $(firstword $(wildcard build/brx/final.def $(ORFS_RESULTS)/../eco/6_final.odb \
                                      $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/4_cts.odb))
 CLOCK_SPEF ?=
@@ -111,7 +112,7 @@ define clock_corners
 @test -n "$(1)" || (echo "clock-report: FAIL, no layout database with a clock tree yet"; exit 1)
 @mkdir -p $(2)
 @for corner in $(CHECK_CORNERS); do \
-    CLOCK_DB=$(1) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner CLOCK_OUT=$(2)/$$corner.tsv \
+    CLOCK_DB=$(1) CLOCK_SPEF=$(subst %,$$corner,$(CLOCK_SPEF)) CLOCK_CORNER=$$corner CLOCK_OUT=$(2)/$$corner.tsv \
     $(call pnr_check_command,scripts/clock_report.tcl) > $(2)/$$corner.log 2>&1 \
         || { tail -5 $(2)/$$corner.log; echo "clock-report: FAIL, no report at $$corner"; exit 1; }; \
     grep '^clock_report:' $(2)/$$corner.log; \
@@ -133,9 +134,9 @@ clock-report-test:
 	@python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_test/$(corner).tsv) \
 	    > $(CHECKS_DIR)/clock_test/clock_report.txt; \
 	status=$$?; \
-	grep -E '^(target|core_clk skew)' $(CHECKS_DIR)/clock_test/clock_report.txt; \
-	if [ $$status -eq 0 ] || ! grep -q '^core_clk skew .*FAIL$$' $(CHECKS_DIR)/clock_test/clock_report.txt; then \
-	    echo "clock-report-test: FAIL, the late region passed the skew target"; exit 1; fi; \
+	grep -E '^(Corner|core_clk|clock_summary)' $(CHECKS_DIR)/clock_test/clock_report.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^core_clk .*FAIL.*skew' $(CHECKS_DIR)/clock_test/clock_report.txt; then \
+	    echo "clock-report-test: FAIL, no core_clk skew miss on the late region (exit $$status)"; exit 1; fi; \
 	echo "clock-report-test: PASS, the late region fails the core_clk skew target"
 
 # ---------------------------------------------------------------------------

@@ -105,14 +105,18 @@ proc walk {net clock region} {
     }
 }
 
+# The clocks and their ports are those of the functional constraints.
 set gates {}
 set sinks {}
-foreach clock {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk} {
-    set port [$block findBTerm $clock]
-    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-        error "clock_report: no clock port $clock"
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    foreach source [get_property $clock sources] {
+        set port [$block findBTerm [get_full_name $source]]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "clock_report: no clock port [get_full_name $source] for $name"
+        }
+        walk [$port getNet] $name $name
     }
-    walk [$port getNet] $clock $clock
 }
 
 # ---------------------------------------------------------------------------
@@ -206,6 +210,7 @@ dict for {gate info} $gates {
 }
 
 set channel [open $out_file w]
+puts $channel "# $corner, layout $database, parasitics $parasitics"
 puts $channel [join $rows \n]
 close $channel
 puts "clock_report: $corner, $database, parasitics $parasitics, [dict size $gates] clock gates,\
