@@ -41,7 +41,8 @@ CTS_KEY       := $(call content_key,flow/clock_trunk.tcl flow/post_cts.tcl flow/
 ROUTE_KEY     := $(call content_key,flow/route_setup.tcl flow/antenna_repair.tcl,$(CTS_KEY))
 ECO_KEY       := $(call content_key,eco/eco_timing.tcl $(MODE_SDC),$(ROUTE_KEY))
 FINAL_KEY     := $(call content_key,flow/stream_tech.tcl,$(ECO_KEY))
-HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.tcl $(MODE_SDC),$(FINAL_KEY))
+HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.tcl $(MODE_SDC) \
+                   scripts/clock_report.tcl scripts/clock_summary.py,$(FINAL_KEY))
 
 .PHONY: synth floorplan place early check_floorplan check_floorplan_test
 .PHONY: resize cts route eco final handoff pictures
@@ -177,7 +178,9 @@ $(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Each corner's timing view and extraction is written in a session of its
-# own, so that no other corner's data leaks into it.
+# own, so that no other corner's data leaks into it. The clock report reads
+# those extractions. A missed clock target is stated in the report and left
+# to the clock-report check, but a report that cannot be made stops here.
 HANDOFF_DIR     := $(FLOW_BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
@@ -197,6 +200,13 @@ $(STAMP_DIR)/handoff.$(HANDOFF_KEY): $(STAMP_DIR)/final.$(FINAL_KEY)
 	    HANDOFF_WORK=$(FLOW_BUILD)/handoff_work \
 	    $(call pnr_command,flow/handoff_corner.tcl) > $(FLOW_BUILD)/handoff_work/$(corner).log 2>&1 || \
 	    { tail -20 $(FLOW_BUILD)/handoff_work/$(corner).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/brx_$(corner).spef \
+	    CLOCK_CORNER=$(corner) CLOCK_OUT=$(FLOW_BUILD)/handoff_work/clock_$(corner).tsv \
+	    $(call pnr_command,scripts/clock_report.tcl) > $(FLOW_BUILD)/handoff_work/clock_$(corner).log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/handoff_work/clock_$(corner).log; exit 1; };)
+	python3 scripts/clock_summary.py --table $(HANDOFF_DIR)/brx_clock_report.tsv \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(FLOW_BUILD)/handoff_work/clock_$(corner).tsv) \
+	    > $(HANDOFF_DIR)/brx_clock_report.txt; status=$$?; tail -1 $(HANDOFF_DIR)/brx_clock_report.txt; [ $$status -le 1 ]
 	touch $@
 
 # ---------------------------------------------------------------------------
