@@ -102,3 +102,60 @@ The SRAMs have a typical Liberty view only, and their read data leaves after
 the falling edge of the clock. Every timing figure of a path that starts or
 ends at an SRAM pin, and every power figure that includes the SRAMs, rests on
 that view with a 10% derate and is an estimate.
+
+8. Clock report
+===============
+
+``make handoff`` writes the clock report of the final layout into
+build/brx/handoff/, as brx_clock_report.txt with a tab-separated copy in
+brx_clock_report.tsv. The clocks are timed at ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 (ss, tt and ff below) on the hand-off SPEF of each corner, with
+propagated clocks and without derates. The report comes from the same scripts
+as the project's clock-report check, which reads the final DEF and gives the
+same figures.
+
+A sink is the clock pin of a register, latch or SRAM. The sinks of a region
+are those behind its clock gate, found by following the clock from its pin
+through buffers, inverters and gates, and those that pass no gate form the
+always-on branch. The flip-flop that drives each gate's enable stands at the
+root by design, so it is left out of the arrival ranges and skews but counts
+in the insertion delay.
+
+The regional gates of core_clk on the run 008 layout are listed below. The
+regions have no skew limit of their own, because the core_clk skew limit of
+the next table spans all of them.
+
+========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
+\                Pin to gate, ns         Sink arrivals, ns                            Skew, ns
+---------- ----- ----------------- ----- -------------------------------------------- -----------------
+Region     Sinks ss    tt    ff    Limit ss             tt             ff             ss    tt    ff
+========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
+PORT0      430   0.806 0.446 0.300 1.20  3.041 to 3.154 1.662 to 1.724 1.104 to 1.149 0.113 0.062 0.045
+PORT1      430   0.806 0.446 0.300 1.20  3.046 to 3.242 1.645 to 1.769 1.085 to 1.171 0.196 0.123 0.086
+PORT2      430   0.807 0.446 0.300 1.20  2.994 to 3.131 1.631 to 1.726 1.079 to 1.152 0.137 0.095 0.073
+PORT3      431   0.807 0.446 0.300 1.20  3.041 to 3.211 1.646 to 1.730 1.081 to 1.137 0.170 0.084 0.056
+DEC        6181  0.807 0.446 0.300 1.20  3.014 to 3.249 1.635 to 1.754 1.082 to 1.157 0.235 0.119 0.075
+RPT        863   0.807 0.446 0.300 1.20  3.019 to 3.217 1.651 to 1.756 1.099 to 1.164 0.198 0.104 0.065
+Always-on  703   -     -     -     -     2.950 to 3.124 1.641 to 1.735 1.104 to 1.174 0.175 0.095 0.070
+========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
+
+The clock domains on the same layout are listed below with the
+specification's limits. Insertion is the latest sink arrival of the domain,
+and skew the spread of its sinks over all its regions. The sink counts
+include the enable flip-flops.
+
+========== ===== ===== ===== ===== ===== ===== ===== ===== =====
+\                Insertion, ns           Skew, ns
+---------- ----- ----------------- ----- ----------------- -----
+Domain     Sinks ss    tt    ff    Limit ss    tt    ff    Limit
+========== ===== ===== ===== ===== ===== ===== ===== ===== =====
+core_clk   9474  3.249 1.769 1.174 3.50  0.299 0.138 0.095 0.60
+rx_clk0    603   1.741 0.964 0.651 3.00  0.101 0.077 0.063 0.50
+rx_clk1    603   1.868 1.016 0.685 3.00  0.068 0.044 0.034 0.50
+rx_clk2    603   1.695 0.943 0.645 3.00  0.049 0.054 0.052 0.50
+rx_clk3    603   2.290 1.235 0.818 3.00  0.118 0.056 0.048 0.50
+reg_clk    88    0.928 0.504 0.338 -     0.024 0.020 0.017 0.60
+========== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Every limit is met at all three corners. The report also lists each lane's
+gate and its ungated sinks, and marks a missed limit with FAIL.
