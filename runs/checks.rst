@@ -36,7 +36,7 @@ Target              Reads                                                     Pa
                                                                               on its ungated clock and at most three
                                                                               gates
 ``clock-report``    ``CLOCK_DB`` (DEF or database with a clock tree),         every latency and skew target is met at
-                    ``CLOCK_SPEF`` if given                                   ss_100C_1v60, tt_025C_1v80 and
+                    ``CLOCK_SPEF`` if given, with % for the corner            ss_100C_1v60, tt_025C_1v80 and
                                                                               ff_n40C_1v95
 ``power-ratio``     ``POWER_NETLIST``, the bench files of design.json         idle standard-cell power is at most 15%
                     (``BENCH_FILES``), ``POWER_SPEF`` if given                of full load at tt_025C_1v80
@@ -202,18 +202,54 @@ power-ratio     idle 6.916 mW, 7.4% of full load 93.700 mW               pass
 outline-check   start utilization 0.4498, aspect 1.999                   pass
 =============== ======================================================== ======
 
+The bad-input test of the clock report was also run on the final DEF, with
+the result below (``make clock-report-test CHECK_THREADS=2``, 50 s).
+
+================== ===================================================== ======
+Test               Result on the final layout                            Status
+================== ===================================================== ======
+clock-report-test  core_clk skew 2.264, 1.151 and 0.742 ns, insertion    pass
+                   5.214 ns at ss_100C_1v60, summary exit 1
+================== ===================================================== ======
+
 The first run of the clock report on the final layout read 0.705 ns of
 reg_clk skew, against 0.6 ns. Its 89th sink, at 0.22 ns, was an antenna diode
 on the reg_clk port net, which the report had counted as a clock pin. The
 report now counts only the clock pins of registers, latches and SRAMs, and
 reads 0.024 ns over the 88 real sinks.
 
+The bad-input test first stopped in the extraction on the final DEF, so it
+ended in a crash rather than in a verdict. The eight buffers had been stacked
+on the RPT gate with no wires, and the moved load still touched the old wire
+of the gate's output. The extraction counted eight open and nine shorted nets
+and kept no parasitics. The test input now takes the fillers out, legalizes
+only the new buffers, removes the old wire and routes the changed nets again,
+as the ECO does (no routing violations). The RPT sinks then arrive at 5.016
+to 5.214 ns at ss_100C_1v60, about 2 ns after the other regions.
+
+The clock report also sets the platform's via resistances before it extracts.
+A DEF carries none, and the extraction had guessed them from the via sizes,
+so the final DEF read a few ps earlier than the flow's database and its
+hand-off SPEFs. The check now gives the hand-off's figures exactly at all
+three corners, and the hand-off report lists them for each gate and domain
+(Integration Notes, section 8). The figures at ss_100C_1v60 changed as
+follows (``make clock-report CHECK_THREADS=2`` on build/brx/final.def).
+
+======================== ====== ============= ============
+Target, ss_100C_1v60     Limit  Guessed vias  Platform
+                                              vias
+======================== ====== ============= ============
+core_clk insertion       3.50   3.246         3.249
+core_clk skew            0.60   0.299         0.299
+core_clk pin to gate     1.20   0.806         0.807
+rx_clk0 skew             0.50   0.098         0.101
+rx_clk3 insertion        3.00   2.289         2.290
+rx_clk3 skew             0.50   0.119         0.118
+reg_clk skew             0.60   0.024         0.024
+======================== ====== ============= ============
+
 6. Open items
 =============
 
-The bad-input test of the clock report (``make clock-report-test``) stops with
-an extraction error (RCX-0577) on the final DEF, so on that database the test
-ends in a crash rather than in a failed verdict. It was seen to fail properly
-on the routed database, as section 3 records. The routed power run takes
-about nine minutes, most of it in dumping the activity of a netlist that
-holds the filler cells.
+The routed power run takes about nine minutes, most of it in dumping the
+activity of a netlist that holds the filler cells.
