@@ -29,12 +29,15 @@ source /opt/signoff/sdc.tcl
 # Ports
 # ---------------------------------------------------------------------------
 set shift_budget 16.0
+set shift_inputs {}
 
 proc constrain_shift_ports {clock budget inputs outputs} {
+    global shift_inputs
     set reference [at_mean_arrival $clock]
     if {[llength $inputs]} {
         set_input_delay  {*}$reference -max $budget $inputs
         set_input_delay  {*}$reference -min 0.0     $inputs
+        dict lappend shift_inputs $clock {*}$inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$reference -max $budget $outputs
@@ -58,12 +61,90 @@ constrain_shift_ports reg_clk $shift_budget \
 # ---------------------------------------------------------------------------
 # Clock domain crossings
 # ---------------------------------------------------------------------------
-set other_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk}]
+set other_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3 reg_clk}
 
-# Shift captures only scan inputs, and every hop between clocks leaves a
-# lockup latch on the launching clock's falling edge, half a period from the
-# capture edge. Functional crossings end on data inputs that shift does not
-# select, so hold between different clocks is not checked.
-set_false_path -hold -from $other_clocks -to [get_clocks core_clk]
-# Hold between different clocks, the other way, as above.
-set_false_path -hold -from [get_clocks core_clk] -to $other_clocks
+# Scan pin kind from the library
+proc scan_pin_kind {lib_cell pin_name} {
+    # The layout tool keeps the scan types on the cell's own pins, and
+    # OpenSTA on the cell's test_cell view, so both are asked.
+    foreach cell [list $lib_cell [$lib_cell test_cell]] {
+        if {$cell eq "NULL"} continue
+        set port [$cell find_liberty_port $pin_name]
+        if {$port eq "NULL"} continue
+        switch -glob -- [$port scan_signal_type] {
+            input* - test_scan_in*                      { return scan_in }
+            enable_inverted - test_scan_enable_inverted { return scan_enable_low }
+            enable - test_scan_enable                   { return scan_enable }
+        }
+    }
+    return other
+}
+
+# Data and scan enable pins of a scan cell, by hold check and scan type
+proc scan_cell_pins {lib_cell} {
+    set data    {}
+    set enable  {}
+    set scan_in 0
+    foreach arc_set [$lib_cell timing_arc_sets] {
+        if {[$arc_set role] ne "hold"} continue
+        set name [[$arc_set to] name]
+        switch [scan_pin_kind $lib_cell $name] {
+            scan_in         { set scan_in 1 }
+            scan_enable     { dict set enable $name 1 }
+            scan_enable_low { dict set enable $name 0 }
+            default         { lappend data $name }
+        }
+    }
+    if {!$scan_in || ![dict size $enable]} {
+        return {}
+    }
+    dict create data [lsort -unique $data] enable $enable
+}
+
+# Data inputs at the ends of crossings, on scan cells that this mode's
+# constants hold on their scan input
+proc crossing_data_pins {from_clocks to_clocks} {
+    set launch [all_registers -clock [get_clocks $from_clocks] -output_pins]
+    foreach clock $from_clocks {
+        if {[dict exists $::shift_inputs $clock]} {
+            lappend launch {*}[dict get $::shift_inputs $clock]
+        }
+    }
+    set capture {}
+    foreach cell [all_registers -clock [get_clocks $to_clocks]] {
+        dict set capture [get_full_name $cell] 1
+    }
+    set pins_of {}
+    set found   {}
+    foreach pin [get_fanout -from $launch -endpoints_only -flat] {
+        set cell [get_cells -of_objects $pin]
+        if {![dict exists $capture [get_full_name $cell]]} continue
+        set master [get_property $cell ref_name]
+        if {![dict exists $pins_of $master]} {
+            dict set pins_of $master [scan_cell_pins [lindex [get_lib_cells -of_objects $cell] 0]]
+        }
+        set scan_pins [dict get $pins_of $master]
+        if {![dict size $scan_pins] || [get_property $pin lib_pin_name] ni [dict get $scan_pins data]} continue
+        set selected 1
+        dict for {name value} [dict get $scan_pins enable] {
+            set enable_pin [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+            if {[sta::pin_sim_logic_value $enable_pin] ne $value} {
+                set selected 0
+            }
+        }
+        if {$selected} {
+            lappend found $pin
+        }
+    }
+    if {![llength $found]} {
+        error "brx_shift.sdc: no data input of a scan flip-flop held on its scan input ends a crossing"
+    }
+    return $found
+}
+
+# Shift holds every scan flip-flop on its scan input, so the data inputs at
+# the ends of crossings into core_clk are never captured and have no hold
+# relation. Scan inputs and lockup latches keep their checks.
+set_false_path -hold -from [get_clocks $other_clocks] -to [crossing_data_pins $other_clocks core_clk]
+# The same for the crossings out of core_clk.
+set_false_path -hold -from [get_clocks core_clk] -to [crossing_data_pins core_clk $other_clocks]
