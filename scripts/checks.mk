@@ -11,12 +11,12 @@ ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 .PHONY: checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
-        outline-check outline-check-test
+        outline-check outline-check-test scan-hops scan-hops-test
 
-checks: equiv scan-sim reset-sim enable-check clock-report power-ratio outline-check
+checks: equiv scan-sim reset-sim enable-check clock-report power-ratio outline-check scan-hops
 
 checks-test: equiv-test scan-sim-test reset-sim-test enable-check-test clock-report-test power-ratio-test \
-             outline-check-test
+             outline-check-test scan-hops-test
 
 # ---------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -54,6 +54,53 @@ scan-sim-test:
 	if [ $$status -eq 0 ] || ! grep -q '^scan_shift: FAIL' $(CHECKS_DIR)/scan_test/shift.log; then \
 	    echo "scan-sim-test: FAIL, the shift simulation passed the cut chain"; exit 1; fi; \
 	echo "scan-sim-test: PASS, the cut chain fails the shift simulation"
+
+# ---------------------------------------------------------------------------
+# Scan hops between clocks, hold in shift
+# ---------------------------------------------------------------------------
+# The routed database of the ECO stage, unless HOP_DB is given. Each corner
+# is extracted afresh, and the bad inputs reuse the fast extraction.
+HOP_DB       ?= $(firstword $(wildcard $(ORFS_RESULTS)/../eco/6_final.odb build/brx/final.def))
+HOP_DIR      := $(CHECKS_DIR)/hops
+HOP_TEST_DIR := $(CHECKS_DIR)/hops_test
+HOP_CORNER   := ff_n40C_1v95
+
+scan-hops:
+	@test -n "$(HOP_DB)" || (echo "scan-hops: FAIL, no routed layout database yet"; exit 1)
+	@mkdir -p $(HOP_DIR)
+	@status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	    HOP_DB=$(HOP_DB) HOP_CORNER=$$corner HOP_OUT=$(HOP_DIR)/$$corner.tsv HOP_REPORT=$(SCAN_REPORT) \
+	    $(call pnr_check_command,scripts/scan_hops.tcl) > $(HOP_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep '^scan_hops:' $(HOP_DIR)/$$corner.log || { tail -5 $(HOP_DIR)/$$corner.log; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "scan-hops: FAIL"; exit 1; fi; \
+	echo "scan-hops: PASS, every hop between clocks has its latch and meets hold at $(CHECK_CORNERS)"
+
+# $(call hop_bad_input,NAME,DATABASE,SDC): runs the check at the fast corner
+hop_bad_input = HOP_DB=$(2) HOP_CORNER=$(HOP_CORNER) HOP_SPEF=$(HOP_DIR)/$(HOP_CORNER).spef HOP_SDC=$(3) \
+                HOP_OUT=$(HOP_TEST_DIR)/$(1).tsv HOP_REPORT=$(SCAN_REPORT) \
+                $(call pnr_check_command,scripts/scan_hops.tcl) > $(HOP_TEST_DIR)/$(1).log 2>&1
+
+scan-hops-test:
+	@test -f $(HOP_DIR)/$(HOP_CORNER).spef || (echo "scan-hops-test: FAIL, run scan-hops first"; exit 1)
+	@mkdir -p $(HOP_TEST_DIR)
+	@bash tests/cases/checks/blanket_hold.sh $(HOP_TEST_DIR)/blanket.sdc
+	@$(call hop_bad_input,blanket,$(HOP_DB),$(HOP_TEST_DIR)/blanket.sdc); \
+	status=$$?; \
+	grep -E '^scan_hops: .*(hops between|FAIL)' $(HOP_TEST_DIR)/blanket.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'hold not timed' $(HOP_TEST_DIR)/blanket.log; then \
+	    echo "scan-hops-test: FAIL, hold between clocks taken off passed"; exit 1; fi
+	@HOP_DB=$(HOP_DB) BYPASS_DB=$(HOP_TEST_DIR)/bypass.odb \
+	$(call pnr_check_command,tests/cases/checks/bypass_lockup.tcl) > $(HOP_TEST_DIR)/bypass_build.log 2>&1 \
+	    || { tail -5 $(HOP_TEST_DIR)/bypass_build.log; exit 1; }
+	@grep '^bypass_lockup:' $(HOP_TEST_DIR)/bypass_build.log
+	@$(call hop_bad_input,bypass,$(HOP_TEST_DIR)/bypass.odb,); \
+	status=$$?; \
+	grep -E '^scan_hops: .*(lockup latches|FAIL)' $(HOP_TEST_DIR)/bypass.log; \
+	if [ $$status -eq 0 ] || ! grep -q '0 lockup latches, hold missed' $(HOP_TEST_DIR)/bypass.log; then \
+	    echo "scan-hops-test: FAIL, the hop without its lockup latch passed"; exit 1; fi; \
+	echo "scan-hops-test: PASS, both the blanket hold exception and the missing latch fail"
 
 # ---------------------------------------------------------------------------
 # Control outputs after reset, four states
