@@ -11,8 +11,8 @@ parnaiba-brx: Project Checks Run
 
 The project's own checks cover what the sign-off command does not measure:
 equivalence of the placed netlist in CI, the scan shift, the control outputs
-after reset, the clock tree figures, the regional enables, the idle power and
-the outline. Each check is a make target in ``scripts/checks.mk`` and fails
+after reset, the clock tree figures, the regional enables, the idle power,
+the outline and the scan hops between clocks. Each check is a make target in ``scripts/checks.mk`` and fails
 when it cannot run. Each has a second target that builds a bad input from
 ``tests/cases/checks/`` and passes only if the check fails on it. The command lines
 of the team tools behind them stand in ``tools/checks.mk`` and
@@ -42,6 +42,12 @@ Target              Reads                                                     Pa
                     (``BENCH_FILES``), ``POWER_SPEF`` if given                of full load at tt_025C_1v80
 ``outline-check``   the floorplan check on the placed DEF                     starting utilization 0.45 and aspect
                                                                               ratio 1.9 to 2.1
+``scan-hops``       ``HOP_DB`` (the ECO stage's final database), the stitch   each change of clock on a chain has
+                    report, a fresh extraction at each corner                 one lockup latch on the launching
+                                                                              clock, and hold at the latch and the
+                                                                              capturing scan input is timed and met
+                                                                              at ss_100C_1v60, tt_025C_1v80 and
+                                                                              ff_n40C_1v95
 =================== ========================================================= ======================================
 
 2. Results
@@ -144,6 +150,9 @@ clock-report-test    eight buffers after the RPT gate in the tree          core_
                      database (``late_branch.tcl``)
 power-ratio-test     full-load activity taken for the idle window          idle 100.0% of full load                             6 s
 outline-check-test   flipped SRAM (the floorplan check's own bad input)    not run here, since it rebuilds the placement        -
+scan-hops-test       hold taken off between whole clocks                   none of the 10 hops timed under the first, and the   9 s
+                     (``blanket_hold.sh``), and scan_lockup_13_1 left out  hop without its latch found and missing hold by
+                     (``bypass_lockup.tcl``)                               0.483 ns at ff_n40C_1v95
 ==================== ===================================================== ==================================================== ======
 
 4. Findings
@@ -200,6 +209,8 @@ enable-check    6 regional and 4 lane gates, one flip-flop each          pass
 clock-report    17 targets met at 3 corners (reg_clk skew 0.024 ns)      pass
 power-ratio     idle 6.916 mW, 7.4% of full load 93.700 mW               pass
 outline-check   start utilization 0.4498, aspect 1.999                   pass
+scan-hops       10 hops, each with its latch, worst hold +19.014 ns at   pass
+                ss_100C_1v60 (run 012)
 =============== ======================================================== ======
 
 The first run of the clock report on the final layout read 0.705 ns of
