@@ -26,9 +26,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set sram_height [um [$box dy]]
     dict set sram_boxes [$inst getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-    if {![string match "u_rng_ram\[./\]*" [$inst getName]]} {
-        lappend row_bottoms [um [$box yMin]]
-    }
+    lappend row_bottoms [um [$box yMin]]
 }
 set south_row_bottom  [tcl::mathfunc::min {*}$row_bottoms]
 set north_row_bottom  [tcl::mathfunc::max {*}$row_bottoms]
@@ -70,8 +68,8 @@ proc region {edge from to} {
 # ---------------------------------------------------------------------------
 # West: lanes, lane 0 northmost
 # ---------------------------------------------------------------------------
-# Each lane's pins face its front end: lane 0 in the north band, lanes 1 and
-# 2 in the centre band and lane 3 in the south band.
+# Lane 0 northmost: lane 0 in the north band, lanes 1 and 2 in the centre
+# band and lane 3 in the south band.
 set lane_regions [list \
     [region left $north_band_bottom $die_top] \
     [region left $centre_middle $centre_top] \
@@ -85,12 +83,11 @@ foreach lane {0 1 2 3} {
 # ---------------------------------------------------------------------------
 # East: MAC stream north, DBA stream and local time south
 # ---------------------------------------------------------------------------
-# Both groups keep clear of u_rng_ram, whose east channel serves its own
-# address pins.
-lassign [sram_box u_rng_ram] rng_left rng_bottom rng_right rng_top
-set_io_pin_constraint -region [region right $rng_top $die_top] \
+# The centre band reaches the east edge, and the two groups meet at its
+# middle, so that the output stage and the REPORT parser both stand in it.
+set_io_pin_constraint -region [region right $centre_middle $die_top] \
     -pin_names [ports {mac_*}]
-set_io_pin_constraint -region [region right $die_bottom $rng_bottom] \
+set_io_pin_constraint -region [region right $die_bottom $centre_middle] \
     -pin_names [ports {dba_* mpcp_time*}]
 
 # ---------------------------------------------------------------------------

@@ -85,21 +85,17 @@ foreach {south north} {
     place_sram [find_sram $north] $x $north_row_y MX
     incr column
 }
-set rows_right [expr {$x + $sram_width}]
 
 # ---------------------------------------------------------------------------
 # Ranging SRAM
 # ---------------------------------------------------------------------------
-# Mirrored so that its read edge faces the REPORT parser in the south-east,
-# with a channel to the east edge for its east-face address pins.
-set centre_bottom [expr {$south_row_y + $sram_height}]
-set centre_top    $north_row_y
-set rng_x [on_site_grid [expr {$core_right - $channel_width - $sram_width}]]
-set rng_y [on_row_grid [expr {($centre_bottom + $centre_top - $sram_height) / 2}]]
-if {$rng_y - $centre_bottom < 20.0 || $centre_top - $rng_y - $sram_height < 20.0} {
-    error "centre band of [expr {$centre_top - $centre_bottom}] um leaves no channel around u_rng_ram"
+# A fifth column of the south row, beside the register port and the DBA pins,
+# so that no SRAM stands between the centre band and the east edge.
+set rng_x [on_site_grid [expr {$core_left + $west_channel + $column * ($sram_width + $channel_width)}]]
+if {$rng_x + $sram_width > $core_right - $channel_width} {
+    error "core of [expr {$core_right - $core_left}] um leaves no east channel beside u_rng_ram"
 }
-place_sram [find_sram u_rng_ram] $rng_x $rng_y MX
+place_sram [find_sram u_rng_ram] $rng_x $south_row_y R0
 
 # ---------------------------------------------------------------------------
 # Channel keep-outs
@@ -166,7 +162,8 @@ foreach inst $srams {
     }
 }
 
-# Channels: west of each row, between neighbours in a row, east of u_rng_ram.
+# Channels: west of each row, between neighbours in a row, and east of a row
+# that ends less than two channel widths short of the core edge.
 set channels {}
 foreach row_y [list $south_row_y $north_row_y] {
     set row {}
@@ -181,8 +178,10 @@ foreach row_y [list $south_row_y $north_row_y] {
     for {set i 1} {$i < [llength $row]} {incr i} {
         lappend channels [list [lindex $row [expr {$i - 1}] 1] $row_y [lindex $row $i 0] $row_top]
     }
+    if {$core_right - [lindex $row end 1] < 2 * $channel_width} {
+        lappend channels [list [lindex $row end 1] $row_y $core_right $row_top]
+    }
 }
-lappend channels [list [expr {$rng_x + $sram_width}] $rng_y $core_right [expr {$rng_y + $sram_height}]]
 
 set blockages 0
 foreach channel $channels {
@@ -205,5 +204,5 @@ foreach channel $channels {
     }
 }
 
-puts [format "macro_place: rows at y %.2f and %.2f, u_rng_ram at %.2f %.2f, %d soft blockages" \
-    $south_row_y $north_row_y $rng_x $rng_y $blockages]
+puts [format "macro_place: rows at y %.2f and %.2f, u_rng_ram at x %.2f, %d soft blockages" \
+    $south_row_y $north_row_y $rng_x $blockages]
