@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# macro_place.tcl  SRAM rows, ranging SRAM and channel keep-outs
+# macro_place.tcl  Band sizes, SRAM rows and channel keep-outs
 # ---------------------------------------------------------------------------
 
 # Shared with the procedures below, also when sourced inside one.
@@ -38,11 +38,65 @@ set sram_height [expr {double([$master getHeight]) / $dbu}]
 # ---------------------------------------------------------------------------
 # Bands
 # ---------------------------------------------------------------------------
-# South and north bands take a quarter of the height left beside the two
-# SRAM rows each, and the centre band half of it.
-set free_height  [expr {$core_top - $core_bottom - 2 * $sram_height}]
-set south_height [expr {$free_height / 4}]
-set north_height [expr {$free_height / 4}]
+set west_channel  30.0
+set channel_width 50.0
+set row_cut       12.0
+set window_depth  20.0
+set density       $::env(PLACE_DENSITY)
+
+# The plan's contents of the outer bands: the writers of the SRAMs that
+# face each band, and the lane front end with its FIFO.
+set band_units {
+    south {g_port[3].u_frontend g_port[3].u_fifo g_port[2].u_buffer g_port[3].u_buffer}
+    north {g_port[0].u_frontend g_port[0].u_fifo g_port[0].u_buffer g_port[1].u_buffer}
+}
+
+proc in_units {inst units} {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach unit $units {
+        if {[string equal -length [string length $unit.] $unit. $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Only flip-flops keep their unit's name in the flat netlist, so a unit's
+# area is taken as its flip-flops' area times the netlist's ratio of cell
+# area to flip-flop area.
+set cell_area 0.0
+set flop_area 0.0
+set band_flops     {south 0 north 0}
+set band_flop_area {south 0.0 north 0.0}
+foreach inst [$block getInsts] {
+    set cell [$inst getMaster]
+    if {[$cell getType] ne "CORE"} continue
+    set area [expr {double([$cell getWidth]) * [$cell getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![$cell isSequential]} continue
+    set flop_area [expr {$flop_area + $area}]
+    dict for {band units} $band_units {
+        if {[in_units $inst $units]} {
+            dict incr band_flops $band
+            dict set band_flop_area $band [expr {[dict get $band_flop_area $band] + $area}]
+        }
+    }
+}
+
+# Each outer band holds the row cut and the driver windows in front of the
+# write faces, and room for its units at the placement density along the
+# four port columns. The centre band takes the rest.
+#
+# Placement still draws most of these units into the centre band. Held in
+# their bands by regions, they overflowed every channel, so they stay free.
+set face_length [expr {$west_channel + 4 * $sram_width + 3 * $channel_width}]
+foreach band {south north} {
+    if {![dict get $band_flops $band]} {
+        error "no flip-flop of [dict get $band_units $band] in the netlist"
+    }
+    set unit_area($band)   [expr {[dict get $band_flop_area $band] * $cell_area / $flop_area}]
+    set band_height($band) [expr {$row_cut + $window_depth + $unit_area($band) / ($density * $face_length)}]
+}
 
 # Rows route best with their top edge 1.5 um above a multiple of 6.9 um.
 proc on_row_grid {bottom} {
@@ -55,15 +109,12 @@ proc on_site_grid {x} {
     return [expr {$::core_left + 0.46 * round(($x - $::core_left) / 0.46)}]
 }
 
-set south_row_y [on_row_grid [expr {$core_bottom + $south_height}]]
-set north_row_y [on_row_grid [expr {$core_top - $north_height - $sram_height}]]
+set south_row_y [on_row_grid [expr {$core_bottom + $band_height(south)}]]
+set north_row_y [on_row_grid [expr {$core_top - $band_height(north) - $sram_height}]]
 
 # ---------------------------------------------------------------------------
 # Macro rows
 # ---------------------------------------------------------------------------
-set west_channel  30.0
-set channel_width 50.0
-
 proc place_sram {inst x y orient} {
     set dbu $::dbu
     $inst setOrient $orient
@@ -103,7 +154,6 @@ place_sram [find_sram u_rng_ram] $rng_x $south_row_y R0
 # The west channel and the SRAM channels stay free for routing under soft
 # blockages. Windows 20 um deep and 20 um beyond each group of side-face pins
 # stay open, so that the drivers of those pins stand close to them.
-set window_depth  20.0
 set window_margin 20.0
 
 proc um {value} { expr {double($value) / $::dbu} }
@@ -204,5 +254,8 @@ foreach channel $channels {
     }
 }
 
-puts [format "macro_place: rows at y %.2f and %.2f, u_rng_ram at x %.2f, %d soft blockages" \
+puts [format "macro_place: bands of %.2f and %.2f um, rows at y %.2f and %.2f, u_rng_ram at x %.2f, %d soft blockages" \
+    [expr {$south_row_y - $core_bottom}] [expr {$core_top - $north_row_y - $sram_height}] \
     $south_row_y $north_row_y $rng_x $blockages]
+puts [format "macro_place: south band for %.0f um2 of units (%d flip-flops), north band for %.0f um2 (%d)" \
+    $unit_area(south) [dict get $band_flops south] $unit_area(north) [dict get $band_flops north]]
