@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 set wanted_orient {
     u_port0_ram_a MX u_port0_ram_b MX u_port1_ram_a MX u_port1_ram_b MX
     u_port2_ram_a R0 u_port2_ram_b R0 u_port3_ram_a R0 u_port3_ram_b R0
-    u_rng_ram MX
+    u_rng_ram R0
 }
 dict for {wrapper orient} $wanted_orient {
     if {![dict exists $srams $wrapper]} {
@@ -98,10 +98,47 @@ dict for {wrapper orient} $wanted_orient {
 }
 
 # ---------------------------------------------------------------------------
+# Rows and bands
+# ---------------------------------------------------------------------------
+# u_rng_ram is the fifth column of the south row, one channel east of
+# u_port3_ram_b, so that no SRAM stands in the centre band.
+proc sram_um {wrapper} {
+    set box [[dict get $::srams $wrapper] getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+if {[dict exists $srams u_rng_ram] && [dict exists $srams u_port3_ram_b] && [dict exists $srams u_port2_ram_a] && [dict exists $srams u_port0_ram_a]} {
+    lassign [sram_um u_rng_ram] rng_x0 rng_y0
+    lassign [sram_um u_port3_ram_b] - row_y0 row_x1
+    set gap [expr {$rng_x0 - $row_x1}]
+    verdict position/u_rng_ram [expr {abs($rng_y0 - $row_y0) < 0.01 && abs($gap - 50.0) < 0.5}] \
+        [format "at %.2f %.2f, %.2f um east of u_port3_ram_b" $rng_x0 $rng_y0 $gap]
+
+    lassign [sram_um u_port2_ram_a] - - - centre_bottom
+    lassign [sram_um u_port0_ram_a] - centre_top - north_top
+    set inside {}
+    dict for {wrapper inst} $srams {
+        lassign [sram_um $wrapper] - y0 - y1
+        if {$y0 < $centre_top - 0.01 && $y1 > $centre_bottom + 0.01} { lappend inside $wrapper }
+    }
+    verdict centre_band/open [expr {![llength $inside]}] \
+        [expr {[llength $inside] ? "holds $inside" : [format "%.1f um, no SRAM between the rows" [expr {$centre_top - $centre_bottom}]]}]
+
+    # Each outer band must at least hold the 12 um row cut and the 20 um
+    # driver windows in front of its write faces.
+    set south_band [expr {$row_y0 - [um [$core yMin]]}]
+    set north_band [expr {[um [$core yMax]] - $north_top}]
+    verdict bands/south [expr {$south_band >= 32.0}] [format "%.2f um" $south_band]
+    verdict bands/north [expr {$north_band >= 32.0}] [format "%.2f um" $north_band]
+} else {
+    verdict position/u_rng_ram 0 "u_rng_ram, u_port3_ram_b, u_port2_ram_a or u_port0_ram_a missing"
+}
+
+# ---------------------------------------------------------------------------
 # Keep-outs
 # ---------------------------------------------------------------------------
-# Every channel beside an SRAM in a row, and east of u_rng_ram, is mostly
-# under soft blockages, and the space in front of each side-face pin is open.
+# Every channel beside an SRAM in a row, and east of a row that ends near the
+# core edge, is mostly under soft blockages, and the space in front of each
+# side-face pin is open.
 set blockages {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
@@ -133,7 +170,6 @@ proc blocked {x y} {
 
 set rows {}
 dict for {wrapper inst} $srams {
-    if {$wrapper eq "u_rng_ram"} continue
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
 }
@@ -147,10 +183,10 @@ dict for {row_y row} $rows {
         lassign [lindex $row $i] right_edge
         lappend channels [list channel_[format %.0f $left_edge]_[format %.0f $y0] $left_edge $y0 $right_edge $y1]
     }
-}
-if {[dict exists $srams u_rng_ram]} {
-    set box [[dict get $srams u_rng_ram] getBBox]
-    lappend channels [list rng_east [um [$box xMax]] [um [$box yMin]] [um [$core xMax]] [um [$box yMax]]]
+    lassign [lindex $row end] - row_right
+    if {[um [$core xMax]] - $row_right < 100.0} {
+        lappend channels [list east_[format %.0f $y0] $row_right $y0 [um [$core xMax]] $y1]
+    }
 }
 foreach channel $channels {
     lassign $channel name x0 y0 x1 y1
