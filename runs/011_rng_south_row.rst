@@ -14,12 +14,12 @@ band, between the decoder and the MAC pins on the east edge. Every wire from
 the centre band to the north-east corner passed the 87 by 46 um pinch between
 u_port1_ram_b and u_rng_ram, where the write face of u_rng_ram and the
 east-face pins of u_port1_ram_b also end, and placement filled the pinch with
-the error queue. The final congestion report of run 008 lists 27 of the 30
-edges, 21 in the pinch and 6 at the south mouth of the channel between
-u_port0_ram_a and u_port0_ram_b::
-
-    [INFO GRT-9010] 30 gcell edges exceed the adjusted capacity by 30 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (2967.0, 1173.0) (2994.6, 1200.6) um: 114% of what detailed routing can fill; 0.9% of the die is above 100%.
+the error queue. Global routing ended 30 tracks over on 30 gcell edges, and its
+tightest area (2967.0, 1173.0) to (2994.6, 1200.6) um lay in the pinch at
+114% of what detailed routing can fill. The final congestion report lists 27
+of the edges, 21 in the pinch and 6 at the south mouth of the channel between
+u_port0_ram_a and u_port0_ram_b. The layout tool's own lines for this run
+and for the attempts below are quoted in Run Log Excerpts, section 1.
 
 The placed picture of run 008 also shows the outer bands nearly empty. Of
 about 738,000 um2 of placed cells, 5,400 um2 stood in the north band and
@@ -60,23 +60,19 @@ Attempt A moved u_rng_ram and the east pins only. The pinch was gone, but
 placement moved the port 3 chain out of the south band, so that lane 3 and
 the write data of port 2 shared the channel between u_port2_ram_a and
 u_port2_ram_b. The first global route was short of tracks on 981 edges and
-was routed again with the upper layers off their tracks (GRT-9013), and the
-repair passes then overflowed that channel over its whole length::
-
-    [INFO GRT-9010] 457 gcell edges exceed the adjusted capacity by 457 tracks; all have free tracks.
-
-Detailed routing closed it without violations, with 36.1% of the wire off the
-tracks against 8.6% in run 008.
+was routed again with the upper layers off their tracks, and the pass after
+the first repair overflowed that channel over its whole length, on 457
+edges. Detailed routing closed it without violations, with 36.1% of the wire
+off the tracks against 8.6% in run 008.
 
 Attempt B added the band sizes and held the flip-flops of each band's units
 (1,419 in each band) in their band with placement regions, so that the north
 band would get its planned logic. The units went there, but their other nets
 (FIFO to writer, release and frame-done to the scheduler, counters, the
 port clocks) then crossed every channel. The placed wire length rose from
-3.49 to 6.33 m and global routing stopped::
-
-    [INFO GRT-9011] Tightest area (772.8, 1752.6) (800.4, 1780.2) um: 2770% of what detailed routing can fill; 35.8% of the die is above 100%.
-    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+3.49 to 6.33 m, and global routing stopped with an error, with 35.8% of the
+die above what detailed routing can fill and 2770% near the north end of the
+channel between u_port0_ram_a and u_port0_ram_b.
 
 The lane pins did not draw the lane 0 and lane 3 front ends into the outer
 bands in any of the floorplans. Attempt C kept the band sizes of B without
@@ -103,9 +99,8 @@ Cells in the north band (um2)       5,390        2,904        57,674         1,5
 
 Attempt C was run through detailed routing, the ECO and the final stage.
 Global routing and its repair passes end with no edge over the adjusted
-capacity, and the tightest area lies in the centre band::
-
-    [INFO GRT-9011] Tightest area (1683.6, 759.0) (1711.2, 786.6) um: 114% of what detailed routing can fill; 0.5% of the die is above 100%.
+capacity. The tightest area, (1683.6, 759.0) to (1711.2, 786.6) um at 114%,
+lies in the centre band, and 0.5% of the die is above 100%.
 
 The sign-off run on the final layout (``--only slack,electrical``) passed::
 
