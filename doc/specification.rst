@@ -335,8 +335,272 @@ At 82.5 MHz the Chien and Forney stage limits a backlog of full codewords to
 255 bytes in 34 cycles, 619 MB/s, against the 500 MB/s that four ports deliver
 with every codeword corrected.
 
-9. RTL freeze
-=============
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+The core is sized for a starting utilization of 45% at an aspect ratio of
+2:1, from the first synthesis at full size. The derivation is listed below.
+
+=================================== =========================================
+Item                                Value
+=================================== =========================================
+Standard cells after synthesis      579,147 um2 (60,142 cells)
+SRAMs                               9 x 683.10 x 416.54 um = 2,560,846 um2
+Core area at 45%                    3,139,993 / 0.45 = 6,977,762 um2
+Core at 2:1                         3735.66 x 1868.64 um (687 rows of 2.72 um)
+Starting utilization                0.4498, aspect ratio 1.999
+Margins                             22 sites (10.12 um) east and west, 4 rows
+                                    (10.88 um) north and south
+Die                                 3755.90 x 1890.40 um (7.100 mm2)
+=================================== =========================================
+
+The outline is frozen with the RTL (section 12), and the flow stops a netlist
+that would size the core more than 1% away from it.
+
+9.2 Macros
+----------
+
+The SRAMs stand in two rows of columns 733.24 um apart, 50.14 um of channel
+between neighbours, from 40.02 um (a 29.90 um channel inside the west core
+edge). Their positions are listed below (lower-left corner).
+
+=============== ======= ============= =============== ===========================
+SRAM            Row     x, um         y, um           Orientation
+=============== ======= ============= =============== ===========================
+u_port2_ram_a   South   40.02         95.56           R0
+u_port2_ram_b   South   773.26        95.56           R0
+u_port3_ram_a   South   1506.50       95.56           R0
+u_port3_ram_b   South   2239.28       95.56           R0
+u_rng_ram       South   2972.52       95.56           R0
+u_port0_ram_a   North   40.02         1378.96         MX
+u_port0_ram_b   North   773.26        1378.96         MX
+u_port1_ram_a   North   1506.50       1378.96         MX
+u_port1_ram_b   North   2239.28       1378.96         MX
+=============== ======= ============= =============== ===========================
+
+In R0 the pins of SRAM port 0 (write) lie on the south face and those of
+port 1 (read) on the north face, and MX mirrors them. Every read face
+therefore faces the centre band, where the decoder reads all eight buffer
+SRAMs and the REPORT parser reads u_rng_ram, and every write face of a port
+buffer faces its outer band. Not every pin lies on those faces. clk0, csb0, web0
+and part of addr0 lie on the west face, and part of addr1 with csb1 on the
+east face, so those reach the SRAM through the channels. Only R0 and MX are used, so the met4 bars of each SRAM's supply
+ring run north-south under the met5 straps. Each row's top edge lies 1.5 um
+above a multiple of 6.9 um, where the rows routed cleanly.
+
+u_rng_ram is the fifth column of the south row rather than the east end of
+the centre band. Standing there it divided the decoder from the MAC pins, and
+the output traffic and the side-face pins of two SRAMs met in an 87 x 46 um
+pinch that global routing overflowed (30 tracks on 30 edges). In the south
+row the centre band opens onto the east edge, and global routing ends
+without overflow (run 011).
+
+9.3 Bands and channels
+----------------------
+
+The bands are listed below from south to north.
+
+=============== ========== ===================================================
+Band            Height     Contents
+=============== ========== ===================================================
+South           84.68 um   Drivers of the south row's write faces, the register
+                           port below u_rng_ram, the core_clk entry
+South row       416.54 um  Five SRAMs
+Centre          866.86 um  Lane front ends and FIFOs, writers, read capture,
+                           decoder, clock root, REPORT parser, output stage
+North row       416.54 um  Four SRAMs, then 823.40 um open to the east edge
+North           84.02 um   Drivers of the north row's write faces, scan pins
+=============== ========== ===================================================
+
+Each outer band holds the 12 um cut of the rows in front of the write faces,
+the 20 um driver windows and the area of the units that the plan puts there
+(the writers of its four SRAMs and one lane front end with its FIFO), about
+78,030 um2 at the placement density of 0.50 along the 2,912.4 um of the four
+port columns, which gives 85.6 um before the row grid. Placement does not
+put those units there. Held there by placement regions, their other nets
+crossed every channel and global routing failed (run 011, attempt B), so the
+front ends and the writers stand in the centre band and the outer bands hold
+mainly the drivers of the write faces.
+
+The channels are listed below. Every channel is kept for routing by soft
+placement blockages, except windows 20 um deep in front of each group of
+side-face pins and reaching 20 um beyond it, where the drivers of the SRAMs'
+address and mask pins stand within about 20 um of their pins. Rows stop
+12 um short of the SRAMs' north and south faces.
+
+============================== ========== ===================================
+Channel                        Width      Carries
+============================== ========== ===================================
+West core edge to the rows     29.90 um   Lane 0 and lane 3 pins to the centre
+Between SRAMs                  50.14 um   Write data, side-face pins, the
+                                          core_clk trunk (u_port2_ram_b to
+                                          u_port3_ram_a)
+East of u_rng_ram              90.16 um   u_rng_ram east-face pins, the DBA
+                                          and register pins
+============================== ========== ===================================
+
+9.4 Pins
+--------
+
+Pins are on met3 on the east and west edges and on met2 on the north and
+south edges, by interface as listed below.
+
+=========================== ======== ========================================
+Interface                   Edge     Span
+=========================== ======== ========================================
+Lane 0                      West     Beside the north band
+Lane 1                      West     Centre band, north half
+Lane 2                      West     Centre band, south half
+Lane 3                      West     Beside the south band
+MAC stream                  East     Centre band, north half, and above
+DBA stream, mpcp_time       East     Centre band, south half, and below
+Register port               South    East of 2922.38 um, below u_rng_ram
+core_clk, core_rst_n        South    1481.4 um, below the channel between
+                                     u_port2_ram_b and u_port3_ram_a
+Scan                        North    Whole edge
+=========================== ======== ========================================
+
+9.5 Pictures
+------------
+
+The placed layout of the release is shown below, SRAMs in red.
+
+.. image:: figures/brx_placed.png
+   :width: 700
+
+The routed layout is shown below.
+
+.. image:: figures/brx_routed.png
+   :width: 700
+
+10. Power grid
+==============
+
+10.1 Rails and straps
+---------------------
+
+The grid is listed below by layer. VDD and VSS straps alternate at the
+pitch given, so each rail has one strap of each layer in every pitch.
+
+========== =========================== ========== ========= ==========================
+Layer      Direction, extent           Width      Pitch     Joined to
+========== =========================== ========== ========= ==========================
+met1       East-west rails on each row 0.48 um    2.72 um   met4 straps
+met4       North-south straps          1.60 um    27.14 um  met1 rails, met5 straps
+met5       East-west straps, full core 1.60 um    27.20 um  met4 straps, SRAM rings
+========== =========================== ========== ========= ==========================
+
+The SRAMs have met4 signal pins on their north and south faces, so the met4
+straps stop 12 um short of each SRAM on those faces and 2 um on the others.
+The met4 bars of each SRAM's supply ring run north-south, since every SRAM is
+in R0 or MX, and every met5 strap that crosses an SRAM is joined to them.
+vccd1 and vssd1 are VDD and VSS. The supplies enter at both ends of every
+met5 strap, on the west and east core edges, where the chip's grid meets the
+block. The sign-off configuration takes those 136 strap ends of each rail as
+its sources; flow/power_sources.tcl writes them from the final database.
+
+10.2 Static drop
+----------------
+
+The estimate takes the standard-cell power of the workload run and 6 mW for
+each SRAM, 126 mW in all, or 70 mA on each rail at 1.80 V, spread evenly over
+the core. Each of the 68 met5 straps of a rail then carries 1.03 mA over
+3735.66 um, fed at both ends. A strap has 0.0285 x 3735.66 / 1.60 = 66.5 ohm,
+so its middle falls by I R / 8 = 8.6 mV. The met4 straps between two met5
+straps carry 7 uA over 27.2 um, and the met1 rails between two met4 straps
+under 1 uA over 27.14 um, which adds under 0.01 mV. The budget and the
+figures are listed below.
+
+==================== ================ ================ ================================
+Rail                 Limit            Estimate         Measured (run 010)
+==================== ================ ================ ================================
+VDD                  54 mV (3%)       8.6 mV (0.48%)   10.0 mV (0.56%)
+VSS                  54 mV (3%)       8.6 mV (0.48%)   9.8 mV (0.54%)
+==================== ================ ================ ================================
+
+The measured drop is higher than the estimate, which spreads the load
+evenly, where the real load is denser in places. The block uses under a
+fifth of its limit, which leaves the rest of a 3% share to
+the chip's grid where the two drops add.
+
+11. Clock tree
+==============
+
+11.1 core_clk
+-------------
+
+The core_clk pin is on the south edge below the channel between u_port2_ram_b
+and u_port3_ram_a. A sky130_fd_sc_hd__clkbuf_16 at the pin drives the trunk
+up that channel to a second clkbuf_16, the clock root, in the centre band.
+The root net carries only the six regional gates (sky130_fd_sc_hd__sdlclkp_4,
+u_gate_port0 to u_gate_port3, u_gate_dec and u_gate_rpt) and one more
+clkbuf_16 for the always-on branch, which clocks the register bank's core
+side, the synchronizers, the clock control and the six enable flip-flops.
+These cells and the gates are placed by script and stay fixed. The trunk net
+is routed on met3 and met4 at twice the width and spacing (the rule
+clock_trunk_rule), and the tree builder gives the nets it builds below the
+gates its own root rule. Below each gate, the tree builder builds and
+balances the region's tree with a skew bound of 0.3 ns.
+
+The budgets at ss_100C_1v60 are derived below. The trunk is two clkbuf_16
+stages and about 900 um of wide wire, whose RC is under 10 ps, so its delay
+is two buffer delays and the input slew, about 0.8 ns of the 1.2 ns limit.
+The insertion delay of 3.5 ns then leaves 2.7 ns for the gate and the regional
+tree, which reaches 6,181 sinks in DEC and 430 to 863 in the others. The
+skew limit of 0.6 ns is split into the tree builder's 0.3 ns bound within a
+region and 0.3 ns between regions, which the common trunk keeps small, since
+every region starts at the same root net.
+
+============================= ========== ========== ======================================
+Figure at ss_100C_1v60        Limit      Budget     Measured (run 014)
+============================= ========== ========== ======================================
+Pin to each regional gate     1.2 ns     0.8 ns     0.792 to 0.794 ns
+Gate and regional tree        none       2.7 ns     2.22 to 2.54 ns
+Insertion delay, all regions  3.5 ns     3.5 ns     3.009 to 3.329 ns
+Skew over all regions         0.6 ns     0.6 ns     0.320 ns
+============================= ========== ========== ======================================
+
+11.2 Regional enables
+---------------------
+
+Each enable flip-flop stands beside its gate at the root and is clocked from
+the always-on branch, whose arrival is that of the region's registers (3.10
+to 3.20 ns at ss in run 014) rather than the root's 0.79 ns. The enable then
+reaches the gate through at most three cells, and the gate takes it at the
+next rising edge at the root, 12.121 ns after the root edge of the launch
+cycle. The path has 12.121 - (3.20 - 0.79) = 9.7 ns for the flip-flop's
+clock-to-output, at most three cells and the gate's setup, so each enable is
+taken within one cycle of the early clock at the root. A flip-flop on the
+root net itself would start 2.4 ns earlier, but in scan shift the reset
+bypass puts the enable flip-flops on the core_rst_n port paths, whose
+registers must lie within 1.2 ns of the mean clock arrival, and that port
+skew limit would fail.
+
+11.3 rx_clk and reg_clk
+-----------------------
+
+Each rx_clk{p} gate (u_gate_rx0 to u_gate_rx3) stands 2 um inside the west
+core edge at its clock pin, with its enable flip-flop on the ungated lane
+clock beside it. The tree below the gate reaches the lane's 595 gated sinks
+in its front end and FIFO, and seven sinks stay ungated. Lanes 0 and 3 enter
+beside the outer bands, so their trees first run along the west channel to
+the centre band. The reg_clk tree reaches the 88 sinks of the register port
+in the south band below u_rng_ram, beside its pins. The figures are listed
+below.
+
+============================= ========== ======================================
+Figure at ss_100C_1v60        Limit      Measured (run 014)
+============================= ========== ======================================
+rx_clk insertion delay        3.0 ns     1.617 to 2.467 ns
+rx_clk skew                   0.5 ns     0.033 to 0.106 ns
+reg_clk skew                  0.6 ns     0.043 ns
+============================= ========== ======================================
+
+12. RTL freeze
+==============
 
 The RTL is frozen at the tag rtl-freeze (commit 743c888). The die outline at the freeze is
 3755.90 x 1890.40 um (7.100 mm2), with a core of 3735.66 x 1868.64 um at a
