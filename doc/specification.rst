@@ -241,9 +241,10 @@ reg_clk        20 ns            40 ns         0.05, 0.5 ns              reg_rst_
 
 Six regional gates (sky130_fd_sc_hd__sdlclkp, test enable from scan_en) stand
 at the core_clk root: u_gate_port0 to u_gate_port3, u_gate_dec and
-u_gate_rpt. Each is driven by one enable flip-flop on the ungated root clock,
+u_gate_rpt. Each is driven by one enable flip-flop on the ungated clock,
 placed beside it, through at most three gates. The register bank,
-synchronizers and clock control form the always-on branch. The wake path of
+synchronizers, clock control and the enable flip-flops form the always-on
+branch (section 11.2). The wake path of
 port p is rx{p}_sd, a two-stage synchronizer on the ungated core clock, the
 PORT{p} enable flip-flop and the gate. Each rx_clk{p} has its own gate
 u_gate_rx{p} and enable flip-flop on the ungated lane clock, which follows the
