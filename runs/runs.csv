@@ -10,3 +10,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 008,2026-12-20,470f05c,final,1.053,0.000,0.129,30 tracks on 30 edges,0,6980600,75916,trunk rule on met3-met4 of the trunk net; scan_en out of the flow's setup repair; full sign-off fails only mutants and record
 009,2026-12-20,470f05c,route,,,,160 tracks on 143 edges,0,6980600,,trial in a scratch copy: u_rng_ram 20.7 um lower; overflow stays in the pinch and grows; floorplan kept
 010,2026-12-20,76db5f0,signoff,1.053,0.000,0.129,30 tracks on 30 edges,0,6980604,75997,recorded full sign-off of the run 008 layout: SIGNOFF PASS
+013,2026-12-20,651de21,bench,,,,,,,,function checks only: mutants caught 27 of 30 before and after and 17 to 18 of 20 in control; stale lane words after a wake-up found (sd_low) and left open
