@@ -84,3 +84,43 @@ No.  Failing case                                    Severity Fix               
      anything initialises it                                  reset; lanes are held and table accesses wait
                                                               meanwhile
 ==== =============================================== ======== ================================================ =============================================
+
+4. After the freeze
+===================
+
+The cases below came from the mutant runs of the testbench after the RTL
+freeze (run 013). The first is a fault of the design, which stays open while
+the RTL is frozen.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+A1   Two words sent while rx_sd is low are taken     Medium   None at the freeze. Clearing the three input     sd_low, outside the sign-off list, which fails
+     after the next wake-up, because the front                registers, or their valid flag, while rx_sd is   and is a listed miss
+     end's input registers have no valid flag and             low would remove it
+     keep their words while the lane clock is
+     stopped. Where they form a start delimiter, a
+     false frame counts an abort and code errors,
+     and the burst's frames are lost
+==== =============================================== ======== ================================================ =============================================
+
+The mutants below survive every run of the sign-off list. Each row gives the
+reason, and run 013 gives the full argument.
+
+==== ============================================= ==========================================================================
+No.  Mutant                                        Why no run of the list catches it
+==== ============================================= ==========================================================================
+15   Settle counter of lane 3's FIFO without       Every core reset holds the lanes for the 512-cycle table clearing, far
+     reset                                         longer than the 15 cycles that the counter guards, and an early clear
+                                                   only meets a held core side. reset_sweep passes on it
+23   Clock enable of lane 2 stuck open             No port shows a gated clock, and the bench may not reach inside dut. The
+                                                   words that the lane takes at a wake-up differ only where the design
+                                                   fails (A1)
+28   Reset of lane 3 released straight from its    The lane's hold ends 32 ns sooner, well within the 500 ns of the Interface
+     pin                                           Datasheet, section 7. A release near a clock edge is not modelled in
+                                                   simulation
+94   FRAMES of port 1 wrong after saturation       65,536 frames take 12.6 ms at line rate. saturation, outside the list,
+                                                   catches it
+110  Comma search of lane 1 ignores held for one   Equivalent. A hold lasts three lane cycles or more, and in its first
+     cycle                                         cycle held masks the word's users and the FIFO keeps the lane busy
+==== ============================================= ==========================================================================
