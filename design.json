@@ -125,6 +125,7 @@
       "+test=single",
       "+test=errors",
       "+test=los",
+      "+test=sd_low",
       "+test=backpressure",
       "+test=report",
       "+test=reset_core",

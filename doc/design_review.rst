@@ -88,16 +88,16 @@ No.  Failing case                                    Severity Fix               
 4. After the freeze
 ===================
 
-The cases below came from the mutant runs of the testbench after the RTL
-freeze (run 013). The first is a fault of the design, which stays open while
-the RTL is frozen.
+The case below came from the mutant runs of the testbench after the RTL
+freeze (run 013). It is a fault of the design, and the failing run is the
+reason for the one RTL change after the freeze.
 
 ==== =============================================== ======== ================================================ =============================================
 No.  Failing case                                    Severity Fix                                              Covered by
 ==== =============================================== ======== ================================================ =============================================
-A1   Two words sent while rx_sd is low are taken     Medium   None at the freeze. Clearing the three input     sd_low, outside the sign-off list, which fails
-     after the next wake-up, because the front                registers, or their valid flag, while rx_sd is   and is a listed miss
-     end's input registers have no valid flag and             low would remove it
+A1   Two words sent while rx_sd is low are taken     Medium   The front end takes a word only once sd has      sd_low, in the sign-off list; it failed on the
+     after the next wake-up, because the front                been high for the two cycles before, so the      RTL of the freeze
+     end's input registers have no valid flag and             stale words are flushed first
      keep their words while the lane clock is
      stopped. Where they form a start delimiter, a
      false frame counts an abort and code errors,

@@ -75,7 +75,8 @@ is errored when it is not in the 8b/10b table for the current running
 disparity, and the value of its byte is not defined. The running disparity
 then follows the received code group. On alignment the running disparity is
 taken from the polarity of the comma. A code group that is not complete when
-rx{p}_sd falls is not received. A code group is received correctly when
+rx{p}_sd falls is not received, and neither are the first two words
+(four code groups) after rx{p}_sd rises. A code group is received correctly when
 it decodes without error, under the current running disparity, as the
 expected code group.
 

@@ -56,12 +56,16 @@ brx_sram_2p, brx_clock_gate, brx_sync and brx_reset_sync.
 3. Lane front end and FIFO
 ==========================
 
-The front end takes the 20-bit word of each rx_clk{p} cycle, finds the comma,
+The front end takes the 20-bit word of each rx_clk{p} cycle once the
+synchronized sd has been high for the two cycles before, finds the comma,
 aligns the code groups in pairs and decodes both code groups of a pair in the
 same cycle, the second with the running disparity left by the first. The
 delimiter search of the Interface Datasheet, section 2.2, runs on a window of
 the last eight decoded code groups, so that data reaches the FIFO three
-cycles late and no byte of a delimiter is ever written as data.
+cycles late and no byte of a delimiter is ever written as data. The lane
+clock stops after sd falls, and the input registers keep the words of its
+last cycles. The two cycles of sd flush them after the next wake-up, so that
+nothing sent while rx{p}_sd was low is taken.
 
 Each FIFO word carries up to two bytes. The word kinds
 are listed below. A frame is always a START, its DATA and PARITY words, and
@@ -607,4 +611,7 @@ The RTL is frozen at the tag rtl-freeze (commit 743c888). The die outline at the
 3755.90 x 1890.40 um (7.100 mm2), with a core of 3735.66 x 1868.64 um at a
 starting utilization of 45% and an aspect ratio of 2.00. After the freeze, an
 RTL change needs a reason from a report, a review finding or a failing test,
-and the same review as the plan.
+and the same review as the plan. One change followed, in the lane front end
+(section 3): the testbench run sd_low failed, because words sent while
+rx{p}_sd was low were taken after a wake-up (Design Review, finding A1). It
+adds two flip-flops to each lane and leaves the outline as it is.

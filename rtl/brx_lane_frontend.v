@@ -21,6 +21,7 @@ module brx_lane_frontend (
     reg [19:0] capture_data;
     reg [19:0] delay_data;
     reg [19:0] aligned_data;
+    reg [1:0]  sd_history;
     reg        capture_valid;
 
     // sd arrives through a two-stage synchronizer, so the data waits two
@@ -31,11 +32,16 @@ module brx_lane_frontend (
         aligned_data <= delay_data;
     end
 
+    // The lane clock stops after sd falls, and the data registers keep the
+    // words of its last cycles. A word is taken only once sd has been high
+    // for the two cycles before, so those words are flushed first.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            sd_history    <= 2'b00;
             capture_valid <= 1'b0;
         end else begin
-            capture_valid <= sd & ~held;
+            sd_history    <= {sd_history[0], sd};
+            capture_valid <= sd & (&sd_history) & ~held;
         end
     end
 
