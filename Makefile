@@ -9,7 +9,7 @@ THREADS ?= 8
 include flow/flow.mk
 -include scripts/checks.mk
 
-.PHONY: all test function model-test cases signoff final-checks clean
+.PHONY: all test function model-test cases signoff final-checks final-checks-test clean
 
 all: handoff pictures
 
@@ -39,10 +39,15 @@ FINAL_CHECKS  := EQUIV_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
 
 signoff: handoff pictures
 	signoff run $(CONFIG) -j $(THREADS)
-	$(MAKE) --no-print-directory final-checks
+	$(MAKE) --no-print-directory final-checks-test
 
 final-checks: handoff
 	$(MAKE) --no-print-directory checks $(FINAL_CHECKS) POWER_VIEW=$(HANDOFF_DIR)/brx_power
+
+# Each check's bad input, built from the final layout once the checks have
+# passed on it
+final-checks-test: final-checks
+	$(MAKE) --no-print-directory checks-test $(FINAL_CHECKS)
 
 # ---------------------------------------------------------------------------
 # Housekeeping

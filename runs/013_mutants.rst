@@ -207,6 +207,11 @@ stays open: sd_low is a listed miss in ``tb/README.rst``, and the Design
 Review, section 4, holds the finding. Clearing the three registers, or their
 valid, while rx_sd is low would remove it.
 
+The failing run was taken as the reason for one RTL change after the
+freeze, made and signed off in run 014: the front end takes a word only once
+sd has been high for the two cycles before. sd_low then passed and joined the
+sign-off list.
+
 6. Not checked
 ==============
 
