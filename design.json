@@ -125,7 +125,6 @@
       "+test=single",
       "+test=errors",
       "+test=los",
-      "+test=sd_low",
       "+test=backpressure",
       "+test=report",
       "+test=reset_core",

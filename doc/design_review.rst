@@ -95,9 +95,9 @@ reason for the one RTL change after the freeze.
 ==== =============================================== ======== ================================================ =============================================
 No.  Failing case                                    Severity Fix                                              Covered by
 ==== =============================================== ======== ================================================ =============================================
-A1   Two words sent while rx_sd is low are taken     Medium   The front end takes a word only once sd has      sd_low, in the sign-off list; it failed on the
-     after the next wake-up, because the front                been high for the two cycles before, so the      RTL of the freeze
-     end's input registers have no valid flag and             stale words are flushed first
+A1   Two words sent while rx_sd is low are taken     Medium   The front end takes a word only once sd has      los (its sd_low gaps), in the sign-off list,
+     after the next wake-up, because the front                been high for the two cycles before, so the      and sd_low alone; both fail on the RTL of the
+     end's input registers have no valid flag and             stale words are flushed first                    freeze
      keep their words while the lane clock is
      stopped. Where they form a start delimiter, a
      false frame counts an abort and code errors,

@@ -209,8 +209,8 @@ valid, while rx_sd is low would remove it.
 
 The failing run was taken as the reason for one RTL change after the
 freeze, made and signed off in run 014: the front end takes a word only once
-sd has been high for the two cycles before. sd_low then passed and joined the
-sign-off list.
+sd has been high for the two cycles before. sd_low then passed, and the los
+run of the sign-off list now sends its gaps too.
 
 6. Not checked
 ==============
