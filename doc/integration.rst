@@ -59,13 +59,13 @@ latency at the pin that the chip's tree balances against is listed below for
 each corner (run 014, extracted, no derates). The Liberty views include it in
 every arc.
 
-============== ======================= ======================= ==============
+============== ======================= ======================= =================
 Corner         core_clk sinks, ns      reg_clk sinks, ns       Pin to gates
-============== ======================= ======================= ==============
-ss_100C_1v60   3.009 to 3.329          0.578 to 0.622          0.794 ns
-tt_025C_1v80   1.613 to 1.800          0.329 to 0.361          0.438 ns
-ff_n40C_1v95   1.069 to 1.194          0.226 to 0.253          0.296 ns
-============== ======================= ======================= ==============
+============== ======================= ======================= =================
+ss_100C_1v60   3.068 to 3.402          0.636 to 0.669          0.829 to 0.831 ns
+tt_025C_1v80   1.662 to 1.808          0.356 to 0.384          0.452 to 0.453 ns
+ff_n40C_1v95   1.099 to 1.222          0.243 to 0.271          0.303 to 0.304 ns
+============== ======================= ======================= =================
 
 The lane budgets count from rx_clk{p} at the block's pin, since the SerDes
 forwards its clock with the data, so the chip must route each lane's clock
@@ -81,15 +81,15 @@ VDD and VSS enter at both ends of every met5 strap, on the west and east
 core edges, which the chip's grid must reach. The SRAMs' vccd1 and vssd1 are
 joined to VDD and VSS inside the block. The static drop inside the block is
 limited to 3% of each rail, at the workload's power with 6 mW for each SRAM,
-and measured 0.56% on VDD and 0.54% on VSS in run 014. The drop of the
+and measured 0.53% on VDD and 0.51% on VSS in run 014. The drop of the
 chip's grid up to the strap ends adds to it, so the chip's IR budget must
 hold its own drop to its limit less the block's share.
 
 5. Test
 =======
 
-Sixteen scan chains run from scan_in[i] to scan_out[i], 746 or 747
-flip-flops each (11,946 in all), with ten sky130_fd_sc_hd__dlxtn lockup
+Sixteen scan chains run from scan_in[i] to scan_out[i], 747 or 748
+flip-flops each (11,954 in all), with ten sky130_fd_sc_hd__dlxtn lockup
 latches where a chain changes clock. In shift, every clock runs at 25 MHz
 from the tester, scan_en and scan_mode are 1, all clock gates are open and
 every synchronized reset follows its pin. scan_en fans out through the
@@ -136,13 +136,13 @@ the next table spans all of them.
 ---------- ----- ----------------- ----- -------------------------------------------- -----------------
 Region     Sinks ss    tt    ff    Limit ss             tt             ff             ss    tt    ff
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
-PORT0      430   0.793 0.436 0.295 1.20  3.029 to 3.118 1.647 to 1.706 1.097 to 1.143 0.089 0.059 0.045
-PORT1      431   0.792 0.436 0.295 1.20  3.130 to 3.329 1.695 to 1.800 1.122 to 1.185 0.199 0.105 0.063
-PORT2      430   0.794 0.437 0.296 1.20  3.057 to 3.251 1.658 to 1.751 1.095 to 1.153 0.194 0.092 0.058
-PORT3      431   0.794 0.437 0.296 1.20  3.082 to 3.265 1.651 to 1.762 1.083 to 1.167 0.184 0.110 0.085
-DEC        6181  0.794 0.438 0.296 1.20  3.009 to 3.225 1.613 to 1.780 1.069 to 1.194 0.217 0.167 0.124
-RPT        863   0.794 0.438 0.296 1.20  3.127 to 3.198 1.695 to 1.748 1.125 to 1.169 0.071 0.053 0.045
-Always-on  702   -     -     -     -     3.099 to 3.195 1.703 to 1.761 1.139 to 1.184 0.095 0.058 0.044
+PORT0      430   0.829 0.452 0.303 1.20  3.149 to 3.299 1.717 to 1.788 1.138 to 1.181 0.149 0.071 0.044
+PORT1      431   0.829 0.452 0.303 1.20  3.175 to 3.337 1.712 to 1.808 1.126 to 1.197 0.162 0.096 0.070
+PORT2      430   0.830 0.453 0.303 1.20  3.097 to 3.166 1.673 to 1.719 1.099 to 1.145 0.069 0.046 0.046
+PORT3      432   0.830 0.453 0.304 1.20  3.160 to 3.402 1.731 to 1.807 1.148 to 1.191 0.242 0.075 0.043
+DEC        6180  0.830 0.453 0.304 1.20  3.068 to 3.269 1.662 to 1.774 1.112 to 1.187 0.201 0.112 0.075
+RPT        863   0.831 0.453 0.304 1.20  3.108 to 3.296 1.693 to 1.795 1.132 to 1.189 0.188 0.102 0.057
+Always-on  702   -     -     -     -     3.156 to 3.237 1.724 to 1.806 1.155 to 1.222 0.081 0.082 0.067
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
 
 The clock domains on the same layout are listed below with the
@@ -155,12 +155,12 @@ include the enable flip-flops.
 ---------- ----- ----------------- ----- ----------------- -----
 Domain     Sinks ss    tt    ff    Limit ss    tt    ff    Limit
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-core_clk   9474  3.329 1.800 1.194 3.50  0.320 0.187 0.124 0.60
-rx_clk0    603   1.841 1.014 0.685 3.00  0.035 0.044 0.050 0.50
-rx_clk1    603   2.251 1.231 0.819 3.00  0.106 0.059 0.045 0.50
-rx_clk2    603   1.617 0.876 0.593 3.00  0.033 0.019 0.029 0.50
-rx_clk3    603   2.467 1.371 0.926 3.00  0.046 0.045 0.046 0.50
-reg_clk    88    0.622 0.361 0.253 -     0.043 0.033 0.026 0.60
+core_clk   9474  3.402 1.808 1.222 3.50  0.334 0.145 0.122 0.60
+rx_clk0    605   2.111 1.154 0.779 3.00  0.041 0.031 0.035 0.50
+rx_clk1    605   2.425 1.336 0.907 3.00  0.121 0.047 0.036 0.50
+rx_clk2    605   1.733 0.959 0.648 3.00  0.027 0.031 0.033 0.50
+rx_clk3    605   2.373 1.302 0.876 3.00  0.048 0.027 0.032 0.50
+reg_clk    88    0.669 0.384 0.271 -     0.033 0.028 0.028 0.60
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Every limit is met at all three corners. The report also lists each lane's
@@ -188,7 +188,7 @@ The workload run is simulated on the final netlist with the kit's cell models,
 without timing, and the SRAM's behavioural model. Each window is dumped as
 SAIF by a run of its own that stops at the window's end. The activity is read
 at tt_025C_1v80 with the typical extraction of the hand-off views, and all
-275,685 pins of the block are annotated in both windows. The simulation has
+277,308 pins of the block are annotated in both windows. The simulation has
 no cell delays, so glitches are missing and the combinational switching power
 is a lower bound.
 
@@ -201,13 +201,13 @@ inverters of every clock net.
 ================================ ========= ===========
 Group                            Idle      Full load
 ================================ ========= ===========
-Sequential                       3.113     43.458
-Combinational                    1.169     22.899
-Clock gates                      0.021     0.101
-Clock tree                       3.156     26.008
-Standard cells                   7.459     92.466
+Sequential                       3.112     43.474
+Combinational                    1.226     23.049
+Clock gates                      0.021     0.107
+Clock tree                       3.125     26.230
+Standard cells                   7.484     92.860
 SRAMs (estimate)                 0.160     41.221
-Block (estimate)                 7.618     133.687
+Block (estimate)                 7.644     134.081
 ================================ ========= ===========
 
 The standard-cell and SRAM power is split into its components as follows, in
@@ -217,10 +217,10 @@ mW.
 Component  Cells,    Cells,      SRAMs,    SRAMs,
            idle      full load   idle      full load
 ========== ========= =========== ========= ===========
-Internal   4.362     53.839      0.000     41.014
-Switching  3.096     38.626      0.0002    0.048
+Internal   4.463     53.320      0.000     41.014
+Switching  3.020     39.540      0.0002    0.048
 Leakage    0.0003    0.0003      0.160     0.160
-Total      7.459     92.466      0.160     41.221
+Total      7.484     92.860      0.160     41.221
 ========== ========= =========== ========= ===========
 
 The flat netlist keeps the instance path of each unit in the names of its
@@ -231,34 +231,34 @@ apart.
 ======================== ======================= ======= ======== ===========
 Unit                     Instance path           Cells   Idle     Full load
 ======================== ======================= ======= ======== ===========
-Lane front end (4)       g_port[p].u_frontend    1,588   0.015    5.516
-Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.697
-Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.296
-SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.125
+Lane front end (4)       g_port[p].u_frontend    1,596   0.015    5.531
+Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.695
+Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.341
+SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.122
                          u_rng_ram
-Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.170
-Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.944
-Syndrome stage           u_decoder.u_syndrome    564     0.002    2.260
-Key equation stage       u_decoder               920     0.003    3.386
+Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.169
+Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.937
+Syndrome stage           u_decoder.u_syndrome    564     0.002    2.267
+Key equation stage       u_decoder               920     0.003    3.368
                          .u_key_equation
-Chien and Forney         u_decoder               600     0.002    2.667
+Chien and Forney         u_decoder               600     0.002    2.661
                          .u_chien_forney
-Error queue              u_decoder               1,552   0.004    5.247
+Error queue              u_decoder               1,552   0.004    5.243
                          .u_error_queue
-Output stage             u_decoder               844     0.002    3.164
+Output stage             u_decoder               844     0.001    3.155
                          .u_output_stage
-REPORT parser            u_parser                829     0.002    2.886
+REPORT parser            u_parser                829     0.002    2.883
 Register bank            u_register_bank         762     2.853    2.853
-Clock control            u_clock_control         82      0.242    0.322
+Clock control            u_clock_control         82      0.242    0.328
 Scan lockup latches      scan_lockup_*           10      0.001    0.026
-Clock tree               none                    1,117   3.156    26.008
-Logic                    none                    62,438  1.169    22.899
-Standard cells                                   75,573  7.459    92.466
+Clock tree               none                    1,503   3.125    26.230
+Logic                    none                    62,742  1.226    23.049
+Standard cells                                   76,271  7.484    92.860
 ======================== ======================= ======= ======== ===========
 
 Idle standard-cell power is 8.1% of full load, against a limit of 15%. The
 SRAMs are left out of this ratio. Most of the idle power is drawn on the
 ungated clocks, by the register bank's flip-flops (2.853 mW) and by the clock
-tree (3.156 mW), whose gated branches stand still. The SRAM figures rest on
+tree (3.125 mW), whose gated branches stand still. The SRAM figures rest on
 the typical-only view of section 6 and are estimates. In the idle window they
 are almost all leakage.

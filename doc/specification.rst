@@ -510,26 +510,26 @@ its sources; flow/power_sources.tcl writes them from the final database.
 10.2 Static drop
 ----------------
 
-The estimate takes the standard-cell power of the workload run and 6 mW for
-each SRAM, 126 mW in all, or 70 mA on each rail at 1.80 V, spread evenly over
-the core. Each of the 68 met5 straps of a rail then carries 1.03 mA over
+The estimate takes the standard-cell power of the workload's full-load
+window (92.9 mW, Integration Notes, section 8) and 6 mW for each SRAM,
+146.9 mW in all, or 81.6 mA on each rail at 1.80 V, spread evenly over the
+core. Each of the 68 met5 straps of a rail then carries 1.20 mA over
 3735.66 um, fed at both ends. A strap has 0.0285 x 3735.66 / 1.60 = 66.5 ohm,
-so its middle falls by I R / 8 = 8.6 mV. The met4 straps between two met5
-straps carry 7 uA over 27.2 um, and the met1 rails between two met4 straps
-under 1 uA over 27.14 um, which adds under 0.01 mV. The budget and the
-figures are listed below.
+so its middle falls by I R / 8 = 10.0 mV. The met4 straps between two met5
+straps carry under 9 uA over 27.2 um, and the met1 rails between two met4
+straps under 1 uA over 27.14 um, which adds under 0.01 mV. The budget and
+the figures are listed below.
 
 ==================== ================ ================ ================================
-Rail                 Limit            Estimate         Measured (run 010)
+Rail                 Limit            Estimate         Measured (run 014)
 ==================== ================ ================ ================================
-VDD                  54 mV (3%)       8.6 mV (0.48%)   10.0 mV (0.56%)
-VSS                  54 mV (3%)       8.6 mV (0.48%)   9.8 mV (0.54%)
+VDD                  54 mV (3%)       10.0 mV (0.55%)  9.5 mV (0.53%)
+VSS                  54 mV (3%)       10.0 mV (0.55%)  9.2 mV (0.51%)
 ==================== ================ ================ ================================
 
-The measured drop is higher than the estimate, which spreads the load
-evenly, where the real load is denser in places. The block uses under a
-fifth of its limit, which leaves the rest of a 3% share to
-the chip's grid where the two drops add.
+The measured drop lies within 8% of the estimate. The block uses under a
+fifth of its limit, which leaves the rest of a 3% share to the chip's grid
+where the two drops add.
 
 11. Clock tree
 ==============
@@ -562,21 +562,21 @@ every region starts at the same root net.
 ============================= ========== ========== ======================================
 Figure at ss_100C_1v60        Limit      Budget     Measured (run 014)
 ============================= ========== ========== ======================================
-Pin to each regional gate     1.2 ns     0.8 ns     0.792 to 0.794 ns
-Gate and regional tree        none       2.7 ns     2.22 to 2.54 ns
-Insertion delay, all regions  3.5 ns     3.5 ns     3.009 to 3.329 ns
-Skew over all regions         0.6 ns     0.6 ns     0.320 ns
+Pin to each regional gate     1.2 ns     0.8 ns     0.829 to 0.831 ns
+Gate and regional tree        none       2.7 ns     2.24 to 2.57 ns
+Insertion delay, all regions  3.5 ns     3.5 ns     3.068 to 3.402 ns
+Skew over all regions         0.6 ns     0.6 ns     0.334 ns
 ============================= ========== ========== ======================================
 
 11.2 Regional enables
 ---------------------
 
 Each enable flip-flop stands beside its gate at the root and is clocked from
-the always-on branch, whose arrival is that of the region's registers (3.10
-to 3.20 ns at ss in run 014) rather than the root's 0.79 ns. The enable then
+the always-on branch, whose arrival is that of the region's registers (3.16
+to 3.24 ns at ss in run 014) rather than the root's 0.83 ns. The enable then
 reaches the gate through at most three cells, and the gate takes it at the
 next rising edge at the root, 12.121 ns after the root edge of the launch
-cycle. The path has 12.121 - (3.20 - 0.79) = 9.7 ns for the flip-flop's
+cycle. The path has 12.121 - (3.24 - 0.83) = 9.7 ns for the flip-flop's
 clock-to-output, at most three cells and the gate's setup, so each enable is
 taken within one cycle of the early clock at the root. A flip-flop on the
 root net itself would start 2.4 ns earlier, but in scan shift the reset
@@ -589,7 +589,7 @@ skew limit would fail.
 
 Each rx_clk{p} gate (u_gate_rx0 to u_gate_rx3) stands 2 um inside the west
 core edge at its clock pin, with its enable flip-flop on the ungated lane
-clock beside it. The tree below the gate reaches the lane's 595 gated sinks
+clock beside it. The tree below the gate reaches the lane's 597 gated sinks
 in its front end and FIFO, and seven sinks stay ungated. Lanes 0 and 3 enter
 beside the outer bands, so their trees first run along the west channel to
 the centre band. The reg_clk tree reaches the 88 sinks of the register port
@@ -599,9 +599,9 @@ below.
 ============================= ========== ======================================
 Figure at ss_100C_1v60        Limit      Measured (run 014)
 ============================= ========== ======================================
-rx_clk insertion delay        3.0 ns     1.617 to 2.467 ns
-rx_clk skew                   0.5 ns     0.033 to 0.106 ns
-reg_clk skew                  0.6 ns     0.043 ns
+rx_clk insertion delay        3.0 ns     1.733 to 2.425 ns
+rx_clk skew                   0.5 ns     0.027 to 0.121 ns
+reg_clk skew                  0.6 ns     0.033 ns
 ============================= ========== ======================================
 
 12. RTL freeze

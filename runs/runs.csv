@@ -13,3 +13,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 011,2026-12-20,8bd1863,final,1.072,0.000,0.069,0 tracks on 0 edges,0,6980600,75640,u_rng_ram as a fifth column of the south row and outer bands of 84.7 and 84.0 um; sign-off slack and electrical pass (hold 0.069 ns from removal); DRC count from the router; full sign-off not run
 012,2026-12-20,590bece,final,1.053,0.000,0.129,30 tracks on 30 edges,0,6980600,75916,shift hold exception narrowed to the 229 data inputs that end crossings; 10 scan hops timed (worst +19.014 ns at ss); final.def equal to run 008; new scan-hops check
 013,2026-12-20,651de21,bench,,,,,,,,function checks only: mutants caught 27 of 30 before and after and 17 to 18 of 20 in control; stale lane words after a wake-up found (sd_low) and left open
+014,2026-12-20,3973f80,signoff,0.963,0.000,0.095,6 tracks on 6 edges,0,6980604,76271,recorded full sign-off of the layout with the floorplan of run 011 and the shift constraints of run 012 and the front-end fix of finding A1: every layout and timing check passes; design fails on 13 bench runs (at most 12)
