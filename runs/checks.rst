@@ -255,7 +255,7 @@ A DEF carries none, and the extraction had guessed them from the via sizes,
 so the final DEF read a few ps earlier than the flow's database and its
 hand-off SPEFs. The check now gives the hand-off's figures exactly at all
 three corners, and the hand-off report lists them for each gate and domain
-(Integration Notes, section 8). The figures at ss_100C_1v60 changed as
+(Integration Notes, section 7). The figures at ss_100C_1v60 changed as
 follows (``make clock-report CHECK_THREADS=2`` on build/brx/final.def).
 
 ======================== ====== ============= ============
@@ -271,8 +271,38 @@ rx_clk3 skew             0.50   0.119         0.118
 reg_clk skew             0.60   0.024         0.024
 ======================== ====== ============= ============
 
-6. Open items
+6. Layout of run 014
+====================
+
+The checks and their bad inputs were run on the layout of run 014 (``make
+final-checks``, 5 min 25 s, and ``make checks-test`` with the same
+variables, 4 min 7 s, both at CHECK_THREADS=2 beside the sign-off run). The
+results are listed below.
+
+=============== ======================================================== ======
+Check           Result on the layout of run 014                          Status
+=============== ======================================================== ======
+equiv           equivalent, proof in 18 s                                pass
+scan-sim        16 chains of 747 or 748 shift 64 bits each               pass
+reset-sim       control outputs known within 200 ns of each release      pass
+enable-check    6 regional and 4 lane gates, one flip-flop each          pass
+clock-report    17 targets met at 3 corners (core_clk insertion          pass
+                3.402 ns, skew 0.334 ns at ss_100C_1v60)
+power-ratio     idle 7.484 mW, 8.1% of full load 92.860 mW               pass
+outline-check   start utilization 0.4495, aspect 1.999                   pass
+scan-hops       10 hops, each with its latch, worst hold +18.596 ns at   pass
+                ss_100C_1v60
+=============== ======================================================== ======
+
+Every bad input failed its check. The bad inputs of equiv-test, scan-sim-test
+and enable-check-test first stopped with an import error, since their
+scripts looked for the netlist reader two folders up instead of three, so
+they had not run since the bad inputs moved under tests/cases/checks. With
+the path corrected they failed as intended, and ``make signoff`` now runs
+every bad input on the final layout (``make final-checks-test``).
+
+7. Open items
 =============
 
-The routed power run takes about nine minutes, most of it in dumping the
+The routed power run takes two to three minutes, most of it in dumping the
 activity of a netlist that holds the filler cells.
