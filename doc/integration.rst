@@ -19,7 +19,8 @@ on the north half of the east edge and the DBA stream with mpcp_time on the
 south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
-the layout of run 014; the README names the runs.
+the release layout of run 014, which the release run 015 rebuilt byte for
+byte from the committed files and signed off; the README names the runs.
 
 2. Views
 ========
@@ -127,7 +128,8 @@ always-on branch. The flip-flop that drives each gate's enable stands at the
 root by design, so it is left out of the arrival ranges and skews but counts
 in the insertion delay.
 
-The regional gates of core_clk on the run 014 layout are listed below. The
+The regional gates of core_clk on the release layout (runs 014 and 015,
+equal) are listed below. The
 regions have no skew limit of their own, because the core_clk skew limit of
 the next table spans all of them.
 
@@ -192,7 +194,8 @@ at tt_025C_1v80 with the typical extraction of the hand-off views, and all
 no cell delays, so glitches are missing and the combinational switching power
 is a lower bound.
 
-The figures below come from the run 014 layout. ``make final-checks`` writes them into build/brx/handoff/ as
+The figures below come from the release layout (runs 014 and 015, equal).
+``make final-checks`` writes them into build/brx/handoff/ as
 brx_power.txt and brx_power.tsv, from the same run that checks the idle ratio.
 The power of each cell group is listed below in mW. A flip-flop's clock pin
 counts in the sequential group, and the clock tree group holds the buffers and
