@@ -4,8 +4,15 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    := build/checks
+CHECKS_DIR    ?= build/checks
 CHECK_NETLIST ?= build/brx/placed.v
+
+# The RTL and bench of the release under check: design.json, or the copy
+# that an ECO's patch makes
+CHECK_DESIGN    ?= design.json
+design_list      = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join($(1)))' $(CHECK_DESIGN))
+CHECK_RTL_FILES := $(call design_list,d["files"])
+BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
@@ -25,12 +32,12 @@ EQUIV_NETLIST ?= $(CHECK_NETLIST)
 EQUIV_STAGES  ?= build/brx/synth/stages
 
 equiv:
-	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(RTL_FILES))
+	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(CHECK_RTL_FILES))
 
 equiv-test:
 	@mkdir -p $(CHECKS_DIR)/equiv_test
 	@python3 tests/cases/checks/changed_gate.py $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv_test/changed_gate.v
-	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(RTL_FILES)); \
+	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(CHECK_RTL_FILES)); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
 	echo "equiv-test: PASS, the changed gate is found"
@@ -105,22 +112,24 @@ scan-hops-test:
 # ---------------------------------------------------------------------------
 # Control outputs after reset, four states
 # ---------------------------------------------------------------------------
-# The RTL of design.json is always run, and a netlist too when RESET_NETLIST
+# The RTL under check is always run, and a netlist too when RESET_NETLIST
 # is given.
 RESET_NETLIST ?=
 
 reset-sim:
 	@SIM_CHECK="$(call sim_check_command,reset_check_tb)" \
-	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset/rtl $(RTL_FILES)
+	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset/rtl $(CHECK_RTL_FILES)
 	@$(if $(RESET_NETLIST),SIM_CHECK="$(call sim_check_command,reset_check_tb)" \
 	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset/netlist $(RESET_NETLIST))
 
+QUEUE_RTL := $(filter %brx_report_queue.v,$(CHECK_RTL_FILES))
+
 reset-sim-test:
 	@mkdir -p $(CHECKS_DIR)/reset_test
-	@python3 tests/cases/checks/unreset_register.py rtl/brx_report_queue.v $(CHECKS_DIR)/reset_test/brx_report_queue.v count
+	@python3 tests/cases/checks/unreset_register.py $(QUEUE_RTL) $(CHECKS_DIR)/reset_test/brx_report_queue.v count
 	@SIM_CHECK="$(call sim_check_command,reset_check_tb)" \
 	bash scripts/reset_sim.sh $(CHECKS_DIR)/reset_test \
-	    $(patsubst rtl/brx_report_queue.v,$(CHECKS_DIR)/reset_test/brx_report_queue.v,$(RTL_FILES)); \
+	    $(patsubst $(QUEUE_RTL),$(CHECKS_DIR)/reset_test/brx_report_queue.v,$(CHECK_RTL_FILES)); \
 	status=$$?; \
 	if [ $$status -eq 0 ] || ! grep -q '^reset_check: FAIL' $(CHECKS_DIR)/reset_test/reset.log; then \
 	    echo "reset-sim-test: FAIL, the register without reset was not seen"; exit 1; fi; \
@@ -192,7 +201,6 @@ clock-report-test:
 POWER_NETLIST ?= $(CHECK_NETLIST)
 POWER_SPEF    ?=
 POWER_VIEW    ?=
-BENCH_FILES   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 POWER_DIR     := $(CHECKS_DIR)/power
 POWER_TEST    := $(CHECKS_DIR)/power_test
 
