@@ -21,6 +21,7 @@ PREAMBLE_LENGTH = 7
 LLID_OFFSET     = 4
 MIN_DATA        = 8
 MAX_DATA        = 1673
+COUNTED_DATA    = 1672
 
 # Arrival times count lane words of 16 ns from the start of the lanes. The
 # design samples mpcp_time 150 to 400 ns after the start delimiter's word,
@@ -216,8 +217,11 @@ class Framer:
         if symbol.errored:
             self.code_errors += 1
 
+        # An over-length frame keeps the errored code groups of its first
+        # COUNTED_DATA bytes alone
         if self.state == self.PLAIN_DATA:
             if len(frame.symbols) > MAX_DATA:
+                self._drop_tail(len(frame.symbols) - COUNTED_DATA)
                 self._close(symbol.word, ABORT_LENGTH)
         elif self.state == self.FEC_DATA:
             if self._fec_end():
@@ -230,7 +234,7 @@ class Framer:
                     frame.parity_needed = rs.PARITY_LENGTH * frame.codewords
                     self.state = self.FEC_PARITY
             elif len(frame.symbols) > MAX_DATA + 5:
-                self._drop_tail(len(frame.symbols) - MAX_DATA - 1)
+                self._drop_tail(len(frame.symbols) - COUNTED_DATA)
                 self._close(symbol.word, ABORT_LENGTH)
         elif self.state == self.FEC_PARITY:
             if len(frame.symbols) == frame.parity_needed:

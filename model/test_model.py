@@ -289,6 +289,55 @@ class Framing(unittest.TestCase):
         self.assertEqual(beats[0]["port"], 3)
         self.assertEqual(beats[0]["llid"], 0x8001)
 
+    def test_over_length_frames_count_code_errors_of_1672_bytes(self):
+        for fec in (True, False):
+            for data_length, counted in ((1673, 1673), (1674, 1672), (1675, 1672), (1700, 1672)):
+                payload = frame_bytes(0x0031, data_length - model.PREAMBLE_LENGTH)
+                line = Line().idle(17)
+                line.send(list(model.S_FEC) if fec else [model.START])
+                line.send(data(payload), set(range(data_length)))
+                if fec:
+                    line.send(model.T_FEC)
+                    for index in range(0, data_length, rs.DATA_LENGTH):
+                        line.send(data(rs.parity(payload[index:index + rs.DATA_LENGTH])))
+                    if data_length % 2:
+                        line.send([(code.K23_7, True)])
+                else:
+                    line.send([model.TERMINATE, (code.K23_7, True)] + [(code.K23_7, True)] * (1 - data_length % 2))
+                result = run(line.idle(4).words(3))
+                where = (fec, data_length)
+                self.assertEqual(result.registers[model.register_address(0, "CODE_ERRORS")], counted, where)
+                aborted = data_length > model.MAX_DATA
+                self.assertEqual(result.registers[model.register_address(0, "ABORTS")], int(aborted), where)
+                self.assertEqual(len(result.deliveries), int(not aborted), where)
+
+    def test_signal_lost_after_the_last_code_group(self):
+        # Odd d puts the last code group first in its pair with /R/ second
+        for fec in (True, False):
+            for length in (64, 65):
+                payload = frame_bytes(0x0021, length)
+                if fec:
+                    last = 4 + len(payload) + 6 + rs.PARITY_LENGTH * (-(-len(payload) // rs.DATA_LENGTH))
+                else:
+                    last = 1 + len(payload) + 1
+                for offset in range(model.WORD_BITS):
+                    for keep in (True, False):
+                        line = Line().idle(17)
+                        first = len(line.groups)
+                        (fec_frame if fec else plain_frame)(line, payload)
+                        line.idle(2)
+                        end = 10 * (first + last) - offset
+                        count = -(-end // model.WORD_BITS) - (0 if keep else 1)
+                        bits = "".join(line.groups)[offset:offset + model.WORD_BITS * count]
+                        words = [0] * 40 + [model.SIGNAL_DETECT | int(bits[start:start + model.WORD_BITS], 2)
+                                            for start in range(0, len(bits), model.WORD_BITS)] + [0] * 8
+                        result = run(words)
+                        where = (fec, length, offset, keep)
+                        self.assertEqual(len(result.deliveries), int(keep), where)
+                        self.assertEqual(result.registers[model.register_address(0, "ABORTS")], int(not keep), where)
+                        if keep:
+                            self.assertEqual(result.deliveries[0].payload, payload[model.PREAMBLE_LENGTH:], where)
+
 
 # ---------------------------------------------------------------------------
 # REPORT parser

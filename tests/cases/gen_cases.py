@@ -474,15 +474,19 @@ def case_delimiters():
                     Frame(False, llids[1], 80, faults={2: (INVALID,)}, outcome=ERROR),
                     Frame(False, llids[1], 64)])
 
-    # Runts and frames over 1673 bytes
+    # Runts and frames over 1673 bytes, which count the errored code groups
+    # of their first 1672 data bytes alone
+    tail_errors = {position: (INVALID,) for position in range(1660, 1680)}
     lanes[2].burst([Frame(True, llids[2], data_length=5, outcome=ABORT, reason=model.ABORT_RUNT),
                     Frame(True, llids[2], 64),
                     Frame(False, llids[2], data_length=6, outcome=ABORT, reason=model.ABORT_RUNT),
                     Frame(False, llids[2], 64),
                     Frame(True, llids[2], 1),
-                    Frame(True, llids[2], data_length=1674, outcome=ABORT, reason=model.ABORT_LENGTH),
+                    Frame(True, llids[2], data_length=1674, outcome=ABORT, reason=model.ABORT_LENGTH,
+                          faults={position: fault for position, fault in tail_errors.items() if position < 1674}),
                     Frame(False, llids[2], 64)])
-    lanes[2].burst([Frame(False, llids[2], data_length=1680, outcome=ABORT, reason=model.ABORT_LENGTH),
+    lanes[2].burst([Frame(False, llids[2], data_length=1680, outcome=ABORT, reason=model.ABORT_LENGTH,
+                          faults=tail_errors),
                     Frame(True, llids[2], 1666)])
 
     # New start delimiters in mid-frame, and signal detect lost in mid-frame
