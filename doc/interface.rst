@@ -76,7 +76,9 @@ disparity, and the value of its byte is not defined. The running disparity
 then follows the received code group. On alignment the running disparity is
 taken from the polarity of the comma. A code group that is not complete when
 rx{p}_sd falls is not received, and neither are the first two words
-(four code groups) after rx{p}_sd rises. A code group is received correctly when
+(four code groups) after rx{p}_sd rises. A complete code group is received
+even where the second group of its pair is not, so a frame whose last parity
+byte or /T/ is complete when rx{p}_sd falls is closed normally. A code group is received correctly when
 it decodes without error, under the current running disparity, as the
 expected code group.
 
@@ -164,6 +166,12 @@ below. Each abort counts in ABORTS of its port.
   only inside a non-FEC frame.
 * The data exceeds 1673 bytes.
 * The frame ends with fewer than 8 data bytes.
+
+A frame that loses words because the lane's queue to the core is full (while
+core_clk is stopped, say) is aborted and counted once a word can pass again.
+A frame whose start delimiter arrives while that queue is full is lost whole
+and counted nowhere, because the counters run on core_clk and no word of the
+frame reaches the core.
 
 A frame for which the port's codeword buffer has no room is dropped whole and
 counts in OVERFLOWS. The buffer holds 4 KB for each port (section 4.1 of the
@@ -347,7 +355,8 @@ k    Name             Counts
 ==== ================ =========================================================
 
 CODE_ERRORS counts the errored code groups of a frame whether or not the
-frame is later aborted.
+frame is later aborted. Of a frame aborted for its length, the errored code
+groups of its first 1672 data bytes are counted, and none after them.
 
 6. Clock regions
 ================
@@ -404,7 +413,10 @@ rx{p}_rst_n
 reg_rst_n
   Clears the register port. reg_ack stays low. A request pending when the
   reset starts is dropped with no acknowledge, and if it is a write it may or
-  may not take effect. Core functions are not disturbed.
+  may not take effect. A dropped access to the ranging table that is still
+  waiting (for the clearing, say) is withdrawn, so the requests after the
+  reset complete within the times of section 5. Core functions are not
+  disturbed.
 
 While a lane is held, its front end discards lane data and writes nothing,
 and the core side of its FIFO takes nothing. Both sides of the lane FIFO are

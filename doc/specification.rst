@@ -127,8 +127,8 @@ data beats, the last holding 7 bytes, and its 16 parity bytes follow in the
 next 2 beats. The last codeword's parity follows its last data beat. A frame
 of d data bytes in c codewords therefore takes 1 + 32 (c - 1) + ceil(m / 8) +
 2 beats, and a non-FEC frame 1 + ceil(d / 8). The next frame starts directly
-after. The minimum FEC frame (d = 71) takes 12 beats, the maximum (d = 1673)
-226.
+after. The minimum FEC frame (d = 71) takes 12 beats, and the maximum
+(d = 1673, seven codewords with m = 239) takes 1 + 32 x 6 + 30 + 2 = 225.
 
 The header's ram_a word holds the data length d in bits 10:0, the FEC flag in
 bit 11, the codeword count in bits 14:12 (0 for a non-FEC frame) and the code error flag (any errored
@@ -138,7 +138,7 @@ header last, when the frame is complete, and writes only whole beats to both
 SRAMs at one address.
 
 Allocating by beats rather than by fixed codeword slots matters when short
-frames follow long ones. A port that holds a maximum frame (226 beats) still
+frames follow long ones. A port that holds a maximum frame (225 beats) still
 has room for 23 minimum frames, where 256-byte slots would leave room for
 nine.
 
