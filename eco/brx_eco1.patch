@@ -7,9 +7,10 @@ E1  brx_comma_align, brx_lane_frontend, brx_lane_framer: a pair is passed
     once its first code group is whole, with a flag for the second group.
 E2  brx_register_bank, brx_report_parser: a table request dropped by a
     register-side reset is withdrawn.
-Testbench: cases for both in the los and reset_reg runs, the lane queue
-and over-length CODE_ERRORS cases, and resets ahead of the first clock
-edge so that the runs pass in four states.
+Testbench: cases for both in the los and reset_reg runs (with a sweep of
+the register reset across a table read, and a core or lane reset after a
+cut pair), the lane queue and over-length CODE_ERRORS cases, and resets
+ahead of the first clock edge so that the runs pass in four states.
 
 diff --git a/rtl/brx_comma_align.v b/rtl/brx_comma_align.v
 index c4e6ccc..5d7463f 100644
@@ -196,10 +197,10 @@ index dca5226..b390a53 100644
  
  endmodule
 diff --git a/tb/README.rst b/tb/README.rst
-index 9bd04f3..cf41615 100644
+index 9bd04f3..a98b75a 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -37,21 +37,29 @@ errors         Non-FEC frames (mac_err and masked bytes for errored code groups)
+@@ -37,21 +37,33 @@ errors         Non-FEC frames (mac_err and masked bytes for errored code groups)
                 uncorrectable codewords, errored code groups in data and parity, S_FEC and
                 T_FEC within and beyond tolerance, lone /S/ and /T/, runts, d = 8 and
                 over-length frames, bit slips between frames, with the abort and error
@@ -221,7 +222,11 @@ index 9bd04f3..cf41615 100644
 +               rx_sd falls right after the word that completes the frame's last code
 +               group, the frame arrives whole with no abort, and a REPORT gives its DBA
 +               record and ranging update. When rx_sd falls one word earlier, the frame
-+               is aborted and counted
++               is aborted and counted. Last, 32 bursts end on a pair whose second code
++               group, the last parity byte of an FEC frame of even d, is cut off, and a
++               core or lane reset follows 0 to 120 ns after rx_sd falls, in steps of
++               8 ns. The next burst ends right after an FEC frame of even d whose last
++               pair is whole (offset 0 or 11 to 19), which arrives with no abort
  backpressure   With mac_ready low, frames are dropped whole only when the 512 beats are
                 used (OVERFLOWS exact, kept frames intact). With dba_ready low, 8 records
                 are kept, the rest counted in DBA_DROPS, the table still updated and the
@@ -233,7 +238,7 @@ index 9bd04f3..cf41615 100644
  report         REPORT fields, FIRST, DRIFT and TS_ERROR against RTT_MAX and DRIFT_LIMIT,
                 RTT wrap, aliased LLIDs, saturating REQUEST, rejected REPORTs, a burst
                 ending with a REPORT, back-to-back REPORTs, a register write meeting an
-@@ -63,7 +71,11 @@ reset_core     Table, counters and registers cleared, a held table read answered
+@@ -63,7 +75,14 @@ reset_core     Table, counters and registers cleared, a held table read answered
  reset_lane     Open frame aborted and counted, frames of the port completed before the
                 reset delivered, other ports undisturbed, idle and between-frame resets
  reset_reg      No acknowledge during or after the reset without a request, a held request
@@ -242,11 +247,14 @@ index 9bd04f3..cf41615 100644
 +               waiting in the clearing after a core reset is dropped by a register
 +               reset: the DRIFT_LIMIT write and the ID and DRIFT_LIMIT reads that follow
 +               complete within 16 cycles with the right data, a table write may wait,
-+               and the table holds nothing but that write after the clearing
++               and the table holds nothing but that write after the clearing. With
++               every region stopped, a register reset lands 0 to 100 ns after a table
++               read is launched, in steps of 2.5 ns, and the reads of another entry
++               and of the dropped one that follow return their own values
  registers      Register map, reset values, read-only and unmapped addresses, requests back
                 to back, STATUS during the clearing and with bursts, wake-up 16 idle sets
                 after rx_sd, counters against the model, CODE_ERRORS saturating at 0xFFFF.
-@@ -104,3 +116,9 @@ takes a word only once sd has been high for the two cycles before, so the
+@@ -104,3 +123,9 @@ takes a word only once sd has been high for the two cycles before, so the
  stale words are flushed first, and sd_low passes. The sign-off takes at most
  12 runs, so the los run sends the same gaps after its own bursts, and fails on
  the RTL of the freeze in the same way.
@@ -257,7 +265,7 @@ index 9bd04f3..cf41615 100644
 +unknown state from before the reset. The listed runs pass there as they do
 +in the two-state simulator of the sign-off.
 diff --git a/tb/brx_tb.sv b/tb/brx_tb.sv
-index ec9ce8d..50b95c7 100644
+index ec9ce8d..9607686 100644
 --- a/tb/brx_tb.sv
 +++ b/tb/brx_tb.sv
 @@ -17,8 +17,8 @@ module brx_tb;
@@ -335,7 +343,7 @@ index ec9ce8d..50b95c7 100644
          send_frame(fec_frame(1, 71, 8));
          burst_finish(1);
  
-@@ -1207,6 +1234,100 @@ module brx_tb;
+@@ -1207,6 +1234,185 @@ module brx_tb;
          drain(40000.0);
          check_registers();
          check_stopped();
@@ -344,6 +352,11 @@ index ec9ce8d..50b95c7 100644
 +        send_sd_cuts();
 +        drain(40000.0);
 +        check_sd_cuts();
++        check_registers();
++        check_stopped();
++
++        // A hold right after a pair cut short
++        cut_then_hold();
 +        check_registers();
 +        check_stopped();
 +    endtask
@@ -433,10 +446,90 @@ index ec9ce8d..50b95c7 100644
 +            end
 +        end
 +        $display("signal lost at the end of a frame: %0d of %0d complete frames delivered", delivered, kept);
++    endtask
++
++    // Bursts that end on a pair whose first code group is whole and whose
++    // second, the last parity byte of an FEC frame of even d, is cut off
++    // (offsets 1 to 10). A core or lane reset follows 0 to 120 ns after
++    // rx_sd falls at the pin, in steps of 8 ns, so the hold starts before,
++    // while and after the lane takes that pair. The next burst ends right
++    // after an FEC frame of even d whose last pair is whole (offset 0 or 11
++    // to 19), and that frame must arrive with no abort.
++    task automatic cut_then_hold();
++        frame_item cut_item;
++        frame_item last_item;
++        bit [31:0] value;
++        bit        core;
++        int        p;
++        int        falls;
++        int        cut_offset;
++        int        last_offset;
++        realtime   delay;
++        realtime   fell;
++        string     reset_name;
++        for (int trial = 0; trial < 32; trial++) begin
++            core = (trial < 16);
++            reset_name = core ? "core" : "lane";
++            p = trial % 4;
++            delay = 8.0 * (trial % 16);
++            cut_offset = 1 + (trial * 3) % 10;
++            last_offset = (trial % 10 == 0) ? 0 : 10 + trial % 10;
++
++            // Burst cut on the last parity byte
++            falls = sd_fell[p].size();
++            lanes[p].burst_start(cut_offset, random32() % 2);
++            lanes[p].idle_sets(16);
++            cut_item = frame_maker::data_frame_d(p, 1'b1, llid_of(p, 70 + trial), (trial % 2 == 0) ? 72 : 240);
++            cut_item.finalize();
++            cut_item.fate = NEVER;
++            lanes[p].frame_sd_cut(cut_item, 1'b0);
++            while (sd_fell[p].size() == falls) begin
++                wait_ns(1.0);
++            end
++            fell = sd_fell[p][falls];
++            if ($realtime < fell + delay) begin
++                wait_ns(fell + delay - $realtime);
++            end
++
++            // Hold by either reset. Counters start again from a core reset,
++            // and the cut frame is lost with them.
++            if (core) begin
++                core_rst_n = 1'b0;
++                board.core_reset();
++                wait_ns(100.0);
++                set_core_reset(1'b1);
++                wait_initialised();
++                wait_ns(1000.0);
++            end else begin
++                rx_rst_n[p] = 1'b0;
++                board.count(p, ABORTS, 1, 1);
++                wait_ns(100.0);
++                set_lane_reset(p, 1'b1);
++                wait_ns(1500.0);
++            end
++
++            // Next burst, ended right after its last frame
++            lanes[p].burst_start(last_offset, random32() % 2);
++            lanes[p].idle_sets(16);
++            last_item = frame_maker::data_frame_d(p, 1'b1, llid_of(p, 90 + trial), (trial % 2 == 0) ? 100 : 478);
++            last_item.finalize();
++            lanes[p].frame_sd_cut(last_item, 1'b1);
++            lanes[p].quiet_words(40);
++            board.expect_frame(last_item);
++            board.count_line(last_item);
++            drain(10000.0);
++            if (!board.delivered_ids.exists(last_item.id)) begin
++                fail($sformatf("port %0d: FEC frame %0d, d = %0d, ending at offset %0d, lost after a burst cut at offset %0d and a %s reset %0.0f ns after rx_sd fell",
++                               p, last_item.id, last_item.data.size(), last_offset, cut_offset, reset_name, delay));
++            end
++            reg_read(ADDR_PORT_COUNTER + 12'(8 * p + ABORTS), value);
++            board.check_counter($sformatf("port %0d ABORTS after a %s reset %0.0f ns after rx_sd fell", p, reset_name, delay),
++                                board.port_low[p][ABORTS], board.port_high[p][ABORTS], value);
++        end
      endtask
  
      // -----------------------------------------------------------------------
-@@ -1304,20 +1425,31 @@ module brx_tb;
+@@ -1304,20 +1510,31 @@ module brx_tb;
      endtask
  
      // A stopped core clock fills every lane FIFO. The first frame still fits
@@ -472,7 +565,7 @@ index ec9ce8d..50b95c7 100644
              send_frame(fec_frame(p, 500, 2));
              send_frame(frame_maker::data_frame_d(p, 1'b0, llid_of(p, 61), 100));
              burst_finish(p);
-@@ -1342,6 +1474,18 @@ module brx_tb;
+@@ -1342,6 +1559,18 @@ module brx_tb;
          wait_ns(2000.0);
          core_clock_stopped = 1'b0;
          drain(40000.0);
@@ -491,11 +584,13 @@ index ec9ce8d..50b95c7 100644
      endtask
  
      // -----------------------------------------------------------------------
-@@ -1730,9 +1874,103 @@ module brx_tb;
+@@ -1730,9 +1959,148 @@ module brx_tb;
          drain(40000.0);
          register_reset_cases();
          check_registers();
 +        orphaned_table_read();
++        check_registers();
++        dropped_read_sweep();
 +        check_registers();
          check_stopped();
      endtask
@@ -592,14 +687,58 @@ index ec9ce8d..50b95c7 100644
 +        set_reg_reset(1'b1);
 +    endtask
 +
++    // A table read dropped by a register reset while every region is
++    // stopped. The reset lands 0 to 100 ns after the request is launched, in
++    // steps of 2.5 ns, so across the core cycles in which the read is taken
++    // up and its clock is opened. Reads of two entries with their own values
++    // follow each drop, the other entry first, so that a late answer of the
++    // dropped read cannot match by chance.
++    task automatic dropped_read_sweep();
++        bit [11:0] dropped_entry;
++        bit [11:0] other_entry;
++        bit [31:0] dropped_value;
++        bit [31:0] other_value;
++        bit [31:0] value;
++        realtime   offset;
++        dropped_entry = 12'h022;
++        other_entry = 12'h033;
++        dropped_value = 32'h00001111;
++        other_value = 32'h00003333;
++        reg_write_word(ADDR_RANGING + dropped_entry, dropped_value);
++        reg_write_word(ADDR_RANGING + other_entry, other_value);
++        check_stopped();
++        for (int step = 0; step <= 40; step++) begin
++            offset = 2.5 * step;
++            repeat (20) @(posedge reg_clk);
++            raise_request(1'b0, ADDR_RANGING + dropped_entry, 32'h0);
++            @(posedge reg_clk);
++            #(offset);
++            reg_rst_n = 1'b0;
++            reg_req = 1'b0;
++            wait_ns(50.0);
++            set_reg_reset(1'b1);
++            reg_read(ADDR_RANGING + other_entry, value);
++            if (value != other_value) begin
++                fail($sformatf("ranging entry %03h reads %08h, expected %08h, after a read of entry %03h dropped by a register reset %0.1f ns after its launch",
++                               other_entry, value, other_value, dropped_entry, offset));
++            end
++            reg_read(ADDR_RANGING + dropped_entry, value);
++            if (value != dropped_value) begin
++                fail($sformatf("ranging entry %03h reads %08h, expected %08h, after its own read was dropped by a register reset %0.1f ns after its launch",
++                               dropped_entry, value, dropped_value, offset));
++            end
++        end
++    endtask
++
      // -----------------------------------------------------------------------
      // registers: map, reset values, counters, status and wake-up
      // -----------------------------------------------------------------------
-@@ -2257,6 +2495,7 @@ module brx_tb;
+@@ -2257,6 +2625,8 @@ module brx_tb;
  
          case (test_name)
              "workload":     limit = 400000.0;
 +            "errors":       limit = 400000.0;
++            "los":          limit = 700000.0;
              "registers":    limit = 2000000.0;
              "cases":        limit = 3000000.0;
              "saturation":   limit = 20000000.0;
