@@ -7,6 +7,7 @@ CONFIG  := signoff/brx.toml
 THREADS ?= 8
 
 include flow/flow.mk
+include eco/eco1.mk
 -include scripts/checks.mk
 
 .PHONY: all test function model-test cases signoff final-checks final-checks-test clean
