@@ -17,7 +17,7 @@ sys.setrecursionlimit(100000)
 PREFIX = "eco1_"
 LIBRARY = "sky130_fd_sc_hd__"
 REGISTER = re.compile(r"sky130_fd_sc_hd__s?df[xrs]tp_\d+$")
-LATCH = re.compile(r"sky130_fd_sc_hd__dl\w+_\d+$")
+LATCH = re.compile(r"sky130_fd_sc_hd__dl[xr]\w+_\d+$")
 CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+$")
 TIE = re.compile(r"sky130_fd_sc_hd__conb_\d+$")
 CONSTANT = re.compile(r"^\d+'[bB]([01])$")
@@ -210,9 +210,10 @@ class Design:
 # wide AND is seldom seen. Each such pair of nets is proved equal by ABC on a
 # miter of the two cones, and a pair that is not proved counts as different.
 class Prover:
-    def __init__(self, old, new, work_dir):
+    def __init__(self, old, new, work_dir, label):
         self.designs = (old, new)
         self.work_dir = work_dir
+        self.label = label
         self.runs = 0
 
     @staticmethod
@@ -288,7 +289,7 @@ class Prover:
             for key in self.cone(design, nets)[1].values():
                 if key[0] not in ("constant", "undriven") and key not in leaf_names:
                     leaf_names[key] = f"l{len(leaf_names)}"
-        stem = os.path.join(self.work_dir, f"proof{self.runs}")
+        stem = os.path.join(self.work_dir, f"proof_{self.label}{self.runs}")
         outputs = [f"o{index:08d}" for index in range(len(pairs))]
         self.write(old, stem + "_old.blif", list(zip(outputs, [pair[0] for pair in pairs])), leaf_names)
         self.write(new, stem + "_new.blif", list(zip(outputs, [pair[1] for pair in pairs])), leaf_names)
@@ -354,9 +355,11 @@ class Patch:
         self.net_count = 0
         self.reused = 0
         self.by_value = {}
-        for net in old.drivers:
-            if net in old.values:
-                self.by_value.setdefault(old.values[net], []).append(net)
+        for net in layout.endpoints().values():
+            layout.value(net)
+        for net, value in layout.values.items():
+            if net in layout.drivers and layout.leaf(net) not in (("constant", "0"), ("constant", "1"), ("undriven",)):
+                self.by_value.setdefault(value, []).append(net)
 
     def layout_register(self, base):
         """Layout name of a register: its 1.0 name if it had one."""
@@ -364,18 +367,10 @@ class Patch:
         return netlist.plain(instance.name)
 
     def layout_net(self, value):
-        """A 1.0 net of the layout that carries this value, if any."""
+        """A net of the 1.0 layout, driven by a cell, that carries this value."""
         for net in self.by_value.get(value, []):
-            name = netlist.plain(net)
-            old_driver = self.old.drivers.get(net)
-            layout_driver = self.layout.drivers.get(net) or self.layout.drivers.get(name)
-            if not old_driver or not layout_driver or old_driver[0] == "PORT" or layout_driver[0] == "PORT":
-                continue
-            if netlist.plain(old_driver[0].name) != netlist.plain(layout_driver[0].name) or old_driver[1] != layout_driver[1]:
-                continue
-            if function(old_driver[0].cell) != function(layout_driver[0].cell):
-                continue
-            return net
+            if self.layout.drivers[net][0] != "PORT":
+                return net
         return None
 
     def plan_reuse(self, roots):
@@ -488,15 +483,6 @@ class Patch:
             self.lines.append(f"eco_connect {tcl(sink[0])} {sink[1]} {{{reference}}}")
 
 
-class Layout:
-    def __init__(self, path, directions):
-        self.design = netlist.Netlist(path)
-        drivers, loads = self.design.connectivity(directions)
-        self.drivers = {netlist.plain(net): driver for net, driver in drivers.items()}
-        self.loads = {netlist.plain(net): load for net, load in loads.items()}
-        self.instances = {netlist.plain(instance.name): instance for instance in self.design.instances}
-
-
 def scan_master(cell):
     match = re.match(r"(sky130_fd_sc_hd__\w+)_(\d+)$", cell)
     family = function(cell).replace(LIBRARY, "")
@@ -514,9 +500,9 @@ def main(arguments):
     functions = cell_functions()
     old = Design(old_path, directions, functions)
     new = Design(new_path, directions, functions)
-    layout = Layout(layout_path, directions)
+    layout = Design(layout_path, directions, functions)
 
-    prover = Prover(old, new, os.path.dirname(os.path.abspath(patch_path)))
+    prover = Prover(old, new, os.path.dirname(os.path.abspath(patch_path)), "ends")
     changed, added, dropped, proved = compare(old, new, prover)
 
     # -----------------------------------------------------------------------
@@ -550,7 +536,7 @@ def main(arguments):
     # -----------------------------------------------------------------------
     # Patch
     # -----------------------------------------------------------------------
-    patch = Patch(old, new, layout, prover)
+    patch = Patch(old, new, layout, Prover(layout, new, os.path.dirname(os.path.abspath(patch_path)), "reuse"))
     roots = [new.registers[base].pins[pin] for base in data_changed for pin in data_changed[base]]
     roots += [key[1] if key[0] == "output" else new.instances[key[1]].pins[key[2]] for key in other_ends]
     patch.plan_reuse(roots)
@@ -579,7 +565,7 @@ def main(arguments):
         name = netlist.plain(instance.name)
         q_net = instance.pins.get("Q")
         q_name = netlist.plain(q_net) if q_net else f"{PREFIX}{name}_q"
-        if q_name in layout.drivers or q_name in layout.loads:
+        if {q_name, "\\" + q_name} & (set(layout.drivers) | set(layout.loads)):
             q_name = f"{PREFIX}{q_name}"
         patch.references[q_net] = ("new", q_name)
         patch.lines.append(f"eco_register_new {tcl(name)} {scan_master(instance.cell)} {clock_group(base)} {tcl(q_name)}")

@@ -21,7 +21,7 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 proc note {args} {
-    puts $::record [join $args \t]
+    puts $::record [string map {\\ ""} [join $args \t]]
 }
 
 # ---------------------------------------------------------------------------
@@ -357,7 +357,7 @@ proc sweepable {inst} {
     if {![string match sky130_fd_sc_hd__* $master] || [$inst isDoNotTouch]} {
         return 0
     }
-    expr {![regexp {^sky130_fd_sc_hd__(s?df|dl|s?dlclkp|fill|tap|decap|diode)} $master]}
+    expr {![regexp {^sky130_fd_sc_hd__(s?df|dl[xr]|s?dlclkp|fill|tap|decap|diode)} $master]}
 }
 
 proc sweep {nets} {
@@ -817,16 +817,21 @@ foreach inst $new_registers {
         lappend unstitched [list $name "first synchronizer stage, left for its second stage"]
         continue
     }
-    set candidates [stitch_candidates $group $inst]
+    lassign [centre $inst] x y
+    set by_distance {}
+    foreach candidate [stitch_candidates $group $inst] {
+        set other [$block findInst $candidate]
+        lassign [centre $other] other_x other_y
+        lappend by_distance [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
+    }
     set previous ""
-    while {[llength $candidates]} {
-        set choice [nearest $inst $candidates]
+    foreach entry [lsort -real -index 0 $by_distance] {
+        set choice [lindex $entry 1]
         set next [scan_successor $choice]
         if {[lindex $next 0] eq "iterm" && [is_scan_flop [[lindex $next 1] getInst]]} {
             set previous $choice
             break
         }
-        set candidates [lsearch -all -inline -exact -not $candidates [$choice getName]]
     }
     if {$previous eq ""} {
         lappend unstitched [list $name "no chain link of its clock"]
@@ -943,7 +948,7 @@ proc hold_ports {ports} {
     set_case_analysis 0 [get_ports $ports]
 }
 
-proc repair_patch {} {
+proc repair_patch {margin} {
     set held_cells [unchanged_cells]
     foreach inst $held_cells {
         $inst setDoNotTouch 1
@@ -959,7 +964,7 @@ proc repair_patch {} {
     puts "eco1: [dict size $changed] nets changed, [llength $held_cells] cells and [llength $held_nets] nets held"
 
     free_ports {scan_en scan_mode}
-    repair_design
+    repair_design -slew_margin $margin -cap_margin $margin
     hold_ports {scan_en scan_mode}
     repair_timing -setup -setup_margin 0.10
     free_ports scan_en
@@ -1072,16 +1077,18 @@ proc reroute {places connections} {
 # The first repair times the new nets on their global routes, which show the
 # long ways round the SRAM rows where the channels are full. Each later round
 # times the routed design on extracted wires, as sign-off does, and repairs
-# and routes again only where a limit or a slack is missed.
+# and routes again only where a limit or a slack is missed. Slew and load
+# limits are kept with a margin of a tenth on estimates and a fifth on
+# extracted wires, since a repaired net is timed again only after its route.
 set rerouted {}
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_patch
+repair_patch 10
 check_unmoved
 set antenna_violations [reroute $before $connections]
 
-set rounds [expr {[info exists ::env(ECO1_ROUNDS)] ? $::env(ECO1_ROUNDS) : 2}]
+set rounds [expr {[info exists ::env(ECO1_ROUNDS)] ? $::env(ECO1_ROUNDS) : 3}]
 for {set round 1} {$round <= $rounds} {incr round} {
     foreach {corner rules} {slow max fast min} {
         extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
@@ -1101,7 +1108,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set routed_places [cell_places]
     set routed_connections [net_connections]
     global_route -start_incremental
-    repair_patch
+    repair_patch 20
     set antenna_violations [reroute $routed_places $routed_connections]
 }
 
