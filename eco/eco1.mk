@@ -102,3 +102,41 @@ $(ECO1_STAMPS)/eco1.$(ECO1_KEY): $(ECO1_STAMPS)/synth.$(ECO1_SYNTH_KEY) $(STAMP_
 	python3 eco/eco1_report.py $(ECO1_WORK) $(ECO1_REPORTS) $(ECO1_WORK)/start.def > $(ECO1_REPORTS)/eco1.rpt
 	tail -12 $(ECO1_REPORTS)/eco1.rpt
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views of release 1.1
+# ---------------------------------------------------------------------------
+# The views of the ECO layout, made as the handoff rule makes those of 1.0.
+ECO1_HANDOFF      := $(ECO1_BUILD)/handoff
+ECO1_HANDOFF_WORK := $(ECO1_BUILD)/handoff_work
+ECO1_FINAL_DB     := $(ECO1_RESULTS)/6_final.odb
+ECO1_HANDOFF_KEY  := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.tcl $(MODE_SDC) \
+                       scripts/clock_report.tcl scripts/clock_summary.py,$(ECO1_KEY))
+
+.PHONY: eco1-handoff
+
+eco1-handoff: $(ECO1_STAMPS)/handoff.$(ECO1_HANDOFF_KEY)
+
+$(ECO1_STAMPS)/handoff.$(ECO1_HANDOFF_KEY): $(ECO1_STAMPS)/eco1.$(ECO1_KEY)
+	rm -rf $(ECO1_STAMPS)/handoff.* $(ECO1_HANDOFF) $(ECO1_HANDOFF_WORK)
+	mkdir -p $(ECO1_HANDOFF) $(ECO1_HANDOFF_WORK)
+	cp $(ECO1_BUILD)/final.gds $(ECO1_HANDOFF)/brx.gds
+	cp $(ECO1_BUILD)/final.v $(ECO1_HANDOFF)/brx.v
+	$(foreach mode,func shift,FLOW_DB=$(ECO1_FINAL_DB) HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_MODE=$(mode) \
+	    HANDOFF_WORK=$(ECO1_HANDOFF_WORK) \
+	    $(call pnr_command,flow/handoff_views.tcl) > $(ECO1_HANDOFF_WORK)/$(mode).log 2>&1 || \
+	    { tail -20 $(ECO1_HANDOFF_WORK)/$(mode).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),FLOW_DB=$(ECO1_FINAL_DB) HANDOFF_DIR=$(ECO1_HANDOFF) HANDOFF_CORNER=$(corner) \
+	    HANDOFF_WORK=$(ECO1_HANDOFF_WORK) \
+	    $(call pnr_command,flow/handoff_corner.tcl) > $(ECO1_HANDOFF_WORK)/$(corner).log 2>&1 || \
+	    { tail -20 $(ECO1_HANDOFF_WORK)/$(corner).log; exit 1; };)
+	$(foreach corner,$(HANDOFF_CORNERS),CLOCK_DB=$(ECO1_FINAL_DB) CLOCK_SPEF=$(ECO1_HANDOFF)/brx_$(corner).spef \
+	    CLOCK_CORNER=$(corner) CLOCK_OUT=$(ECO1_HANDOFF_WORK)/clock_$(corner).tsv \
+	    $(call pnr_command,scripts/clock_report.tcl) > $(ECO1_HANDOFF_WORK)/clock_$(corner).log 2>&1 || \
+	    { tail -20 $(ECO1_HANDOFF_WORK)/clock_$(corner).log; exit 1; };)
+	python3 scripts/clock_summary.py --table $(ECO1_HANDOFF)/brx_clock_report.tsv \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_HANDOFF_WORK)/clock_$(corner).tsv) \
+	    > $(ECO1_HANDOFF)/brx_clock_report.txt; status=$$?; tail -1 $(ECO1_HANDOFF)/brx_clock_report.txt; [ $$status -le 1 ]
+	( echo; echo "8. Hand-off views"; echo "-----------------"; ls -1 $(ECO1_HANDOFF); \
+	  echo; cat $(ECO1_HANDOFF)/brx_clock_report.txt ) >> $(ECO1_REPORTS)/eco1.rpt
+	touch $@
