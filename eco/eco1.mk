@@ -28,7 +28,7 @@ eco1-src: $(ECO1_STAMPS)/src.$(ECO1_SRC_KEY)
 
 $(ECO1_STAMPS)/src.$(ECO1_SRC_KEY):
 	test -f $(ECO1_PATCH) || (echo "$(ECO1_PATCH) not found: give ECO1_PATCH=FILE"; exit 1)
-	rm -rf $(ECO1_STAMPS)/src.* $(ECO1_SRC)
+	rm -rf $(ECO1_STAMPS)/src.* $(ECO1_STAMPS)/synth.* $(ECO1_STAMPS)/eco1.* $(ECO1_STAMPS)/handoff.* $(ECO1_SRC)
 	mkdir -p $(ECO1_STAMPS) $(ECO1_SRC)
 	cp -r rtl tb design.json $(ECO1_SRC)/
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -i $(abspath $(ECO1_PATCH)) \
@@ -46,7 +46,7 @@ $(ECO1_STAMPS)/src.$(ECO1_SRC_KEY):
 eco1-synth: $(ECO1_STAMPS)/synth.$(ECO1_SYNTH_KEY)
 
 $(ECO1_STAMPS)/synth.$(ECO1_SYNTH_KEY): $(ECO1_STAMPS)/src.$(ECO1_SRC_KEY) $(STAMP_DIR)/synth.$(SYNTH_KEY)
-	rm -rf $(ECO1_STAMPS)/synth.* $(ECO1_SYNTH)
+	rm -rf $(ECO1_STAMPS)/synth.* $(ECO1_STAMPS)/eco1.* $(ECO1_STAMPS)/handoff.* $(ECO1_SYNTH)
 	mkdir -p $(ECO1_SYNTH)
 	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join(["-I " + i for i in d.get("inc") or []] + d["files"]))' \
 	    $(ECO1_SRC)/design.json > $(ECO1_SYNTH)/sources.f
@@ -73,7 +73,7 @@ eco1_timing = ECO1_MODE=$(1) ECO1_LABEL=$(2) ECO1_DB=$(3) ECO1_WORK=$(ECO1_WORK)
 eco1: $(ECO1_STAMPS)/eco1.$(ECO1_KEY)
 
 $(ECO1_STAMPS)/eco1.$(ECO1_KEY): $(ECO1_STAMPS)/synth.$(ECO1_SYNTH_KEY) $(STAMP_DIR)/final.$(FINAL_KEY)
-	rm -rf $(ECO1_STAMPS)/eco1.* $(ECO1_WORK) $(ECO1_REPORTS) $(ECO1_RESULTS)
+	rm -rf $(ECO1_STAMPS)/eco1.* $(ECO1_STAMPS)/handoff.* $(ECO1_WORK) $(ECO1_REPORTS) $(ECO1_RESULTS)
 	mkdir -p $(ECO1_WORK) $(ECO1_REPORTS) $(ECO1_RESULTS)
 	@echo "eco1: layout netlist of the 1.0 database"; date +%s > $(ECO1_WORK)/start.time
 	FLOW_DB=$(ECO_RESULTS)/5_route.odb FLOW_DEF=$(ECO1_WORK)/start.def FLOW_NETLIST=$(ECO1_WORK)/start.v \
