@@ -8,11 +8,12 @@ THREADS ?= 8
 
 include flow/flow.mk
 include eco/eco1.mk
+include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function model-test cases signoff final-checks final-checks-test clean
+.PHONY: all test function model-test cases signoff signoff-1.0 final-checks final-checks-test clean
 
-all: handoff pictures
+all: handoff pictures eco1-handoff eco1-pictures
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -30,7 +31,15 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # ---------------------------------------------------------------------------
-# Sign-off of the final layout, and the project's own checks on it
+# Sign-off of the current release: 1.0 is rebuilt, ECO 1 is applied to it,
+# and the sign-off command and every own check judge the ECO'd layout
+# ---------------------------------------------------------------------------
+signoff: eco1-handoff eco1-pictures
+	signoff run $(ECO1_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory eco1-final-checks-test
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 1.0, and the project's own checks on its layout
 # ---------------------------------------------------------------------------
 FINAL_NETLIST := build/brx/final.v
 FINAL_CHECKS  := EQUIV_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
@@ -38,7 +47,7 @@ FINAL_CHECKS  := EQUIV_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
                  CLOCK_DB=build/brx/final.def POWER_NETLIST=$(FINAL_NETLIST) \
                  POWER_SPEF=build/brx/handoff/brx_tt_025C_1v80.spef
 
-signoff: handoff pictures
+signoff-1.0: handoff pictures
 	signoff run $(CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory final-checks-test
 
@@ -54,4 +63,4 @@ final-checks-test: final-checks
 # Housekeeping
 # ---------------------------------------------------------------------------
 clean:
-	rm -rf build/brx build/signoff build/ci
+	rm -rf build/brx build/eco1 build/signoff build/ci

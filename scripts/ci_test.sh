@@ -27,9 +27,17 @@ step() {
     fi
 }
 
-# Function checks run beside the layout flow, on their own cores
-( step function make --no-print-directory function THREADS=6 > "$log_dir/function.step" 2>&1; echo "$passed $failed" > "$log_dir/function.count" ) &
+# The ECO's patch must apply to the released sources before its checks run
+step eco1_patch make --no-print-directory eco1-src
+
+# Function checks of both releases run beside the layout flow, on their own
+# cores. Each background step counts on top of the totals at its start.
+base_passed=$passed
+base_failed=$failed
+( step function make --no-print-directory function THREADS=4 > "$log_dir/function.step" 2>&1; echo "$passed $failed" > "$log_dir/function.count" ) &
 function_job=$!
+( step function_eco1 make --no-print-directory function-eco1 THREADS=4 > "$log_dir/function_eco1.step" 2>&1; echo "$passed $failed" > "$log_dir/function_eco1.count" ) &
+function_eco1_job=$!
 
 step model make --no-print-directory model-test
 step place make --no-print-directory place
@@ -38,15 +46,20 @@ step early make --no-print-directory early
 step floorplan make --no-print-directory check_floorplan
 step floorplan_bad_input make --no-print-directory check_floorplan_test
 
-wait $function_job
-cat "$log_dir/function.step"
-read function_passed function_failed < "$log_dir/function.count"
-passed=$((passed + function_passed))
-failed=$((failed + function_failed))
+wait $function_job $function_eco1_job
+for name in function function_eco1; do
+    cat "$log_dir/$name.step"
+    read function_passed function_failed < "$log_dir/$name.count"
+    passed=$((passed + function_passed - base_passed))
+    failed=$((failed + function_failed - base_failed))
+    if grep -q FAIL "$log_dir/$name.step"; then
+        failures+=("$name")
+    fi
+done
 
 echo
 if [ "$failed" -gt 0 ]; then
-    echo "failed steps: ${failures[*]} $(grep -q FAIL "$log_dir/function.step" && echo function)"
+    echo "failed steps: ${failures[*]}"
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
