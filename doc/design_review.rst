@@ -124,3 +124,47 @@ No.  Mutant                                        Why no run of the list catche
 110  Comma search of lane 1 ignores held for one   Equivalent. A hold lasts three lane cycles or more, and in its first
      cycle                                         cycle held masks the word's users and the FIFO keeps the lane busy
 ==== ============================================= ==========================================================================
+
+5. Review of release 1.0
+========================
+
+The released RTL was read against the Interface Datasheet by working cases
+at limits, errors and mode changes. Both findings below are faults of
+release 1.0 that no run of its testbench reached. They are fixed in release
+1.1 by a functional ECO on the 1.0 layout (run 016), and each has a case
+that fails on the 1.0 RTL and passes on 1.1.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+E1   rx_sd falls right after the word that           High     The aligner passes a pair once its first code    los (160 bursts ending at the last code
+     completes a frame's last code group. At                  group is whole, with a flag for the second       group, offsets 0 to 19, FEC and plain, odd
+     offsets 1 to 10 the first group of the last              group; a cut-off second group carries no mark    and even length, all four lanes, and the
+     pair lies wholly in the older word, but only a           or error, and an FEC frame whose last parity     same with rx_sd one word earlier); fails on
+     pair at offset 0 was passed, so a frame whose            byte is cut off is still aborted                 the 1.0 RTL (60 of 80 complete frames
+     /T/ or last parity byte is first in its pair                                                              delivered)
+     was aborted and counted
+E2   A RANGING read waits in the table clearing      Medium   A table request dropped by the register-side     reset_reg (dropped read in the clearing,
+     after a core reset and reg_rst_n drops it; the           reset is withdrawn. A request the parser has     then a DRIFT_LIMIT write and ID and
+     orphaned table request held every register               already taken is answered within three cycles,   DRIFT_LIMIT reads within 16 reg_clk cycles,
+     access until the clearing ended (288 reg_clk             before any new access can send one, and the      the table read back unchanged); fails on the
+     cycles for an ID read, against 16). Blocking             parser's clock stays on for it                   1.0 RTL (288 cycles)
+     only table addresses is not safe, because the
+     parser takes the table fields from the access
+     registers
+==== =============================================== ======== ================================================ =============================================
+
+The lesser points of that review are settled as listed below.
+
+================================================= ================================================================================
+Point                                             Outcome
+================================================= ================================================================================
+A START that finds the lane queue full (core_clk  Stated in the Interface Datasheet, section 2.4, as the design's behaviour: no
+stopped) loses its frame with no count            word of the frame reaches the core, whose counters run on core_clk. A frame cut
+                                                  off later by the full queue is aborted and counted. backpressure asserts both
+CODE_ERRORS of an over-length frame against the   The design counts the errored code groups of the first 1672 data bytes. The
+model                                             Datasheet (section 5.1) states it, the reference model follows, and errors
+                                                  checks it on FEC and plain frames
+225 or 226 beats for a 1,673-byte frame           225, as the writer and the scheduler use; the Specification, section 4.1, is
+                                                  corrected
+================================================= ================================================================================

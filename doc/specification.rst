@@ -481,6 +481,67 @@ The routed layout is shown below.
 .. image:: figures/brx_routed.png
    :width: 700
 
+9.6 Spare cells
+---------------
+
+Release 1.1 adds spare cells, so that a later fix can be made in metal
+alone. Their mix follows the change that ECO 1 made (run 016). The patch
+copied 272 gates and 4 flip-flops into the layout for 54 changed register
+inputs, about 5 gates for each input and 68 gates with one flip-flop for
+each lane. The gates were mostly NAND, NOR, AND-OR-invert and OR-AND-invert
+cells of two or three inputs and inverters. A cluster therefore holds the
+cells listed below, 6 gates for each flip-flop, so that one cluster covers
+two changed inputs of that size.
+
+=========================== ===== =================================================
+Cell                        Count Use
+=========================== ===== =================================================
+sky130_fd_sc_hd__dfrtp_1    1     Flip-flop with reset
+sky130_fd_sc_hd__dfxtp_1    1     Flip-flop
+sky130_fd_sc_hd__nand2_1    2     Gates of two inputs
+sky130_fd_sc_hd__nor2_1     2
+sky130_fd_sc_hd__inv_1      2     Inversions
+sky130_fd_sc_hd__a21oi_1    1     AND-OR-invert and OR-AND-invert
+sky130_fd_sc_hd__o21ai_1    1
+sky130_fd_sc_hd__a22oi_1    1
+sky130_fd_sc_hd__mux2_1     1     Selects and enables
+sky130_fd_sc_hd__xor2_1     1     Compares and parity
+sky130_fd_sc_hd__buf_2      1     A drive for a longer wire
+sky130_fd_sc_hd__conb_1     1     Tie of the cluster's inputs
+=========================== ===== =================================================
+
+The clusters stand on a square grid of 150 um over the core, with one more
+row along the middle of the north and south bands. None stands on an SRAM
+or within 60 um of its sides, so the channels stay free for routing. On the
+grid any point of the open rows lies within 150 x sqrt(2) / 2 = 106 um of a
+cluster. A unit's registers span about 270 x 220 um, so a change of ECO 1's
+size in one lane (68 gates) finds the gates of about six clusters within
+200 um. There are 207 clusters of 15 cells, 3,105 cells and about
+23,350 um2 in all, 0.33% of the core. Each cluster ties every input to its
+own conb_1, leaves its outputs open and is held from timing repair. The
+farthest register of each unit from its nearest cluster is listed below
+(run 016).
+
+=================================== =========== =================
+Unit                                Registers   Farthest, um
+=================================== =========== =================
+Lane front ends                     399 each    93 to 106
+Port buffer 0                       397         103
+Port buffers 1 to 3                 397 each    133 to 254
+Decoder                             5,914       105
+REPORT parser                       829         210
+Register bank                       761         129
+=================================== =========== =================
+
+The port buffers' far registers stand in the channels between the SRAMs,
+which hold no clusters, and the parser's beside u_rng_ram.
+
+The routed layout of release 1.1 is shown below, with the spare clusters
+circled in blue and the cells that ECO 1 added in magenta.
+
+.. image:: figures/brx_eco1_routed.png
+   :width: 700
+
 10. Power grid
 ==============
 
@@ -615,3 +676,13 @@ and the same review as the plan. One change followed, in the lane front end
 (section 3): the testbench run sd_low failed, because words sent while
 rx{p}_sd was low were taken after a wake-up (Design Review, finding A1). It
 adds two flip-flops to each lane and leaves the outline as it is.
+
+Release 1.1 changes the RTL once more, for the two faults of the review of
+release 1.0 (Design Review, section 5). The lane front end passes a pair of
+code groups once its first group is whole, with a flag for the second
+group, and a table request dropped by a register-side reset is withdrawn.
+The released RTL stays as it is. The change is a patch that make applies to
+a copy, and its layout is a functional ECO on the routed 1.0 database (run
+016), which adds four flip-flops (one cut flag in each lane) and the spare
+cells of section 9.6 and keeps the outline, the pins and every 1.0 cell in
+place.

@@ -20,7 +20,13 @@ of the team tools behind them stand in ``tools/checks.mk`` and
 
 The targets and what each reads are listed below. ``CHECK_NETLIST`` is
 ``build/brx/placed.v`` unless given, so the final netlist can be checked with
-the same targets later.
+the same targets later. ``CHECK_DESIGN`` names the design.json whose RTL and
+bench the checks read (design.json unless given), and ``CHECKS_DIR`` their
+output folder, so that ``make eco1-final-checks`` judges the layout of
+release 1.1 and its patched RTL in build/eco1/checks/. The floorplan check
+then still reads the placed 1.0 database, whose outline, macros, pins and
+placement the ECO keeps (the sign-off's frozen check); on the routed DEF it
+cannot trace the scan inputs through the hold buffers that repair added.
 
 =================== ========================================================= ======================================
 Target              Reads                                                     Passes when
