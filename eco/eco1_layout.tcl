@@ -105,10 +105,18 @@ proc find_iterm {inst pin} {
     return $iterm
 }
 
+# The 1.0 database holds names read from the netlist with their brackets
+# escaped, and the parasitics and netlist writers only agree on that form. A
+# new instance or net takes it too, or extraction leaves its pins unnamed.
+proc db_name {name} {
+    regsub -all {\\([][])} $name {\1} plain
+    return [string map {\[ \\\[ \] \\\]} $plain]
+}
+
 proc new_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $::block $name]
+        set net [odb::dbNet_create $::block [db_name $name]]
     }
     return $net
 }
@@ -150,7 +158,7 @@ proc create_cell {name master_name} {
     if {$master eq "NULL"} {
         error "eco1: no master $master_name"
     }
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master [db_name $name]]
     lappend ::added $name
     return $inst
 }
@@ -167,7 +175,7 @@ proc eco_register_new {name master group q_name} {
     [find_iterm $inst SCD] connect $q_net
     lappend ::tapped [list $name SCE]
     lappend ::new_registers $inst
-    dict set ::clock_pending $name $group
+    dict set ::clock_pending [db_name $name] $group
 }
 
 # A register whose function changed is rebuilt under its own name with the
@@ -184,7 +192,7 @@ proc eco_register_swap {name master_name} {
     set location [$inst getLocation]
     set orient [$inst getOrient]
     odb::dbInst_destroy $inst
-    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master_name] [db_name $name]]
     dict for {pin net} $kept {
         set iterm [$inst findITerm $pin]
         if {$iterm ne "NULL"} {
@@ -203,7 +211,7 @@ proc eco_register_clock {name group} {
     set iterm [find_iterm [find_inst $name] CLK]
     lappend ::lost_loads [[$iterm getNet] getName]
     $iterm disconnect
-    dict set ::clock_pending $name $group
+    dict set ::clock_pending [db_name $name] $group
 }
 
 # Loads put on a 1.0 net are noted, to be moved later to the nearest net of
