@@ -17,3 +17,21 @@ brx,setup_slack_ns,0.962799
 brx,synth_cells,59966
 brx,timed_endpoints,53592
 brx,wire_length_um,4.03735e+06
+brx_eco1,bench_decoder_mbps,695
+brx_eco1,bench_full_end_ns,45835
+brx_eco1,bench_full_start_ns,15043
+brx_eco1,bench_idle_end_ns,12883
+brx_eco1,bench_idle_start_ns,7883
+brx_eco1,cell_area_um2,781640
+brx_eco1,core_area_um2,6.9806e+06
+brx_eco1,die_area_um2,7.10015e+06
+brx_eco1,excepted_endpoints,751
+brx_eco1,exceptions,12
+brx_eco1,hold_slack_ns,0.094756
+brx_eco1,max_delays_ns,10
+brx_eco1,period_ns,12.121
+brx_eco1,power_mw,159.788
+brx_eco1,setup_slack_ns,0.963627
+brx_eco1,synth_cells,60075
+brx_eco1,timed_endpoints,53616
+brx_eco1,wire_length_um,4.07703e+06
