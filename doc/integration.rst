@@ -19,15 +19,51 @@ on the north half of the east edge and the DBA stream with mpcp_time on the
 south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
-the release layout of run 014, which the release run 015 rebuilt byte for
-byte from the committed files and signed off; the README names the runs.
+the layout of release 1.1 (run 016), a functional ECO on the layout of
+release 1.0 (runs 014 and 015); the README names the runs and commits.
+
+1.1 Changes in release 1.1
+--------------------------
+
+Release 1.1 fixes two faults of release 1.0 (Design Review, section 5) by a
+functional ECO on the routed 1.0 layout, and adds spare cells. What it
+changes for the chip is listed below.
+
+======================= ================================================================
+Item                    Release 1.1 against 1.0
+======================= ================================================================
+Function                A frame whose last code group is complete when rx{p}_sd falls
+                        is delivered, not aborted. Register accesses after reg_rst_n
+                        no longer wait for a dropped ranging table access
+Pins, outline, grid     Unchanged: the same ports, pin shapes and order, die and core,
+                        and supply straps (the sign-off's frozen check)
+Cells                   Every 1.0 cell stays in place at its size. 3,442 cells are
+                        added (276 of the fix, 61 repair and antenna cells, 3,105
+                        spare cells) and 169 gates of the replaced logic removed
+Clocks                  core_clk latency within 0.003 ns of 1.0 at every corner. The
+                        four new flip-flops on the lane clocks raise the lane skew at
+                        ss to at most 0.121 ns (limit 0.5 ns)
+Timing views            Arcs at the ports within 0.15 ns of 1.0 (the largest, a lane 3
+                        input constraint at ss). The lanes' internal minimum period at
+                        ss rises to 10.20 ns, within the 16 ns of rx_clk. The mode
+                        constraints time the port budgets against another register
+                        near the mean core_clk arrival
+Scan                    The four new flip-flops join chains of their own lane clock;
+                        chains hold 747 or 748 flip-flops (11,958 in all)
+Spare cells             207 clusters of 14 cells and a tie cell on a 150 um grid
+                        (Specification, section 9.6), usable by a change in metal
+Power                   Idle 7.488 mW, full load 92.971 mW (standard cells), within
+                        0.2% of 1.0
+======================= ================================================================
 
 2. Views
 ========
 
-``make handoff`` writes the views listed below into build/brx/handoff/, and
-``make final-checks`` adds the power view. Every view comes from the final
-database, after the ECO stage and metal fill.
+``make eco1-handoff`` writes the views of release 1.1 listed below into
+build/eco1/handoff/, and ``make eco1-final-checks`` adds the power view.
+Every view comes from the database of the ECO stage, after metal fill.
+``make handoff`` still writes the views of release 1.0 into
+build/brx/handoff/.
 
 =============================== ==============================================================
 File                            Contents and how it is made
@@ -57,15 +93,15 @@ The budgets of the core_clk and reg_clk interfaces count from the mean
 clock arrival at the block's registers, so the chip's core_clk tree must
 deliver the clock to the pin early by the block's insertion delay. The
 latency at the pin that the chip's tree balances against is listed below for
-each corner (run 014, extracted, no derates). The Liberty views include it in
+each corner (run 016, extracted, no derates). The Liberty views include it in
 every arc.
 
 ============== ======================= ======================= =================
 Corner         core_clk sinks, ns      reg_clk sinks, ns       Pin to gates
 ============== ======================= ======================= =================
-ss_100C_1v60   3.068 to 3.402          0.636 to 0.669          0.829 to 0.831 ns
-tt_025C_1v80   1.662 to 1.808          0.356 to 0.384          0.452 to 0.453 ns
-ff_n40C_1v95   1.099 to 1.222          0.243 to 0.271          0.303 to 0.304 ns
+ss_100C_1v60   3.071 to 3.404          0.636 to 0.669          0.829 to 0.830 ns
+tt_025C_1v80   1.664 to 1.808          0.356 to 0.384          0.452 to 0.453 ns
+ff_n40C_1v95   1.100 to 1.222          0.243 to 0.271          0.303 to 0.304 ns
 ============== ======================= ======================= =================
 
 The lane budgets count from rx_clk{p} at the block's pin, since the SerDes
@@ -82,7 +118,7 @@ VDD and VSS enter at both ends of every met5 strap, on the west and east
 core edges, which the chip's grid must reach. The SRAMs' vccd1 and vssd1 are
 joined to VDD and VSS inside the block. The static drop inside the block is
 limited to 3% of each rail, at the workload's power with 6 mW for each SRAM,
-and measured 0.53% on VDD and 0.51% on VSS in run 014. The drop of the
+and measured 0.53% on VDD and 0.51% on VSS in run 016. The drop of the
 chip's grid up to the strap ends adds to it, so the chip's IR budget must
 hold its own drop to its limit less the block's share.
 
@@ -90,7 +126,7 @@ hold its own drop to its limit less the block's share.
 =======
 
 Sixteen scan chains run from scan_in[i] to scan_out[i], 747 or 748
-flip-flops each (11,954 in all), with ten sky130_fd_sc_hd__dlxtn lockup
+flip-flops each (11,958 in all), with ten sky130_fd_sc_hd__dlxtn lockup
 latches where a chain changes clock. In shift, every clock runs at 25 MHz
 from the tester, scan_en and scan_mode are 1, all clock gates are open and
 every synchronized reset follows its pin. scan_en fans out through the
@@ -113,8 +149,8 @@ The clock figures are timed without derates.
 7. Clock report
 ===============
 
-``make handoff`` writes the clock report of the final layout into
-build/brx/handoff/, as brx_clock_report.txt with a tab-separated copy in
+``make eco1-handoff`` writes the clock report of the 1.1 layout into
+build/eco1/handoff/, as brx_clock_report.txt with a tab-separated copy in
 brx_clock_report.tsv. The clocks are timed at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (ss, tt and ff below) on the hand-off SPEF of each corner, with
 propagated clocks and without derates. The report comes from the same scripts
@@ -128,8 +164,8 @@ always-on branch. The flip-flop that drives each gate's enable stands at the
 root by design, so it is left out of the arrival ranges and skews but counts
 in the insertion delay.
 
-The regional gates of core_clk on the release layout (runs 014 and 015,
-equal) are listed below. The
+The regional gates of core_clk on the 1.1 layout (run 016) are listed
+below. The
 regions have no skew limit of their own, because the core_clk skew limit of
 the next table spans all of them.
 
@@ -138,13 +174,13 @@ the next table spans all of them.
 ---------- ----- ----------------- ----- -------------------------------------------- -----------------
 Region     Sinks ss    tt    ff    Limit ss             tt             ff             ss    tt    ff
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
-PORT0      430   0.829 0.452 0.303 1.20  3.149 to 3.299 1.717 to 1.788 1.138 to 1.181 0.149 0.071 0.044
+PORT0      430   0.829 0.452 0.303 1.20  3.150 to 3.299 1.717 to 1.788 1.138 to 1.182 0.149 0.071 0.043
 PORT1      431   0.829 0.452 0.303 1.20  3.175 to 3.337 1.712 to 1.808 1.126 to 1.197 0.162 0.096 0.070
-PORT2      430   0.830 0.453 0.303 1.20  3.097 to 3.166 1.673 to 1.719 1.099 to 1.145 0.069 0.046 0.046
-PORT3      432   0.830 0.453 0.304 1.20  3.160 to 3.402 1.731 to 1.807 1.148 to 1.191 0.242 0.075 0.043
-DEC        6180  0.830 0.453 0.304 1.20  3.068 to 3.269 1.662 to 1.774 1.112 to 1.187 0.201 0.112 0.075
-RPT        863   0.831 0.453 0.304 1.20  3.108 to 3.296 1.693 to 1.795 1.132 to 1.189 0.188 0.102 0.057
-Always-on  702   -     -     -     -     3.156 to 3.237 1.724 to 1.806 1.155 to 1.222 0.081 0.082 0.067
+PORT2      430   0.829 0.453 0.303 1.20  3.100 to 3.170 1.675 to 1.721 1.100 to 1.146 0.069 0.046 0.046
+PORT3      432   0.830 0.453 0.304 1.20  3.161 to 3.404 1.732 to 1.808 1.149 to 1.192 0.242 0.076 0.043
+DEC        6180  0.830 0.453 0.304 1.20  3.071 to 3.270 1.664 to 1.774 1.113 to 1.187 0.199 0.111 0.075
+RPT        863   0.830 0.453 0.304 1.20  3.109 to 3.299 1.693 to 1.796 1.132 to 1.189 0.190 0.103 0.057
+Always-on  702   -     -     -     -     3.157 to 3.237 1.724 to 1.806 1.155 to 1.222 0.080 0.082 0.066
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
 
 The clock domains on the same layout are listed below with the
@@ -157,11 +193,11 @@ include the enable flip-flops.
 ---------- ----- ----------------- ----- ----------------- -----
 Domain     Sinks ss    tt    ff    Limit ss    tt    ff    Limit
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-core_clk   9474  3.402 1.808 1.222 3.50  0.334 0.145 0.122 0.60
-rx_clk0    605   2.111 1.154 0.779 3.00  0.041 0.031 0.035 0.50
-rx_clk1    605   2.425 1.336 0.907 3.00  0.121 0.047 0.036 0.50
-rx_clk2    605   1.733 0.959 0.648 3.00  0.027 0.031 0.033 0.50
-rx_clk3    605   2.373 1.302 0.876 3.00  0.048 0.027 0.032 0.50
+core_clk   9474  3.404 1.808 1.222 3.50  0.333 0.144 0.121 0.60
+rx_clk0    606   2.154 1.185 0.797 3.00  0.092 0.062 0.052 0.50
+rx_clk1    606   2.429 1.341 0.911 3.00  0.121 0.050 0.038 0.50
+rx_clk2    606   1.783 0.983 0.660 3.00  0.075 0.054 0.044 0.50
+rx_clk3    606   2.415 1.338 0.901 3.00  0.089 0.063 0.057 0.50
 reg_clk    88    0.669 0.384 0.271 -     0.033 0.028 0.028 0.60
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
@@ -190,12 +226,12 @@ The workload run is simulated on the final netlist with the kit's cell models,
 without timing, and the SRAM's behavioural model. Each window is dumped as
 SAIF by a run of its own that stops at the window's end. The activity is read
 at tt_025C_1v80 with the typical extraction of the hand-off views, and all
-277,308 pins of the block are annotated in both windows. The simulation has
+284,512 pins of the block are annotated in both windows. The simulation has
 no cell delays, so glitches are missing and the combinational switching power
 is a lower bound.
 
-The figures below come from the release layout (runs 014 and 015, equal).
-``make final-checks`` writes them into build/brx/handoff/ as
+The figures below come from the layout of release 1.1 (run 016).
+``make eco1-final-checks`` writes them into build/eco1/handoff/ as
 brx_power.txt and brx_power.tsv, from the same run that checks the idle ratio.
 The power of each cell group is listed below in mW. A flip-flop's clock pin
 counts in the sequential group, and the clock tree group holds the buffers and
@@ -204,13 +240,13 @@ inverters of every clock net.
 ================================ ========= ===========
 Group                            Idle      Full load
 ================================ ========= ===========
-Sequential                       3.112     43.474
-Combinational                    1.226     23.049
+Sequential                       3.112     43.491
+Combinational                    1.227     23.095
 Clock gates                      0.021     0.107
-Clock tree                       3.125     26.230
-Standard cells                   7.484     92.860
+Clock tree                       3.127     26.278
+Standard cells                   7.488     92.971
 SRAMs (estimate)                 0.160     41.221
-Block (estimate)                 7.644     134.081
+Block (estimate)                 7.648     134.192
 ================================ ========= ===========
 
 The standard-cell and SRAM power is split into its components as follows, in
@@ -220,10 +256,10 @@ mW.
 Component  Cells,    Cells,      SRAMs,    SRAMs,
            idle      full load   idle      full load
 ========== ========= =========== ========= ===========
-Internal   4.463     53.320      0.000     41.014
-Switching  3.020     39.540      0.0002    0.048
+Internal   4.463     53.336      0.000     41.014
+Switching  3.024     39.634      0.0002    0.048
 Leakage    0.0003    0.0003      0.160     0.160
-Total      7.484     92.860      0.160     41.221
+Total      7.488     92.971      0.160     41.221
 ========== ========= =========== ========= ===========
 
 The flat netlist keeps the instance path of each unit in the names of its
@@ -234,9 +270,9 @@ apart.
 ======================== ======================= ======= ======== ===========
 Unit                     Instance path           Cells   Idle     Full load
 ======================== ======================= ======= ======== ===========
-Lane front end (4)       g_port[p].u_frontend    1,596   0.015    5.531
+Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.547
 Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.695
-Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.341
+Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.342
 SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.122
                          u_rng_ram
 Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.169
@@ -244,24 +280,26 @@ Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.937
 Syndrome stage           u_decoder.u_syndrome    564     0.002    2.267
 Key equation stage       u_decoder               920     0.003    3.368
                          .u_key_equation
-Chien and Forney         u_decoder               600     0.002    2.661
+Chien and Forney         u_decoder               600     0.002    2.662
                          .u_chien_forney
-Error queue              u_decoder               1,552   0.004    5.243
+Error queue              u_decoder               1,552   0.004    5.244
                          .u_error_queue
 Output stage             u_decoder               844     0.001    3.155
                          .u_output_stage
 REPORT parser            u_parser                829     0.002    2.883
 Register bank            u_register_bank         762     2.853    2.853
 Clock control            u_clock_control         82      0.242    0.328
-Scan lockup latches      scan_lockup_*           10      0.001    0.026
-Clock tree               none                    1,503   3.125    26.230
-Logic                    none                    62,742  1.226    23.049
-Standard cells                                   76,271  7.484    92.860
+Scan lockup latches      scan_lockup_*           10      0.002    0.026
+Clock tree               none                    1,503   3.127    26.278
+Logic                    none                    66,011  1.227    23.095
+Standard cells                                   79,544  7.488    92.971
 ======================== ======================= ======= ======== ===========
 
 Idle standard-cell power is 8.1% of full load, against a limit of 15%. The
 SRAMs are left out of this ratio. Most of the idle power is drawn on the
 ungated clocks, by the register bank's flip-flops (2.853 mW) and by the clock
-tree (3.125 mW), whose gated branches stand still. The SRAM figures rest on
+tree (3.127 mW), whose gated branches stand still. The spare cells of
+release 1.1 are counted in the logic group; their inputs are tied, so they
+draw leakage alone. The SRAM figures rest on
 the typical-only view of section 6 and are estimates. In the idle window they
 are almost all leakage.
