@@ -16,3 +16,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 014,2026-12-20,3973f80,signoff,0.963,0.000,0.095,6 tracks on 6 edges,0,6980604,76271,recorded full sign-off of the layout with the floorplan of run 011 and the shift constraints of run 012 and the front-end fix of finding A1: every layout and timing check passes; design fails on 13 bench runs (at most 12)
 015,2026-12-20,99ae962,signoff,0.963,0.000,0.095,6 tracks on 6 edges,0,6980604,76271,release run: make signoff on a fresh clone rebuilt every result; SIGNOFF PASS (30 checks) and every own check and bad input passed; final DEF equal to run 014
 016,2026-12-20,4c8bbe0,eco,0.964,0.000,0.095,none reported by the incremental route,0,6980604,79544,functional ECO 1 on the 1.0 database: 54 changed register inputs; 272 gates and 4 flip-flops copied; 169 gates swept; 61 repair buffers; 3105 spare cells; 1609 nets rerouted; no 1.0 cell moved; recorded sign-off without the decks (28 passed)
+017,2026-12-20,5366ffa,signoff,0.964,0.000,0.095,none reported by the incremental route,0,6980604,79544,release runs of 1.1: make signoff on fresh clones of 7a25846 (SIGNOFF PASS; own checks stopped by a full disk and repeated) and 5366ffa (SIGNOFF PASS with every own check and bad input in one call; 50 min 42 s); both DEFs equal to runs 015 and 016
