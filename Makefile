@@ -11,7 +11,7 @@ include eco/eco1.mk
 include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function model-test cases signoff signoff-1.0 final-checks final-checks-test clean
+.PHONY: all test function model-test cases signoff signoff-1.1 signoff-1.0 final-checks final-checks-test clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 
@@ -31,10 +31,15 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # ---------------------------------------------------------------------------
-# Sign-off of the current release: 1.0 is rebuilt, ECO 1 is applied to it,
-# and the sign-off command and every own check judge the ECO'd layout
+# Sign-off of the current release
 # ---------------------------------------------------------------------------
-signoff: eco1-handoff eco1-pictures
+signoff: signoff-1.1
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 1.1: 1.0 is rebuilt, ECO 1 is applied to it, and the
+# sign-off command and every own check judge the ECO'd layout
+# ---------------------------------------------------------------------------
+signoff-1.1: eco1-handoff eco1-pictures
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco1-final-checks-test
 

@@ -11,9 +11,10 @@ ECO1_REPORTS := $(ECO1_BUILD)/reports
 ECO1_STAMPS  := $(ECO1_BUILD)/stamps
 ECO1_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco1
 
-BENCH_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RELEASE10_DESIGN := release/1.0/design.json
+BENCH_SOURCES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(RELEASE10_DESIGN))
 
-ECO1_SRC_KEY   := $(call content_key,$(wildcard $(ECO1_PATCH)) design.json $(RTL_FILES) $(BENCH_SOURCES) eco/eco1.mk \
+ECO1_SRC_KEY   := $(call content_key,$(wildcard $(ECO1_PATCH)) $(RELEASE10_DESIGN) $(RTL_FILES) $(BENCH_SOURCES) eco/eco1.mk \
                     eco/eco1_design.py,$(ECO1_PATCH))
 ECO1_SYNTH_KEY := $(call content_key,$(MODE_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk,$(SYNTH_VERSION) $(ECO1_SRC_KEY))
 
@@ -22,20 +23,20 @@ ECO1_SYNTH_KEY := $(call content_key,$(MODE_SDC) $(SYNTHESIS_SCRIPT) tools/tools
 # ---------------------------------------------------------------------------
 # Patched sources
 # ---------------------------------------------------------------------------
-# The released RTL and testbench stay as they are. The patch is applied to a
-# copy, and must apply exactly, without fuzz or rejected hunks.
+# The RTL and testbench of release 1.0 stay as they are. The patch is applied
+# to a copy, and must apply exactly, without fuzz or rejected hunks.
 eco1-src: $(ECO1_STAMPS)/src.$(ECO1_SRC_KEY)
 
 $(ECO1_STAMPS)/src.$(ECO1_SRC_KEY):
 	test -f $(ECO1_PATCH) || (echo "$(ECO1_PATCH) not found: give ECO1_PATCH=FILE"; exit 1)
 	rm -rf $(ECO1_STAMPS)/src.* $(ECO1_STAMPS)/synth.* $(ECO1_STAMPS)/eco1.* $(ECO1_STAMPS)/handoff.* $(ECO1_SRC)
 	mkdir -p $(ECO1_STAMPS) $(ECO1_SRC)
-	cp -r rtl tb design.json $(ECO1_SRC)/
+	cp -r release/1.0/rtl release/1.0/tb $(ECO1_SRC)/
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO1_SRC) -i $(abspath $(ECO1_PATCH)) \
 	    > $(ECO1_BUILD)/patch.log 2>&1 || (cat $(ECO1_BUILD)/patch.log; echo "eco1-src: the patch does not apply"; exit 1)
 	cat $(ECO1_BUILD)/patch.log
 	! find $(ECO1_SRC) -name '*.rej' -o -name '*.orig' | grep . || (echo "eco1-src: rejected hunks"; exit 1)
-	python3 eco/eco1_design.py design.json $(ECO1_SRC) $(ECO1_SRC)/design.json
+	python3 eco/eco1_design.py $(RELEASE10_DESIGN) $(ECO1_SRC) $(ECO1_SRC)/design.json
 	touch $@
 
 # ---------------------------------------------------------------------------

@@ -8,7 +8,12 @@ import os
 import sys
 
 
+RELEASE_DIR = "release/1.0/"
+
+
 def moved(path, source_dir):
+    if path.startswith(RELEASE_DIR):
+        path = path[len(RELEASE_DIR):]
     if path.startswith(("rtl/", "tb/")):
         return os.path.join(source_dir, path)
     return path

@@ -14,8 +14,9 @@ ORFS_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-# Sources come from design.json, or from a file list given as SOURCES.
-SOURCES ?= design.json
+# Sources of release 1.0 come from its own design file, or from a file list
+# given as SOURCES.
+SOURCES ?= release/1.0/design.json
 ifeq ($(wildcard $(SOURCES)),)
 RTL_FILES :=
 RTL_INCS  :=
@@ -53,7 +54,7 @@ HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.t
 synth: $(STAMP_DIR)/synth.$(SYNTH_KEY)
 
 $(STAMP_DIR)/synth.$(SYNTH_KEY):
-	test -f $(SOURCES) || (echo "$(SOURCES) not found: give SOURCES=design.json or a file list"; exit 1)
+	test -f $(SOURCES) || (echo "$(SOURCES) not found: give SOURCES=DESIGN.json or a file list"; exit 1)
 	rm -rf $(STAMP_DIR)/synth.* $(SYNTH_DIR)
 	mkdir -p $(STAMP_DIR) $(SYNTH_DIR)
 	tclsh flow/sram_views.tcl $(SRAM_VIEWS)

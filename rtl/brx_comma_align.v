@@ -11,6 +11,7 @@ module brx_comma_align (
     input  wire        freeze,
     output reg  [19:0] pair,
     output reg         pair_valid,
+    output wire        pair_whole,
     output wire        busy
 );
 
@@ -116,9 +117,9 @@ module brx_comma_align (
     wire       realign = search_valid & comma_found & ~freeze & ~start_here;
     wire [4:0] cut_offset = realign ? comma_offset : offset;
 
-    // At offset 0 the pair lies in the older word alone, so a frame whose
-    // last pair ends with that word is complete when signal detect falls
-    wire       pair_complete = search_valid | (search_older_valid & (cut_offset == 5'd0));
+    // At offsets 0 to 10 the first code group lies in the older word alone,
+    // so it is passed when signal detect falls before the newer word
+    wire       first_complete = search_valid | (search_older_valid & (cut_offset <= 5'd10));
 
     always @(posedge clk) begin
         pair <= cut(search_window, cut_offset);
@@ -134,9 +135,13 @@ module brx_comma_align (
                 offset <= comma_offset;
             end
             aligned <= search_older_valid & ~held & (aligned | realign);
-            pair_valid <= pair_complete & ~held & (aligned | realign);
+            pair_valid <= first_complete & ~held & (aligned | realign);
         end
     end
+
+    // The newer word of the pair on the output is now the older word of the
+    // search, so search_older_valid tells whether the second group came whole
+    assign pair_whole = search_older_valid | (offset == 5'd0);
 
     assign busy = previous_valid | search_older_valid | pair_valid;
 

@@ -10,6 +10,7 @@ module brx_lane_framer (
     input  wire [29:0] pair_groups,
     input  wire        start_mark,
     input  wire        end_mark,
+    input  wire        cut_mark,
     input  wire [2:0]  queue_free,
     output reg  [1:0]  push_count,
     output reg  [21:0] push_word0,
@@ -58,6 +59,12 @@ module brx_lane_framer (
     reg        window1_valid;
     reg        window2_valid;
     reg        window3_valid;
+    reg        cut_ahead;
+
+    // A pair cut short by signal detect ends its burst, and the burst before
+    // ended five pairs or more ahead of it. So it is the first pair to reach
+    // window3 with window2 empty, and one flag can follow it there.
+    wire cut_last = cut_ahead & window3_valid & ~window2_valid;
 
     always @(posedge clk) begin
         window1 <= pair_groups;
@@ -70,10 +77,12 @@ module brx_lane_framer (
             window1_valid <= 1'b0;
             window2_valid <= 1'b0;
             window3_valid <= 1'b0;
+            cut_ahead <= 1'b0;
         end else begin
             window1_valid <= pair_valid & ~held;
             window2_valid <= window1_valid & ~held;
             window3_valid <= window2_valid & ~held;
+            cut_ahead <= ~held & (cut_mark | (cut_ahead & ~cut_last));
         end
     end
 
@@ -307,7 +316,8 @@ module brx_lane_framer (
                         next_parity_left = parity_left - 7'd2;
                         if (parity_left == 7'd2) begin
                             emit_count = 2'd2;
-                            emit_word1 = WORD_END;
+                            // A last parity byte cut off aborts the frame
+                            emit_word1 = cut_last ? WORD_ABORT : WORD_END;
                             next_phase = PHASE_IDLE;
                         end
                     end

@@ -51,6 +51,7 @@ module brx_lane_frontend (
 
     wire [19:0] aligned_pair;
     wire        aligned_valid;
+    wire        aligned_whole;
     wire        align_busy;
     wire        hold_alignment;
 
@@ -63,6 +64,7 @@ module brx_lane_frontend (
         .freeze     (hold_alignment),
         .pair       (aligned_pair),
         .pair_valid (aligned_valid),
+        .pair_whole (aligned_whole),
         .busy       (align_busy)
     );
 
@@ -83,6 +85,11 @@ module brx_lane_frontend (
                                      | delimiter_code(aligned_pair[9:0], 10'b1101101000));
     wire end_mark = aligned_valid & (delimiter_code(aligned_pair[19:10], 10'b1011101000)
                                    | delimiter_code(aligned_pair[9:0], 10'b1011101000));
+
+    // A pair whose second group was cut off by signal detect. Its raw marks
+    // above reach only the alignment freeze, in a cycle when the search
+    // window is not valid.
+    wire cut_mark = aligned_valid & ~aligned_whole;
 
     reg        disparity;
     wire [7:0] first_byte;
@@ -135,9 +142,12 @@ module brx_lane_frontend (
     reg [29:0] decoded_groups;
     reg        decoded_valid;
 
+    // A second group cut off by signal detect has no error and no mark
+    wire second_valid = aligned_valid & aligned_whole;
+
     always @(posedge clk) begin
         decoded_groups <= {group_fields(first_byte, first_control, first_error, aligned_valid),
-                           group_fields(second_byte, second_control, second_error, aligned_valid)};
+                           group_fields(second_byte, second_control & second_valid, second_error & second_valid, second_valid)};
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -169,6 +179,7 @@ module brx_lane_frontend (
         .pair_groups    (decoded_groups),
         .start_mark     (start_mark),
         .end_mark       (end_mark),
+        .cut_mark       (cut_mark),
         .queue_free     (queue_free),
         .push_count     (push_count),
         .push_word0     (push_word0),

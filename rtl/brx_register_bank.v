@@ -153,14 +153,19 @@ module brx_register_bank (
         end
     end
 
-    // An access dropped by a reg reset leaves its table request to finish,
-    // and no access starts until that request has been answered.
+    // An access dropped by a reg reset withdraws its table request, so the
+    // parser never starts it with the fields of a later access. A request
+    // that the parser started by then is answered within three cycles of the
+    // drop, and the parser's busy keeps its clock for it. The next request
+    // is sent four cycles after the drop at the earliest, because seen_q must
+    // fall and a new request cross the synchronizer, so that late answer
+    // finds table_req and table_sent clear and is ignored.
     always @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             table_req    <= 1'b0;
             table_sent <= 1'b0;
         end else begin
-            if (table_ack) begin
+            if (table_ack || access_drop) begin
                 table_req <= 1'b0;
             end else if (table_send) begin
                 table_req <= 1'b1;

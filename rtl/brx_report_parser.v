@@ -318,6 +318,8 @@ module brx_report_parser (
         end
     end
 
-    assign busy = in_frame | fcs_active | (|update_stage) | dba_valid | init_busy;
+    // A table read keeps the clock to its acknowledge, since a register
+    // access dropped by a reg reset withdraws its request meanwhile
+    assign busy = in_frame | fcs_active | (|update_stage) | (|table_read_stage) | dba_valid | init_busy;
 
 endmodule

@@ -7,9 +7,9 @@ include tools/checks.mk
 CHECKS_DIR    ?= build/checks
 CHECK_NETLIST ?= build/brx/placed.v
 
-# The RTL and bench of the release under check: design.json, or the copy
-# that an ECO's patch makes
-CHECK_DESIGN    ?= design.json
+# The RTL and bench of the release under check: release 1.0's design file,
+# the copy that an ECO's patch makes, or the mainline's design.json
+CHECK_DESIGN    ?= release/1.0/design.json
 design_list      = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join($(1)))' $(CHECK_DESIGN))
 CHECK_RTL_FILES := $(call design_list,d["files"])
 BENCH_FILES     ?= $(call design_list,d["bench"]["files"])

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/brx.limits.toml", "signoff/brx_common.toml"]
-design = "design.json"
+design = "release/1.0/design.json"
 
 [files]
 synth = "build/brx/synth/synth.v"
