@@ -44,8 +44,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 12.121,
-      "target_ns": 12.121
+      "period_ns": 9.99,
+      "target_ns": 9.99
     },
     {
       "port": "rx_clk0",
