@@ -11,9 +11,14 @@ include eco/eco1.mk
 include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function model-test cases signoff signoff-1.1 signoff-1.0 final-checks final-checks-test clean
+.PHONY: all test function function-1.0 model-test cases signoff signoff-1.1 signoff-1.0 final-checks final-checks-test clean
 
 all: handoff pictures eco1-handoff eco1-pictures
+	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
+
+# Any flow or check target of the 100 MHz grade: make g100-place, say
+g100-%:
+	$(MAKE) --no-print-directory GRADE=g100 $*
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -22,7 +27,10 @@ test:
 	bash scripts/ci_test.sh
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	signoff run signoff/brx_g100.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+
+function-1.0:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_1.0
 
 model-test:
 	python3 -m unittest discover -s model -v
@@ -31,9 +39,13 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # ---------------------------------------------------------------------------
-# Sign-off of the current release
+# Sign-off of the current release, the 100 MHz grade (2.0)
 # ---------------------------------------------------------------------------
-signoff: signoff-1.1
+# Its [frozen] start is the 1.1 layout, so 1.0 and ECO 1 are built first.
+signoff: eco1-handoff
+	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
+	signoff run signoff/brx_g100.toml -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=g100 final-checks-test
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.1: 1.0 is rebuilt, ECO 1 is applied to it, and the
@@ -46,11 +58,11 @@ signoff-1.1: eco1-handoff eco1-pictures
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.0, and the project's own checks on its layout
 # ---------------------------------------------------------------------------
-FINAL_NETLIST := build/brx/final.v
+FINAL_NETLIST := $(FLOW_BUILD)/final.v
 FINAL_CHECKS  := EQUIV_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
                  RESET_NETLIST=$(FINAL_NETLIST) ENABLE_NETLIST=$(FINAL_NETLIST) \
-                 CLOCK_DB=build/brx/final.def POWER_NETLIST=$(FINAL_NETLIST) \
-                 POWER_SPEF=build/brx/handoff/brx_tt_025C_1v80.spef
+                 CLOCK_DB=$(FLOW_BUILD)/final.def POWER_NETLIST=$(FINAL_NETLIST) \
+                 POWER_SPEF=$(HANDOFF_DIR)/brx_tt_025C_1v80.spef
 
 signoff-1.0: handoff pictures
 	signoff run $(CONFIG) -j $(THREADS)
@@ -68,4 +80,4 @@ final-checks-test: final-checks
 # Housekeeping
 # ---------------------------------------------------------------------------
 clean:
-	rm -rf build/brx build/eco1 build/signoff build/ci
+	rm -rf build/brx build/eco1 build/g100 build/signoff build/ci

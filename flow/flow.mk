@@ -2,10 +2,35 @@
 # flow.mk  Synthesis, layout, hand-off views and pictures
 # ---------------------------------------------------------------------------
 
-FLOW_CONFIG := $(abspath flow/config.mk)
+# ---------------------------------------------------------------------------
+# Release
+# ---------------------------------------------------------------------------
+# GRADE selects what the stages build: 1.0, the released layout from which
+# ECO 1 makes release 1.1, or g100, the 100 MHz grade (release 2.0). Each
+# has its own sources, constraints, settings and build folder.
+GRADE ?= 1.0
+
+ifeq ($(GRADE),1.0)
+FLOW_CONFIG    := $(abspath flow/config.mk)
+FLOW_CONFIG_FILES := flow/config.mk
+FLOW_BUILD     := build/brx
+SOURCES        ?= release/1.0/design.json
+FUNC_SDC       := constraints/brx_func.sdc
+SIGNOFF_CONFIG := signoff/brx.toml
+else ifeq ($(GRADE),g100)
+FLOW_CONFIG    := $(abspath flow/config_g100.mk)
+FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk $(sort $(wildcard flow/g100/*.tcl))
+FLOW_BUILD     := build/g100
+SOURCES        ?= design.json
+FUNC_SDC       := constraints/brx_g100_func.sdc
+SIGNOFF_CONFIG := signoff/brx_g100.toml
+else
+$(error GRADE=$(GRADE) is not a release: give 1.0 or g100)
+endif
+export BRX_FUNC_SDC := $(FUNC_SDC)
+
 include $(FLOW_CONFIG)
 
-FLOW_BUILD   := build/brx
 STAMP_DIR    := $(FLOW_BUILD)/stamps
 SYNTH_DIR    := $(FLOW_BUILD)/synth
 ORFS_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
@@ -14,9 +39,8 @@ ORFS_MAKE     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
 # ---------------------------------------------------------------------------
 # Inputs
 # ---------------------------------------------------------------------------
-# Sources of release 1.0 come from its own design file, or from a file list
-# given as SOURCES.
-SOURCES ?= release/1.0/design.json
+# Sources come from the grade's design file, or from a file list given as
+# SOURCES.
 ifeq ($(wildcard $(SOURCES)),)
 RTL_FILES :=
 RTL_INCS  :=
@@ -28,14 +52,14 @@ RTL_FILES := $(shell grep -v '^\s*\(#\|-I\|$$\)' $(SOURCES))
 RTL_INCS  := $(shell sed -n 's/^\s*-I\s*//p' $(SOURCES))
 endif
 
-MODE_SDC := constraints/brx_func.sdc constraints/brx_shift.sdc constraints/brx_common.sdc
+MODE_SDC := $(FUNC_SDC) constraints/brx_shift.sdc constraints/brx_common.sdc
 
 # A stage runs again when the content of its inputs changes. Each key hashes
 # the stage's own files and settings together with the key of the stage before.
 content_key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
 SYNTH_KEY     := $(call content_key,$(SOURCES) $(RTL_FILES) $(MODE_SDC) $(SYNTHESIS_SCRIPT) flow/sram_views.tcl tools/tools.mk,$(SYNTH_VERSION) $(RTL_INCS))
-FLOORPLAN_KEY := $(call content_key,flow/flow.mk flow/config.mk flow/flow_constraints.tcl flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl,$(PNR_VERSION) $(SYNTH_KEY))
+FLOORPLAN_KEY := $(call content_key,flow/flow.mk $(FLOW_CONFIG_FILES) flow/flow_constraints.tcl flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl,$(PNR_VERSION) $(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,flow/first_place.tcl flow/scan_stitch.tcl flow/io_pins.tcl flow/check_placed.tcl flow/write_def.tcl,$(FLOORPLAN_KEY))
 RESIZE_KEY    := $(call content_key,flow/clock_root.tcl flow/tie_padding.tcl,$(PLACE_KEY))
 CTS_KEY       := $(call content_key,flow/clock_trunk.tcl flow/post_cts.tcl flow/flow_constraints.tcl flow/clock_figures.tcl flow/clock_report.tcl,$(RESIZE_KEY))
@@ -59,7 +83,7 @@ $(STAMP_DIR)/synth.$(SYNTH_KEY):
 	mkdir -p $(STAMP_DIR) $(SYNTH_DIR)
 	tclsh flow/sram_views.tcl $(SRAM_VIEWS)
 	( $(foreach inc,$(RTL_INCS),echo '-I $(inc)';) $(foreach file,$(RTL_FILES),echo '$(file)';) ) > $(SYNTH_DIR)/sources.f
-	$(call synth_command,$(SYNTH_DIR)/sources.f,$(SYNTH_DIR),$(SRAM_VIEWS),constraints/brx_func.sdc) \
+	$(call synth_command,$(SYNTH_DIR)/sources.f,$(SYNTH_DIR),$(SRAM_VIEWS),$(FUNC_SDC)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	touch $@
 
@@ -93,13 +117,13 @@ $(STAMP_DIR)/place.$(PLACE_KEY): $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
 # Checks on the placed design
 # ---------------------------------------------------------------------------
 early: place
-	signoff run signoff/brx.toml --early $(FLOW_BUILD)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/placed.def
 
 check_floorplan: place
-	CHECK_DEF=$(FLOW_BUILD)/placed.def $(call pnr_command,scripts/check_floorplan.tcl)
+	CHECK_DEF=$(FLOW_BUILD)/placed.def CHECK_BUILD=$(FLOW_BUILD) $(call pnr_command,scripts/check_floorplan.tcl)
 
 check_floorplan_test: place
-	$(call pnr_command,tests/cases/check_floorplan_flipped_macro.tcl)
+	CHECK_BUILD=$(FLOW_BUILD) $(call pnr_command,tests/cases/check_floorplan_flipped_macro.tcl)
 
 # ---------------------------------------------------------------------------
 # Placement repair: gates and read capture placed, repair, legalization

@@ -43,9 +43,11 @@ read_spef $out_dir/brx_$corner.spef
 # model, so the functional constraints are read from a copy without the
 # set_driving_cell lines.
 set model_dir $::env(HANDOFF_WORK)/$corner
+set func_sdc  [expr {[info exists ::env(BRX_FUNC_SDC)] ? $::env(BRX_FUNC_SDC) : "constraints/brx_func.sdc"}]
 file mkdir $model_dir
-foreach name {brx_func.sdc brx_common.sdc} {
-    set channel [open constraints/$name r]
+foreach source [list $func_sdc constraints/brx_common.sdc] {
+    set name [file tail $source]
+    set channel [open $source r]
     set text [read $channel]
     close $channel
     set kept {}
@@ -61,6 +63,6 @@ foreach name {brx_func.sdc brx_common.sdc} {
 }
 
 set ::clock_tree_built 1
-source $model_dir/brx_func.sdc
+source $model_dir/[file tail $func_sdc]
 set_propagated_clock [all_clocks]
 write_timing_model -library_name brx_$corner $out_dir/brx_$corner.lib

@@ -30,6 +30,10 @@ foreach {corner rules} {slow max fast min} {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-source constraints/brx_$mode.sdc
+if {$mode eq "func" && [info exists ::env(BRX_FUNC_SDC)]} {
+    source $::env(BRX_FUNC_SDC)
+} else {
+    source constraints/brx_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $out_dir/brx_$mode.sdc

@@ -4,7 +4,7 @@
 # Run by the layout tool on the DEF named in CHECK_DEF.
 
 set def_file    $::env(CHECK_DEF)
-set build_dir   build/brx
+set build_dir   [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build/brx"}]
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set platform    $::env(FLOW_HOME)/platforms/sky130hd
 

@@ -5,11 +5,11 @@
 include tools/checks.mk
 
 CHECKS_DIR    ?= build/checks
-CHECK_NETLIST ?= build/brx/placed.v
+CHECK_NETLIST ?= $(FLOW_BUILD)/placed.v
 
-# The RTL and bench of the release under check: release 1.0's design file,
-# the copy that an ECO's patch makes, or the mainline's design.json
-CHECK_DESIGN    ?= release/1.0/design.json
+# The RTL and bench of the release under check: the grade's design file, or
+# the copy that an ECO's patch makes
+CHECK_DESIGN    ?= $(SOURCES)
 design_list      = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join($(1)))' $(CHECK_DESIGN))
 CHECK_RTL_FILES := $(call design_list,d["files"])
 BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
@@ -29,7 +29,7 @@ checks-test: equiv-test scan-sim-test reset-sim-test enable-check-test clock-rep
 # Equivalence of the placed netlist with the RTL
 # ---------------------------------------------------------------------------
 EQUIV_NETLIST ?= $(CHECK_NETLIST)
-EQUIV_STAGES  ?= build/brx/synth/stages
+EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
 
 equiv:
 	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(CHECK_RTL_FILES))
@@ -67,7 +67,7 @@ scan-sim-test:
 # ---------------------------------------------------------------------------
 # The routed database of the ECO stage, unless HOP_DB is given. Each corner
 # is extracted afresh, and the bad inputs reuse the fast extraction.
-HOP_DB       ?= $(firstword $(wildcard $(ORFS_RESULTS)/../eco/6_final.odb build/brx/final.def))
+HOP_DB       ?= $(firstword $(wildcard $(ORFS_RESULTS)/../eco/6_final.odb $(FLOW_BUILD)/final.def))
 HOP_DIR      := $(CHECKS_DIR)/hops
 HOP_TEST_DIR := $(CHECKS_DIR)/hops_test
 HOP_CORNER   := ff_n40C_1v95
@@ -160,7 +160,7 @@ enable-check-test:
 # The latest layout database with a clock tree, unless CLOCK_DB is given.
 # Routed wires are extracted and placed ones estimated, unless CLOCK_SPEF
 # names extractions with % for the corner (build/brx/handoff/brx_%.spef).
-CLOCK_DB   ?= $(firstword $(wildcard build/brx/final.def $(ORFS_RESULTS)/../eco/6_final.odb \
+CLOCK_DB   ?= $(firstword $(wildcard $(FLOW_BUILD)/final.def $(ORFS_RESULTS)/../eco/6_final.odb \
                                      $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/4_cts.odb))
 CLOCK_SPEF ?=
 

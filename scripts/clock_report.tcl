@@ -28,7 +28,7 @@ if {[file extension $database] eq ".odb"} {
     read_def $database
 }
 
-read_sdc constraints/brx_func.sdc
+read_sdc [expr {[info exists ::env(BRX_FUNC_SDC)] ? $::env(BRX_FUNC_SDC) : "constraints/brx_func.sdc"}]
 set_propagated_clock [all_clocks]
 
 # Latency and skew are reported without the on-chip variation derates.

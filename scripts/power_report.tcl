@@ -32,7 +32,7 @@ read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p
 read_verilog $::env(POWER_NETLIST)
 link_design brx
 puts "power_report: netlist $::env(POWER_NETLIST)"
-read_sdc constraints/brx_func.sdc
+read_sdc [expr {[info exists ::env(BRX_FUNC_SDC)] ? $::env(BRX_FUNC_SDC) : "constraints/brx_func.sdc"}]
 
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     if {![file isfile $::env(POWER_SPEF)]} {

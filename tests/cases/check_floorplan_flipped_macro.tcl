@@ -4,13 +4,14 @@
 # Run by the layout tool after placement; passes when the check rejects each
 # copy.
 
-set placed_def build/brx/placed.def
-set test_dir   build/brx/tests
+set build_dir  [expr {[info exists ::env(CHECK_BUILD)] ? $::env(CHECK_BUILD) : "build/brx"}]
+set placed_def $build_dir/placed.def
+set test_dir   $build_dir/tests
 set platform   $::env(FLOW_HOME)/platforms/sky130hd
 
 read_lef $platform/lef/sky130_fd_sc_hd.tlef
 read_lef $platform/lef/sky130_fd_sc_hd_merged.lef
-read_lef build/brx/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef $build_dir/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 read_def $placed_def
 
 set block [ord::get_db_block]
