@@ -69,7 +69,7 @@ FINAL_KEY     := $(call content_key,flow/stream_tech.tcl,$(ECO_KEY))
 HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.tcl $(MODE_SDC) \
                    scripts/clock_report.tcl scripts/clock_summary.py,$(FINAL_KEY))
 
-.PHONY: synth floorplan place early check_floorplan check_floorplan_test
+.PHONY: synth floorplan place early check_floorplan check_floorplan_test classes
 .PHONY: resize cts route eco final handoff pictures
 
 # ---------------------------------------------------------------------------
@@ -124,6 +124,18 @@ check_floorplan: place
 
 check_floorplan_test: place
 	CHECK_BUILD=$(FLOW_BUILD) $(call pnr_command,tests/cases/check_floorplan_flipped_macro.tcl)
+
+# Failing setup paths of the repaired placement at the slow corner, with
+# every path of less than CLASS_SLACK ns listed, grouped by unit
+CLASS_SLACK ?= 1.0
+
+classes: resize
+	mkdir -p $(FLOW_BUILD)/reports
+	CLASS_DB=$(ORFS_RESULTS)/3_place.odb CLASS_SDC=$(FUNC_SDC) CLASS_SLACK=$(CLASS_SLACK) \
+	    CLASS_OUT=$(FLOW_BUILD)/reports/classes_place.tsv \
+	    $(call pnr_command,flow/timing_classes.tcl) > $(FLOW_BUILD)/reports/classes_place.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/reports/classes_place.log; exit 1; }
+	python3 flow/timing_classes.py $(FLOW_BUILD)/reports/classes_place.tsv | tee $(FLOW_BUILD)/reports/classes_place.txt
 
 # ---------------------------------------------------------------------------
 # Placement repair: gates and read capture placed, repair, legalization

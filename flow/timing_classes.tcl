@@ -33,7 +33,19 @@ foreach path $paths {
             set previous $instance
         }
     }
+    # The launching register's clock pin is the last clock pin ahead of the
+    # data, clock gates on the way aside.
     set start [get_full_name [lindex $pins end]]
+    foreach pin [lreverse $pins] {
+        set name [get_full_name $pin]
+        if {[regexp {/(CLK|clk0|clk1)$} $name]
+            && ![string match *dlclkp* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set start $name
+        }
+        if {[regexp {/(Q|Q_N|dout[01]\[[0-9]+\])$} $name]} {
+            break
+        }
+    }
     set end   [get_full_name [$path pin]]
     set end_clock [$path target_clk]
     puts $channel [format "%.3f\t%d\t%s\t%s\t%s" [sta::time_sta_ui [$path slack]] [expr {$levels - 1}] $start $end \
