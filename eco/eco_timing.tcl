@@ -58,7 +58,12 @@ proc timing_line {label} {
 # otherwise be timed without them.
 extract_corners
 set ::clock_tree_built 1
-source constraints/brx_$mode.sdc
+set mode_sdc_variable BRX_[string toupper $mode]_SDC
+if {[info exists ::env($mode_sdc_variable)]} {
+    source $::env($mode_sdc_variable)
+} else {
+    source constraints/brx_$mode.sdc
+}
 set_propagated_clock [all_clocks]
 reread_corners
 

@@ -16,6 +16,7 @@ FLOW_CONFIG_FILES := flow/config.mk
 FLOW_BUILD     := build/brx
 SOURCES        ?= release/1.0/design.json
 FUNC_SDC       := constraints/brx_func.sdc
+SHIFT_SDC      := constraints/brx_shift.sdc
 SIGNOFF_CONFIG := signoff/brx.toml
 else ifeq ($(GRADE),g100)
 FLOW_CONFIG    := $(abspath flow/config_g100.mk)
@@ -23,11 +24,13 @@ FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk $(sort $(wildcard flow/g
 FLOW_BUILD     := build/g100
 SOURCES        ?= design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
+SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_g100.toml
 else
 $(error GRADE=$(GRADE) is not a release: give 1.0 or g100)
 endif
-export BRX_FUNC_SDC := $(FUNC_SDC)
+export BRX_FUNC_SDC  := $(FUNC_SDC)
+export BRX_SHIFT_SDC := $(SHIFT_SDC)
 
 include $(FLOW_CONFIG)
 
@@ -52,7 +55,7 @@ RTL_FILES := $(shell grep -v '^\s*\(#\|-I\|$$\)' $(SOURCES))
 RTL_INCS  := $(shell sed -n 's/^\s*-I\s*//p' $(SOURCES))
 endif
 
-MODE_SDC := $(FUNC_SDC) constraints/brx_shift.sdc constraints/brx_common.sdc
+MODE_SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/brx_common.sdc
 
 # A stage runs again when the content of its inputs changes. Each key hashes
 # the stage's own files and settings together with the key of the stage before.

@@ -30,8 +30,9 @@ foreach {corner rules} {slow max fast min} {
     read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
-if {$mode eq "func" && [info exists ::env(BRX_FUNC_SDC)]} {
-    source $::env(BRX_FUNC_SDC)
+set mode_sdc_variable BRX_[string toupper $mode]_SDC
+if {[info exists ::env($mode_sdc_variable)]} {
+    source $::env($mode_sdc_variable)
 } else {
     source constraints/brx_$mode.sdc
 }

@@ -9,7 +9,10 @@ set database $::env(HOP_DB)
 set corner   $::env(HOP_CORNER)
 set out_file $::env(HOP_OUT)
 set spef     [expr {[info exists ::env(HOP_SPEF)] ? $::env(HOP_SPEF) : ""}]
-set sdc      [expr {[info exists ::env(HOP_SDC)] && $::env(HOP_SDC) ne "" ? $::env(HOP_SDC) : "constraints/brx_shift.sdc"}]
+set sdc      [expr {[info exists ::env(BRX_SHIFT_SDC)] ? $::env(BRX_SHIFT_SDC) : "constraints/brx_shift.sdc"}]
+if {[info exists ::env(HOP_SDC)] && $::env(HOP_SDC) ne ""} {
+    set sdc $::env(HOP_SDC)
+}
 set report   [expr {[info exists ::env(HOP_REPORT)] ? $::env(HOP_REPORT) : ""}]
 set platform $::env(FLOW_HOME)/platforms/sky130hd
 set kit      $::env(PDK_ROOT)/sky130A/libs.ref

@@ -19,7 +19,7 @@ sdc = ["constraints/brx_g100_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/brx_shift.sdc"]
+sdc = ["constraints/brx_g100_shift.sdc"]
 
 # ---------------------------------------------------------------------------
 # Outline, pins and supply entry points of release 1.1

@@ -6,7 +6,7 @@
 set -eu
 
 {
-    cat constraints/brx_shift.sdc
+    cat "${BRX_SHIFT_SDC:-constraints/brx_shift.sdc}"
     echo 'set_false_path -hold -from [get_clocks $other_clocks] -to [get_clocks core_clk]'
     echo 'set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $other_clocks]'
 } > "$1"
