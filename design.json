@@ -141,9 +141,9 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_g100.mk",
     "sdc": [
-      "constraints/brx_func.sdc"
+      "constraints/brx_g100_func.sdc"
     ]
   },
   "goal": {

@@ -17,3 +17,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 015,2026-12-20,99ae962,signoff,0.963,0.000,0.095,6 tracks on 6 edges,0,6980604,76271,release run: make signoff on a fresh clone rebuilt every result; SIGNOFF PASS (30 checks) and every own check and bad input passed; final DEF equal to run 014
 016,2026-12-20,4c8bbe0,eco,0.964,0.000,0.095,none reported by the incremental route,0,6980604,79544,functional ECO 1 on the 1.0 database: 54 changed register inputs; 272 gates and 4 flip-flops copied; 169 gates swept; 61 repair buffers; 3105 spare cells; 1609 nets rerouted; no 1.0 cell moved; recorded sign-off without the decks (28 passed)
 017,2026-12-20,5366ffa,signoff,0.964,0.000,0.095,none reported by the incremental route,0,6980604,79544,release runs of 1.1: make signoff on fresh clones of 7a25846 (SIGNOFF PASS; own checks stopped by a full disk and repeated) and 5366ffa (SIGNOFF PASS with every own check and bad input in one call; 50 min 42 s); both DEFs equal to runs 015 and 016
+018,2026-12-21,4f6d822,final,0.028,0.000,0.096,1 track on 1 edge,,6980604,77454,release 1.1 RTL at 9.99 ns with the released floorplan: 66 placed endpoints fail (worst -1.547 ns; 63 behind mac_ready); routed sign-off timing +0.028 ns on mac_ready into u_parser.pair_a
