@@ -30,24 +30,31 @@ step() {
 # The ECO's patch must apply to the released sources before its checks run
 step eco1_patch make --no-print-directory eco1-src
 
-# Function checks of both releases run beside the layout flow, on their own
-# cores. Each background step counts on top of the totals at its start.
+# Function checks of the grade and of both releases run beside the layout
+# flow, on their own cores. Each background step counts on top of the totals
+# at its start.
 base_passed=$passed
 base_failed=$failed
-( step function make --no-print-directory function THREADS=4 > "$log_dir/function.step" 2>&1; echo "$passed $failed" > "$log_dir/function.count" ) &
-function_job=$!
-( step function_eco1 make --no-print-directory function-eco1 THREADS=4 > "$log_dir/function_eco1.step" 2>&1; echo "$passed $failed" > "$log_dir/function_eco1.count" ) &
-function_eco1_job=$!
+function_steps=(function function_1.0 function_eco1)
+function_targets=(function function-1.0 function-eco1)
+function_jobs=()
+for index in "${!function_steps[@]}"; do
+    name=${function_steps[$index]}
+    ( step "$name" make --no-print-directory "${function_targets[$index]}" THREADS=4 > "$log_dir/$name.step" 2>&1
+      echo "$passed $failed" > "$log_dir/$name.count" ) &
+    function_jobs+=($!)
+done
 
+# The grade's flow through global placement, with its own checks
 step model make --no-print-directory model-test
-step place make --no-print-directory place
-step equivalence make --no-print-directory equiv
-step early make --no-print-directory early
-step floorplan make --no-print-directory check_floorplan
-step floorplan_bad_input make --no-print-directory check_floorplan_test
+step place make --no-print-directory g100-place
+step equivalence make --no-print-directory g100-equiv
+step early make --no-print-directory g100-early
+step floorplan make --no-print-directory g100-check_floorplan
+step floorplan_bad_input make --no-print-directory g100-check_floorplan_test
 
-wait $function_job $function_eco1_job
-for name in function function_eco1; do
+wait "${function_jobs[@]}"
+for name in "${function_steps[@]}"; do
     cat "$log_dir/$name.step"
     read function_passed function_failed < "$log_dir/$name.count"
     passed=$((passed + function_passed - base_passed))
