@@ -353,7 +353,8 @@ module brx (
     brx_report_parser u_parser (
         .clk              (clk_rpt),
         .rst_n            (rst_core_n),
-        .stream_valid     (mac_valid & mac_ready),
+        .stream_valid     (mac_valid),
+        .stream_ready     (mac_ready),
         .stream_data      (mac_data),
         .stream_be        (mac_be),
         .stream_sof       (mac_sof),

@@ -29,10 +29,10 @@ module brx_output_stage #(
     input  wire                    read_grant,
     input  wire [255:0]            ram_read_data,
 
-    output wire                    mac_valid,
+    output reg                     mac_valid,
     input  wire                    mac_ready,
     output wire [63:0]             mac_data,
-    output reg  [7:0]              mac_be,
+    output wire [7:0]              mac_be,
     output wire                    mac_sof,
     output wire                    mac_eof,
     output wire [1:0]              mac_port,
@@ -291,7 +291,7 @@ module brx_output_stage #(
         .out_spare (pack_spare)
     );
 
-    wire        mac_pop;
+    wire        beat_leave;
     wire [68:0] mac_head;
     wire        mac_empty;
 
@@ -304,33 +304,79 @@ module brx_output_stage #(
         .rst_n     (rst_n),
         .push      (pack_valid),
         .push_data ({pack_eof, pack_sof, pack_bytes, pack_data}),
-        .pop       (mac_pop),
+        .pop       (beat_leave),
         .head      (mac_head),
         .empty     (mac_empty),
         .full      ()
     );
 
-    wire [2:0] head_bytes = mac_head[66:64];
+    // -----------------------------------------------------------------------
+    // MAC output registers
+    // -----------------------------------------------------------------------
 
-    assign mac_valid   = !mac_empty;
-    assign mac_pop     = mac_valid && mac_ready;
-    assign mac_data    = mac_head[63:0];
-    assign mac_sof     = mac_valid && mac_head[67];
-    assign mac_eof     = mac_valid && mac_head[68];
-    assign mac_err     = mac_eof && record_error[record_read];
-    assign mac_port    = record_port[record_read];
-    assign mac_llid    = record_llid[record_read];
-    assign mac_arrival = record_arrival[record_read];
+    // Beat fields: data 63:0, byte enables 71:64, sof 72, eof 73, error 74,
+    // port 76:75, LLID 92:77, arrival 124:93
+    localparam BEAT_W = 125;
 
-    always @(*) begin
-        if (!mac_valid) begin
-            mac_be = 8'h00;
-        end else if (!mac_head[68] || head_bytes == 3'd0) begin
-            mac_be = 8'hff;
+    wire [2:0]        head_bytes = mac_head[66:64];
+    wire              head_sof   = mac_head[67];
+    wire              head_eof   = mac_head[68];
+    wire [7:0]        head_be    = (head_eof && head_bytes != 3'd0) ? ~(8'hff << head_bytes) : 8'hff;
+    wire [BEAT_W-1:0] queue_beat = {record_arrival[record_read], record_llid[record_read],
+                                    record_port[record_read], head_eof && record_error[record_read],
+                                    head_eof, head_sof, head_be, mac_head[63:0]};
+
+    // mac_ready steers these registers alone. A beat leaves the queue
+    // whenever the spare register is free, so the queue, the credits and the
+    // frame records never wait on the port.
+    reg  [BEAT_W-1:0] out_beat;
+    reg  [BEAT_W-1:0] spare_beat;
+    reg               spare_valid;
+
+    wire out_load   = !mac_valid || mac_ready;
+    wire spare_load = beat_leave && mac_valid && !mac_ready;
+
+    assign beat_leave = !mac_empty && !spare_valid;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mac_valid   <= 1'b0;
+            spare_valid <= 1'b0;
         end else begin
-            mac_be = ~(8'hff << head_bytes);
+            if (out_load) begin
+                mac_valid <= spare_valid || beat_leave;
+            end
+            spare_valid <= (spare_valid || beat_leave) && mac_valid && !mac_ready;
         end
     end
+
+    // Framing fields are reset, so that no control output is unknown
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_beat[76:64] <= 13'd0;
+        end else if (out_load) begin
+            out_beat[76:64] <= spare_valid ? spare_beat[76:64] : queue_beat[76:64];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (out_load) begin
+            out_beat[63:0]        <= spare_valid ? spare_beat[63:0] : queue_beat[63:0];
+            out_beat[BEAT_W-1:77] <= spare_valid ? spare_beat[BEAT_W-1:77] : queue_beat[BEAT_W-1:77];
+        end
+        if (spare_load) begin
+            spare_beat <= queue_beat;
+        end
+    end
+
+    assign mac_data    = out_beat[63:0];
+    assign mac_be      = out_beat[71:64];
+    assign mac_sof     = out_beat[72];
+    assign mac_eof     = out_beat[73];
+    assign mac_err     = out_beat[74];
+    assign mac_port    = out_beat[76:75];
+    assign mac_llid    = out_beat[92:77];
+    assign mac_arrival = out_beat[124:93];
 
     // Every issued beat holds a place in the MAC queue until it has left;
     // the last beat of a frame holds two, for the byte flush.
@@ -341,7 +387,7 @@ module brx_output_stage #(
             reserved <= reserved
                       + (issue_go ? (frame_last ? 4'd2 : 4'd1) : 4'd0)
                       - {3'd0, pack_spare}
-                      - {3'd0, mac_pop};
+                      - {3'd0, beat_leave};
         end
     end
 
@@ -359,7 +405,11 @@ module brx_output_stage #(
     // Frame records, release and counters
     // -----------------------------------------------------------------------
 
-    wire frame_leave = mac_pop && mac_head[68];
+    // A frame's slots are released once its last beat has left the queue,
+    // since every beat of it has then been read from the buffer
+    wire       frame_leave = beat_leave && head_eof;
+    wire [1:0] leave_port  = record_port[record_read];
+    wire       frame_sent  = mac_valid && mac_ready && mac_eof;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -412,8 +462,10 @@ module brx_output_stage #(
             count_cw_corrected     <= 4'd0;
             count_cw_uncorrectable <= 4'd0;
             if (frame_leave) begin
-                release_valid[mac_port]            <= 1'b1;
-                count_frame[mac_port]              <= 1'b1;
+                release_valid[leave_port] <= 1'b1;
+            end
+            if (frame_sent) begin
+                count_frame[mac_port] <= 1'b1;
             end
             if (queue_pop) begin
                 count_cw_corrected[queue_tag]     <= queue_corrected;
@@ -431,7 +483,7 @@ module brx_output_stage #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     pointer_q <= 10'd0;
-                end else if (frame_leave && mac_port == release_port) begin
+                end else if (frame_leave && leave_port == release_port) begin
                     pointer_q <= record_end[record_read];
                 end
             end

@@ -6,6 +6,7 @@ module brx_report_parser (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        stream_valid,
+    input  wire        stream_ready,
     input  wire [63:0] stream_data,
     input  wire [7:0]  stream_be,
     input  wire        stream_sof,
@@ -43,6 +44,43 @@ module brx_report_parser (
     localparam [31:0] MPCP_REPORT_TYPE = 32'h0300_0888;
 
     // -----------------------------------------------------------------------
+    // Transferred beat
+    // -----------------------------------------------------------------------
+
+    // The parser works on a copy of each beat made in the cycle after its
+    // transfer, so that the ready input of the MAC port reaches one
+    // flip-flop here. The stream's fields come from flip-flops and hold
+    // while a beat waits, so they are copied in every cycle.
+    reg        transfer_valid;
+    reg [63:0] transfer_data;
+    reg [7:0]  transfer_be;
+    reg        transfer_sof;
+    reg        transfer_eof;
+    reg        transfer_err;
+    reg [1:0]  transfer_port;
+    reg [6:0]  transfer_llid;
+    reg [31:0] transfer_arrival;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            transfer_valid <= 1'b0;
+        end else begin
+            transfer_valid <= stream_valid & stream_ready;
+        end
+    end
+
+    always @(posedge clk) begin
+        transfer_data    <= stream_data;
+        transfer_be      <= stream_be;
+        transfer_sof     <= stream_sof;
+        transfer_eof     <= stream_eof;
+        transfer_err     <= stream_err;
+        transfer_port    <= stream_port;
+        transfer_llid    <= stream_llid[6:0];
+        transfer_arrival <= stream_arrival;
+    end
+
+    // -----------------------------------------------------------------------
     // Beat position
     // -----------------------------------------------------------------------
 
@@ -50,23 +88,23 @@ module brx_report_parser (
     // all that the length test needs
     reg  [3:0] beat_count;
     reg        in_frame;
-    wire [3:0] beat_index = stream_sof ? 4'd0 : beat_count;
+    wire [3:0] beat_index = transfer_sof ? 4'd0 : beat_count;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             beat_count <= 4'd0;
             in_frame   <= 1'b0;
-        end else if (stream_valid) begin
+        end else if (transfer_valid) begin
             beat_count <= beat_index[3] ? beat_index : beat_index + 4'd1;
-            in_frame   <= ~stream_eof;
+            in_frame   <= ~transfer_eof;
         end
     end
 
-    wire at_beat1 = stream_valid & (beat_index == 4'd1);
-    wire at_beat2 = stream_valid & (beat_index == 4'd2);
-    wire at_beat3 = stream_valid & (beat_index == 4'd3);
-    wire at_beat4 = stream_valid & (beat_index == 4'd4);
-    wire at_beat5 = stream_valid & (beat_index == 4'd5);
+    wire at_beat1 = transfer_valid & (beat_index == 4'd1);
+    wire at_beat2 = transfer_valid & (beat_index == 4'd2);
+    wire at_beat3 = transfer_valid & (beat_index == 4'd3);
+    wire at_beat4 = transfer_valid & (beat_index == 4'd4);
+    wire at_beat5 = transfer_valid & (beat_index == 4'd5);
 
     // -----------------------------------------------------------------------
     // Header fields
@@ -78,24 +116,24 @@ module brx_report_parser (
     reg [16:0] rtt_lower;
     reg        rtt_upper_nonzero;
 
-    wire [7:0] bitmap = stream_data[47:40];
+    wire [7:0] bitmap = transfer_data[47:40];
     wire [3:0] bitmap_count = {3'd0, bitmap[0]} + {3'd0, bitmap[1]} + {3'd0, bitmap[2]} + {3'd0, bitmap[3]}
                             + {3'd0, bitmap[4]} + {3'd0, bitmap[5]} + {3'd0, bitmap[6]} + {3'd0, bitmap[7]};
 
     always @(posedge clk) begin
         if (at_beat1) begin
-            type_match <= stream_data[63:32] == MPCP_REPORT_TYPE;
+            type_match <= transfer_data[63:32] == MPCP_REPORT_TYPE;
         end
         if (at_beat2) begin
-            timestamp <= {stream_data[7:0], stream_data[15:8], stream_data[23:16], stream_data[31:24]};
+            timestamp <= {transfer_data[7:0], transfer_data[15:8], transfer_data[23:16], transfer_data[31:24]};
             queues    <= bitmap_count;
         end
         // RTT in two halves, the borrow in rtt_lower[16]
         if (at_beat3) begin
-            rtt_lower <= {1'b0, stream_arrival[15:0]} - {1'b0, timestamp[15:0]};
+            rtt_lower <= {1'b0, transfer_arrival[15:0]} - {1'b0, timestamp[15:0]};
         end
         if (at_beat4) begin
-            rtt_upper_nonzero <= (stream_arrival[31:16] - timestamp[31:16] - {15'd0, rtt_lower[16]}) != 16'h0000;
+            rtt_upper_nonzero <= (transfer_arrival[31:16] - timestamp[31:16] - {15'd0, rtt_lower[16]}) != 16'h0000;
         end
     end
 
@@ -104,14 +142,14 @@ module brx_report_parser (
     // -----------------------------------------------------------------------
 
     // Report k is bytes 22 + 2k and 23 + 2k, present when k < queues
-    wire [15:0] report0 = {stream_data[55:48], stream_data[63:56]} & {16{bitmap != 8'h00}};
-    wire [15:0] report1 = {stream_data[7:0],   stream_data[15:8]}  & {16{queues > 4'd1}};
-    wire [15:0] report2 = {stream_data[23:16], stream_data[31:24]} & {16{queues > 4'd2}};
-    wire [15:0] report3 = {stream_data[39:32], stream_data[47:40]} & {16{queues > 4'd3}};
-    wire [15:0] report4 = {stream_data[55:48], stream_data[63:56]} & {16{queues > 4'd4}};
-    wire [15:0] report5 = {stream_data[7:0],   stream_data[15:8]}  & {16{queues > 4'd5}};
-    wire [15:0] report6 = {stream_data[23:16], stream_data[31:24]} & {16{queues > 4'd6}};
-    wire [15:0] report7 = {stream_data[39:32], stream_data[47:40]} & {16{queues > 4'd7}};
+    wire [15:0] report0 = {transfer_data[55:48], transfer_data[63:56]} & {16{bitmap != 8'h00}};
+    wire [15:0] report1 = {transfer_data[7:0],   transfer_data[15:8]}  & {16{queues > 4'd1}};
+    wire [15:0] report2 = {transfer_data[23:16], transfer_data[31:24]} & {16{queues > 4'd2}};
+    wire [15:0] report3 = {transfer_data[39:32], transfer_data[47:40]} & {16{queues > 4'd3}};
+    wire [15:0] report4 = {transfer_data[55:48], transfer_data[63:56]} & {16{queues > 4'd4}};
+    wire [15:0] report5 = {transfer_data[7:0],   transfer_data[15:8]}  & {16{queues > 4'd5}};
+    wire [15:0] report6 = {transfer_data[23:16], transfer_data[31:24]} & {16{queues > 4'd6}};
+    wire [15:0] report7 = {transfer_data[39:32], transfer_data[47:40]} & {16{queues > 4'd7}};
 
     reg [18:0] report_sum;
     reg [16:0] pair_a;
@@ -140,8 +178,8 @@ module brx_report_parser (
     // -----------------------------------------------------------------------
 
     // At least 64 bytes: a ninth beat, or a full eighth beat
-    wire long_enough = beat_index[3] | (beat_index == 4'd7 && stream_be[7]);
-    wire candidate   = stream_valid & stream_eof & type_match & long_enough;
+    wire long_enough = beat_index[3] | (beat_index == 4'd7 && transfer_be[7]);
+    wire candidate   = transfer_valid & transfer_eof & type_match & long_enough;
 
     reg        record_err;
     reg [1:0]  record_port;
@@ -163,9 +201,9 @@ module brx_report_parser (
     // The limits are applied in the cycle after the last beat.
     always @(posedge clk) begin
         if (candidate) begin
-            record_err           <= stream_err;
-            record_port          <= stream_port;
-            record_index         <= stream_llid[6:0];
+            record_err           <= transfer_err;
+            record_port          <= transfer_port;
+            record_index         <= transfer_llid[6:0];
             record_rtt           <= rtt_lower[15:0];
             record_upper_nonzero <= rtt_upper_nonzero;
             record_request       <= (report_sum[18:16] != 3'd0) ? 16'hffff : report_sum[15:0];
@@ -185,11 +223,11 @@ module brx_report_parser (
     brx_report_fcs u_fcs (
         .clk        (clk),
         .rst_n      (rst_n),
-        .beat       (stream_valid),
-        .first      (stream_sof),
-        .last       (stream_eof & type_match & long_enough),
-        .data       (stream_data),
-        .be         (stream_be),
+        .beat       (transfer_valid),
+        .first      (transfer_sof),
+        .last       (transfer_eof & type_match & long_enough),
+        .data       (transfer_data),
+        .be         (transfer_be),
         .active     (fcs_active),
         .first_step (fcs_first_step),
         .done       (fcs_done),
@@ -291,6 +329,8 @@ module brx_report_parser (
     // DBA records and counts
     // -----------------------------------------------------------------------
 
+    wire records_waiting;
+
     brx_report_queue u_queue (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -299,7 +339,8 @@ module brx_report_parser (
         .dropped   (count_dba_drop),
         .dba_valid (dba_valid),
         .dba_ready (dba_ready),
-        .dba_data  (dba_data)
+        .dba_data  (dba_data),
+        .waiting   (records_waiting)
     );
 
     wire [3:0] port_select = 4'b0001 << record_port;
@@ -320,6 +361,7 @@ module brx_report_parser (
 
     // A table read keeps the clock to its acknowledge, since a register
     // access dropped by a reg reset withdraws its request meanwhile
-    assign busy = in_frame | fcs_active | (|update_stage) | (|table_read_stage) | dba_valid | init_busy;
+    assign busy = transfer_valid | in_frame | fcs_active | (|update_stage) | (|table_read_stage)
+                | records_waiting | init_busy;
 
 endmodule

@@ -8,44 +8,50 @@ module brx_report_queue (
     input  wire        push,
     input  wire [47:0] push_data,
     output reg         dropped,
-    output wire        dba_valid,
+    output reg         dba_valid,
     input  wire        dba_ready,
-    output wire [47:0] dba_data
+    output reg  [47:0] dba_data,
+    output wire        waiting
 );
 
-    reg [47:0] records [0:7];
+    // Seven records in the store and one in the output register
+    localparam [2:0] STORE_LAST = 3'd6;
+
+    reg [47:0] records [0:6];
     reg [2:0]  read_pointer;
     reg [2:0]  write_pointer;
-    reg [3:0]  count;
+    reg [2:0]  stored;
 
-    wire pop   = dba_valid & dba_ready;
-    wire full  = count[3];
-    wire store = push & (~full | pop);
+    // The output register is full whenever the store holds a record for
+    // more than a cycle, so a full store means eight records waiting. The
+    // drop leaves dba_ready out: a record that meets eight waiting is
+    // dropped even if one of them leaves in that cycle.
+    wire store_full = (stored == 3'd7);
+    wire store      = push & ~store_full;
+    wire load       = (~dba_valid | dba_ready) & (stored != 3'd0);
 
     // -----------------------------------------------------------------------
     // Pointers and fill level
     // -----------------------------------------------------------------------
 
-    // A record finding the queue full is dropped, unless one leaves in the
-    // same cycle
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer  <= 3'd0;
             write_pointer <= 3'd0;
-            count         <= 4'd0;
+            stored        <= 3'd0;
             dropped       <= 1'b0;
         end else begin
-            dropped <= push & ~store;
-            if (pop) begin
-                read_pointer <= read_pointer + 3'd1;
+            dropped <= push & store_full;
+            if (load) begin
+                read_pointer <= (read_pointer == STORE_LAST) ? 3'd0 : read_pointer + 3'd1;
             end
             if (store) begin
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= (write_pointer == STORE_LAST) ? 3'd0 : write_pointer + 3'd1;
             end
-            if (store && !pop) begin
-                count <= count + 4'd1;
-            end else if (pop && !store) begin
-                count <= count - 4'd1;
+            if (store && !load) begin
+                stored <= stored + 3'd1;
+            end else if (load && !store) begin
+                stored <= stored - 3'd1;
             end
         end
     end
@@ -60,7 +66,25 @@ module brx_report_queue (
         end
     end
 
-    assign dba_valid = count != 4'd0;
-    assign dba_data  = records[read_pointer];
+    // -----------------------------------------------------------------------
+    // Output register
+    // -----------------------------------------------------------------------
+
+    // dba_ready steers only the pop into this register
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dba_valid <= 1'b0;
+        end else begin
+            dba_valid <= (dba_valid & ~dba_ready) | (stored != 3'd0);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (load) begin
+            dba_data <= records[read_pointer];
+        end
+    end
+
+    assign waiting = dba_valid | (stored != 3'd0);
 
 endmodule
