@@ -114,6 +114,18 @@ module brx (
     );
 
     // -----------------------------------------------------------------------
+    // Local time
+    // -----------------------------------------------------------------------
+
+    // Registered beside its pins on the always-on branch, so that the
+    // port buffers take it a full cycle later from this flip-flop
+    reg [31:0] mpcp_time_q;
+
+    always @(posedge core_clk) begin
+        mpcp_time_q <= mpcp_time;
+    end
+
+    // -----------------------------------------------------------------------
     // Lanes and port buffers
     // -----------------------------------------------------------------------
 
@@ -184,7 +196,7 @@ module brx (
                 .fifo_data         (fifo_data),
                 .fifo_held         (fifo_held_core),
                 .fifo_ready        (fifo_ready),
-                .mpcp_time         (mpcp_time),
+                .mpcp_time         (mpcp_time_q),
                 .ram_write_enable  (ram_write_enable[p]),
                 .ram_write_addr    (ram_write_addr[9*p +: 9]),
                 .ram_write_data_a  (ram_write_data_a[32*p +: 32]),
