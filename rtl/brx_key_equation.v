@@ -77,26 +77,16 @@ module brx_key_equation #(
   // Reformulated inversionless Berlekamp-Massey array
   // ===========================================================================
   // The array works in the composite basis, where a multiplier is about a
-  // fifth smaller. Zero and one are the same in both bases, so the control
-  // and the start constants are unchanged.
-  wire [127:0] syndrome_composite;
-
+  // fifth smaller. The syndromes arrive in it. Zero and one are the same in
+  // both bases, so the control and the start constants are unchanged.
   genvar index;
-  generate
-    for (index = 0; index < 16; index = index + 1) begin : g_syndrome
-      brx_rs_to_composite u_basis (
-        .value     (syn_data[8*index +: 8]),
-        .composite (syndrome_composite[8*index +: 8])
-      );
-    end
-  endgenerate
 
   reg [199:0] delta;
   reg [199:0] theta;
   reg [7:0]   gamma;
   reg [5:0]   order;
 
-  wire [199:0] start_vector  = {8'h01, 64'd0, syndrome_composite};
+  wire [199:0] start_vector  = {8'h01, 64'd0, syn_data};
   wire [207:0] current_delta = {8'h00, load ? start_vector : delta};
   wire [199:0] current_theta = load ? start_vector : theta;
   wire [7:0]   current_gamma = load ? 8'h01 : gamma;

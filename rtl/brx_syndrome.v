@@ -104,6 +104,36 @@ module brx_syndrome #(
   end
 
   // ===========================================================================
+  // Aligned beat
+  // ===========================================================================
+  // The rotation and the Horner step would not fit one cycle together, so
+  // the aligned beat is registered between them.
+  reg             step_valid;
+  reg [63:0]      step_data;
+  reg             step_first;
+  reg             step_last;
+  reg [7:0]       step_len;
+  reg [TAG_W-1:0] step_tag;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= held_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (held_valid) begin
+      step_data  <= aligned;
+      step_first <= held_first;
+      step_last  <= held_last;
+      step_len   <= held_len;
+      step_tag   <= held_tag;
+    end
+  end
+
+  // ===========================================================================
   // Horner accumulation
   // ===========================================================================
   reg [127:0] syndrome;
@@ -116,13 +146,13 @@ module brx_syndrome #(
       wire [7:0] beat_sum;
 
       brx_rs_alpha_mul #(.POWER(8*index)) u_carry (
-        .value   (held_first ? 8'h00 : syndrome[8*index +: 8]),
+        .value   (step_first ? 8'h00 : syndrome[8*index +: 8]),
         .product (carried)
       );
 
       for (lane = 0; lane < 8; lane = lane + 1) begin : g_lane
         brx_rs_alpha_mul #(.POWER(index*(7 - lane))) u_term (
-          .value   (aligned[8*lane +: 8]),
+          .value   (step_data[8*lane +: 8]),
           .product (lane_term[lane])
         );
       end
@@ -131,7 +161,7 @@ module brx_syndrome #(
                       ^ lane_term[4] ^ lane_term[5] ^ lane_term[6] ^ lane_term[7];
 
       always @(posedge clk) begin
-        if (held_valid) begin
+        if (step_valid) begin
           syndrome[8*index +: 8] <= carried ^ beat_sum;
         end
       end
@@ -149,20 +179,33 @@ module brx_syndrome #(
     if (!rst_n) begin
       result_pending <= 1'b0;
     end else begin
-      result_pending <= held_valid & held_last;
+      result_pending <= step_valid & step_last;
     end
   end
 
   always @(posedge clk) begin
-    if (held_valid & held_first) begin
-      codeword_len <= held_len;
-      codeword_tag <= held_tag;
+    if (step_valid & step_first) begin
+      codeword_len <= step_len;
+      codeword_tag <= step_tag;
     end
   end
 
+  // Syndromes leave in the composite basis of the key equation stage, so
+  // that the basis change stays off that stage's first iteration.
+  wire [127:0] syndrome_composite;
+
+  generate
+    for (index = 0; index < 16; index = index + 1) begin : g_result
+      brx_rs_to_composite u_basis (
+        .value     (syndrome[8*index +: 8]),
+        .composite (syndrome_composite[8*index +: 8])
+      );
+    end
+  endgenerate
+
   localparam integer ENTRY_W = 128 + 1 + 8 + TAG_W;
 
-  wire [ENTRY_W-1:0] result_entry = {codeword_tag, codeword_len, ~|syndrome, syndrome};
+  wire [ENTRY_W-1:0] result_entry = {codeword_tag, codeword_len, ~|syndrome, syndrome_composite};
   wire [ENTRY_W-1:0] head_entry;
   wire               result_room;
 
