@@ -105,6 +105,7 @@ module brx_report_parser (
     wire at_beat3 = transfer_valid & (beat_index == 4'd3);
     wire at_beat4 = transfer_valid & (beat_index == 4'd4);
     wire at_beat5 = transfer_valid & (beat_index == 4'd5);
+    wire at_beat6 = transfer_valid & (beat_index == 4'd6);
 
     // -----------------------------------------------------------------------
     // Header fields
@@ -114,6 +115,7 @@ module brx_report_parser (
     reg [31:0] timestamp;
     reg [3:0]  queues;
     reg [16:0] rtt_lower;
+    reg [15:0] rtt_upper;
     reg        rtt_upper_nonzero;
 
     wire [7:0] bitmap = transfer_data[47:40];
@@ -128,12 +130,15 @@ module brx_report_parser (
             timestamp <= {transfer_data[7:0], transfer_data[15:8], transfer_data[23:16], transfer_data[31:24]};
             queues    <= bitmap_count;
         end
-        // RTT in two halves, the borrow in rtt_lower[16]
+        // RTT in two halves, each subtracted alone, the borrow in
+        // rtt_lower[16]. The upper half is nonzero after the borrow unless
+        // it equals the borrow.
         if (at_beat3) begin
             rtt_lower <= {1'b0, transfer_arrival[15:0]} - {1'b0, timestamp[15:0]};
+            rtt_upper <= transfer_arrival[31:16] - timestamp[31:16];
         end
         if (at_beat4) begin
-            rtt_upper_nonzero <= (transfer_arrival[31:16] - timestamp[31:16] - {15'd0, rtt_lower[16]}) != 16'h0000;
+            rtt_upper_nonzero <= rtt_upper != {15'd0, rtt_lower[16]};
         end
     end
 
@@ -151,9 +156,13 @@ module brx_report_parser (
     wire [15:0] report6 = {transfer_data[23:16], transfer_data[31:24]} & {16{queues > 4'd6}};
     wire [15:0] report7 = {transfer_data[39:32], transfer_data[47:40]} & {16{queues > 4'd7}};
 
+    // Two-operand sums only: the pairs of beats 3 and 4 are added in the
+    // beat after, and each pair sum joins the total one beat later again.
+    // The last reaches report_sum at beat 6, before any REPORT can end.
     reg [18:0] report_sum;
     reg [16:0] pair_a;
     reg [16:0] pair_b;
+    reg [17:0] pair_sum;
 
     always @(posedge clk) begin
         if (at_beat2) begin
@@ -164,12 +173,16 @@ module brx_report_parser (
             pair_b <= {1'b0, report3} + {1'b0, report4};
         end
         if (at_beat4) begin
-            report_sum <= report_sum + {2'd0, pair_a} + {2'd0, pair_b};
-            pair_a     <= {1'b0, report5} + {1'b0, report6};
-            pair_b     <= {1'b0, report7};
+            pair_sum <= {1'b0, pair_a} + {1'b0, pair_b};
+            pair_a   <= {1'b0, report5} + {1'b0, report6};
+            pair_b   <= {1'b0, report7};
         end
         if (at_beat5) begin
-            report_sum <= report_sum + {2'd0, pair_a} + {2'd0, pair_b};
+            report_sum <= report_sum + {1'b0, pair_sum};
+            pair_sum   <= {1'b0, pair_a} + {1'b0, pair_b};
+        end
+        if (at_beat6) begin
+            report_sum <= report_sum + {1'b0, pair_sum};
         end
     end
 
