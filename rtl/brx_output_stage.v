@@ -315,38 +315,41 @@ module brx_output_stage #(
     // -----------------------------------------------------------------------
 
     // Beat fields: data 63:0, byte enables 71:64, sof 72, eof 73, error 74,
-    // port 76:75, LLID 92:77, arrival 124:93
-    localparam BEAT_W = 125;
+    // port 76:75, LLID 92:77
+    localparam BEAT_W = 93;
 
     wire [2:0]        head_bytes = mac_head[66:64];
     wire              head_sof   = mac_head[67];
     wire              head_eof   = mac_head[68];
     wire [7:0]        head_be    = (head_eof && head_bytes != 3'd0) ? ~(8'hff << head_bytes) : 8'hff;
-    wire [BEAT_W-1:0] queue_beat = {record_arrival[record_read], record_llid[record_read],
-                                    record_port[record_read], head_eof && record_error[record_read],
+    wire [BEAT_W-1:0] queue_beat = {record_llid[record_read], record_port[record_read],
+                                    head_eof && record_error[record_read],
                                     head_eof, head_sof, head_be, mac_head[63:0]};
 
     // mac_ready steers these registers alone. A beat leaves the queue
     // whenever the spare register is free, so the queue, the credits and the
-    // frame records never wait on the port.
+    // frame records never wait on the port. mac_ready is the last select of
+    // each register, so it reaches every flip-flop through its buffer tree
+    // and a single multiplexer.
     reg  [BEAT_W-1:0] out_beat;
     reg  [BEAT_W-1:0] spare_beat;
     reg               spare_valid;
 
-    wire out_load   = !mac_valid || mac_ready;
-    wire spare_load = beat_leave && mac_valid && !mac_ready;
-
     assign beat_leave = !mac_empty && !spare_valid;
+
+    wire              next_valid  = spare_valid || beat_leave;
+    wire [BEAT_W-1:0] next_beat   = spare_valid ? spare_beat : queue_beat;
+    wire [BEAT_W-1:0] held_beat   = mac_valid ? out_beat : next_beat;
+    wire              spare_take  = beat_leave && mac_valid;
+    wire [BEAT_W-1:0] spare_next  = spare_take ? queue_beat : spare_beat;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mac_valid   <= 1'b0;
             spare_valid <= 1'b0;
         end else begin
-            if (out_load) begin
-                mac_valid <= spare_valid || beat_leave;
-            end
-            spare_valid <= (spare_valid || beat_leave) && mac_valid && !mac_ready;
+            mac_valid   <= mac_ready ? next_valid : (mac_valid || next_valid);
+            spare_valid <= mac_ready ? 1'b0 : (next_valid && mac_valid);
         end
     end
 
@@ -354,19 +357,15 @@ module brx_output_stage #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_beat[76:64] <= 13'd0;
-        end else if (out_load) begin
-            out_beat[76:64] <= spare_valid ? spare_beat[76:64] : queue_beat[76:64];
+        end else begin
+            out_beat[76:64] <= mac_ready ? next_beat[76:64] : held_beat[76:64];
         end
     end
 
     always @(posedge clk) begin
-        if (out_load) begin
-            out_beat[63:0]        <= spare_valid ? spare_beat[63:0] : queue_beat[63:0];
-            out_beat[BEAT_W-1:77] <= spare_valid ? spare_beat[BEAT_W-1:77] : queue_beat[BEAT_W-1:77];
-        end
-        if (spare_load) begin
-            spare_beat <= queue_beat;
-        end
+        out_beat[63:0]        <= mac_ready ? next_beat[63:0] : held_beat[63:0];
+        out_beat[BEAT_W-1:77] <= mac_ready ? next_beat[BEAT_W-1:77] : held_beat[BEAT_W-1:77];
+        spare_beat            <= mac_ready ? spare_beat : spare_next;
     end
 
     assign mac_data    = out_beat[63:0];
@@ -376,7 +375,23 @@ module brx_output_stage #(
     assign mac_err     = out_beat[74];
     assign mac_port    = out_beat[76:75];
     assign mac_llid    = out_beat[92:77];
-    assign mac_arrival = out_beat[124:93];
+
+    // The arrival time goes to the parser alone, so it stays out of the
+    // output registers. Its record is chosen by the frame at the port. A
+    // record is rewritten only after its frame's last beat has left the
+    // queue, and by then every beat but the last two has been transferred,
+    // beat 3 of a REPORT among them, where the parser takes the arrival.
+    reg record_sent;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_sent <= 1'b0;
+        end else if (mac_valid && mac_ready && mac_eof) begin
+            record_sent <= !record_sent;
+        end
+    end
+
+    assign mac_arrival = record_arrival[record_sent];
 
     // Every issued beat holds a place in the MAC queue until it has left;
     // the last beat of a frame holds two, for the byte flush.
