@@ -20,15 +20,15 @@ module brx_report_queue (
     reg [47:0] records [0:6];
     reg [2:0]  read_pointer;
     reg [2:0]  write_pointer;
-    reg [2:0]  stored;
+    reg [2:0]  count;
 
     // The output register is full whenever the store holds a record for
     // more than a cycle, so a full store means eight records waiting. The
     // drop leaves dba_ready out: a record that meets eight waiting is
     // dropped even if one of them leaves in that cycle.
-    wire store_full = (stored == 3'd7);
+    wire store_full = (count == 3'd7);
     wire store      = push & ~store_full;
-    wire load       = (~dba_valid | dba_ready) & (stored != 3'd0);
+    wire load       = (~dba_valid | dba_ready) & (count != 3'd0);
 
     // -----------------------------------------------------------------------
     // Pointers and fill level
@@ -38,7 +38,7 @@ module brx_report_queue (
         if (!rst_n) begin
             read_pointer  <= 3'd0;
             write_pointer <= 3'd0;
-            stored        <= 3'd0;
+            count         <= 3'd0;
             dropped       <= 1'b0;
         end else begin
             dropped <= push & store_full;
@@ -49,9 +49,9 @@ module brx_report_queue (
                 write_pointer <= (write_pointer == STORE_LAST) ? 3'd0 : write_pointer + 3'd1;
             end
             if (store && !load) begin
-                stored <= stored + 3'd1;
+                count <= count + 3'd1;
             end else if (load && !store) begin
-                stored <= stored - 3'd1;
+                count <= count - 3'd1;
             end
         end
     end
@@ -75,7 +75,7 @@ module brx_report_queue (
         if (!rst_n) begin
             dba_valid <= 1'b0;
         end else begin
-            dba_valid <= (dba_valid & ~dba_ready) | (stored != 3'd0);
+            dba_valid <= (dba_valid & ~dba_ready) | (count != 3'd0);
         end
     end
 
@@ -85,6 +85,6 @@ module brx_report_queue (
         end
     end
 
-    assign waiting = dba_valid | (stored != 3'd0);
+    assign waiting = dba_valid | (count != 3'd0);
 
 endmodule
