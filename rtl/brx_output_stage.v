@@ -337,8 +337,10 @@ module brx_output_stage #(
 
     assign beat_leave = !mac_empty && !spare_valid;
 
+    // With no beat to take, the fields hold, so that an empty queue head
+    // never reaches the framing outputs.
     wire              next_valid  = spare_valid || beat_leave;
-    wire [BEAT_W-1:0] next_beat   = spare_valid ? spare_beat : queue_beat;
+    wire [BEAT_W-1:0] next_beat   = spare_valid ? spare_beat : (beat_leave ? queue_beat : out_beat);
     wire [BEAT_W-1:0] held_beat   = mac_valid ? out_beat : next_beat;
     wire              spare_take  = beat_leave && mac_valid;
     wire [BEAT_W-1:0] spare_next  = spare_take ? queue_beat : spare_beat;
