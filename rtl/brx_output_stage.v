@@ -326,11 +326,12 @@ module brx_output_stage #(
                                     head_eof && record_error[record_read],
                                     head_eof, head_sof, head_be, mac_head[63:0]};
 
-    // mac_ready steers these registers alone. A beat leaves the queue
-    // whenever the spare register is free, so the queue, the credits and the
-    // frame records never wait on the port. mac_ready is the last select of
-    // each register, so it reaches every flip-flop through its buffer tree
-    // and a single multiplexer.
+    // A beat leaves the queue whenever the spare register is free, so the
+    // queue, the credits and the frame records never wait on the port.
+    // mac_ready steers the head register and the two valid flags alone, as
+    // the last select of each. The spare register takes every beat that
+    // leaves the queue while the head is full, whether the head moves on or
+    // not, which keeps mac_ready off its flip-flops.
     reg  [BEAT_W-1:0] out_beat;
     reg  [BEAT_W-1:0] spare_beat;
     reg               spare_valid;
@@ -367,7 +368,7 @@ module brx_output_stage #(
     always @(posedge clk) begin
         out_beat[63:0]        <= mac_ready ? next_beat[63:0] : held_beat[63:0];
         out_beat[BEAT_W-1:77] <= mac_ready ? next_beat[BEAT_W-1:77] : held_beat[BEAT_W-1:77];
-        spare_beat            <= mac_ready ? spare_beat : spare_next;
+        spare_beat            <= spare_next;
     end
 
     assign mac_data    = out_beat[63:0];
