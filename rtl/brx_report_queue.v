@@ -23,12 +23,13 @@ module brx_report_queue (
     reg [2:0]  count;
 
     // The output register is full whenever the store holds a record for
-    // more than a cycle, so a full store means eight records waiting. The
-    // drop leaves dba_ready out: a record that meets eight waiting is
-    // dropped even if one of them leaves in that cycle.
+    // more than a cycle, so a full store means eight records waiting. A
+    // record that meets eight waiting is kept when one of them leaves in the
+    // same cycle, as in release 1.1: the load frees the slot that the store
+    // then takes.
     wire store_full = (count == 3'd7);
-    wire store      = push & ~store_full;
     wire load       = (~dba_valid | dba_ready) & (count != 3'd0);
+    wire store      = push & (~store_full | load);
 
     // -----------------------------------------------------------------------
     // Pointers and fill level
@@ -41,7 +42,7 @@ module brx_report_queue (
             count         <= 3'd0;
             dropped       <= 1'b0;
         end else begin
-            dropped <= push & store_full;
+            dropped <= push & store_full & ~load;
             if (load) begin
                 read_pointer <= (read_pointer == STORE_LAST) ? 3'd0 : read_pointer + 3'd1;
             end
