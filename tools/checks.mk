@@ -32,6 +32,11 @@ sim_build_command = $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-
 sim_binary    = $(2)/V$(1)
 SIM_RUN_FLAGS = +verilator+rand+reset+2
 
+# $(call sim_bench_command,TOP,NAME=VALUE ...): four states as the check
+# above, on CHECK_THREADS threads, with parameters of the top
+sim_bench_command = $(call sim_check_command,$(1)) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+                    $(foreach setting,$(2),-G$(setting))
+
 # ---------------------------------------------------------------------------
 # Tools present
 # ---------------------------------------------------------------------------
