@@ -106,6 +106,8 @@ module brx_latency_tb #(
     logic        dba_ready = 1'b1;
     logic [47:0] dba_data;
     logic [31:0] mpcp_time = 32'h0;
+    logic        reg_req = 1'b0;
+    logic [11:0] reg_addr = 12'h000;
     logic        reg_ack;
     logic [31:0] reg_rdata;
     logic [15:0] scan_out;
@@ -144,9 +146,9 @@ module brx_latency_tb #(
         .mpcp_time  (mpcp_time),
         .reg_clk    (reg_clk),
         .reg_rst_n  (reg_rst_n),
-        .reg_req    (1'b0),
+        .reg_req    (reg_req),
         .reg_write  (1'b0),
-        .reg_addr   (12'h000),
+        .reg_addr   (reg_addr),
         .reg_wdata  (32'h0),
         .reg_ack    (reg_ack),
         .reg_rdata  (reg_rdata),
@@ -433,6 +435,235 @@ module brx_latency_tb #(
     endtask
 
     // =======================================================================
+    // DBA queue at eight records
+    // =======================================================================
+
+    localparam bit [11:0] ADDR_DBA_DROPS = 12'h030;
+    localparam int        QUEUE_DEPTH    = 8;
+    localparam int        SWEEP_EARLY    = 3;
+    localparam int        SWEEP_LATE     = 3;
+    localparam int        DRAIN_CYCLES   = 40;
+
+    bit        queue_watch = 1'b0;
+    longint    queue_eof_cycle[$];
+    longint    queue_push_cycle[$];
+    bit [47:0] queue_records[$];
+    int        queue_points = 0;
+    int        queue_lead = -1;
+
+    // The push into the queue is the only internal signal watched. It places
+    // the sweep, while every verdict is taken at the ports.
+    always @(negedge core_clk) begin
+        longint cycle;
+        cycle = edge_time.size() - 1;
+        if (queue_watch) begin
+            if (mac_valid === 1'b1 && mac_ready && mac_eof === 1'b1) begin
+                queue_eof_cycle.push_back(cycle);
+            end
+            if (dut.u_parser.u_queue.push === 1'b1) begin
+                queue_push_cycle.push_back(cycle);
+            end
+            if (dba_valid === 1'b1 && dba_ready) begin
+                queue_records.push_back(dba_data);
+            end
+        end
+    end
+
+    function automatic longint current_cycle();
+        return edge_time.size() - 1;
+    endfunction
+
+    // dba_ready changes 1 ns into the cycle given, or the next one if that
+    // has begun
+    task automatic set_dba_ready(input longint cycle, input bit level, output longint taken);
+        do begin
+            @(posedge core_clk);
+            #1.0;
+        end while (current_cycle() < cycle);
+        dba_ready = level;
+        taken = current_cycle();
+    endtask
+
+    // Request raised 2 ns after a rising edge of reg_clk and held until the
+    // acknowledge
+    task automatic register_read(input bit [11:0] address, output bit [31:0] value);
+        int cycles;
+        @(posedge reg_clk);
+        #2.0;
+        reg_req = 1'b1;
+        reg_addr = address;
+        cycles = 0;
+        do begin
+            @(negedge reg_clk);
+            cycles++;
+        end while (reg_ack !== 1'b1 && cycles <= 16);
+        value = reg_rdata;
+        if (reg_ack !== 1'b1) begin
+            fail($sformatf("register read of %03h not acknowledged within 16 cycles", address));
+        end
+        @(posedge reg_clk);
+        #2.0;
+        reg_req = 1'b0;
+    endtask
+
+    // Non-FEC REPORTs, each with its own index and request
+    function automatic frame_item queue_item(input int point, input int number);
+        frame_item  item;
+        bit [15:0]  reports[$];
+        reports = '{16'h0100 + 16'(number), 16'h0020 + 16'(point)};
+        item = frame_maker::report_frame(0, 1'b0, 16'h0300 | 16'((QUEUE_DEPTH + 1) * point + number), 32'h0, 8'h05,
+                                         reports, 64, 1'b0);
+        item.finalize();
+        return item;
+    endfunction
+
+    function automatic bit record_of(input bit [47:0] value, input frame_item item);
+        return value[47:46] == 2'd0 && value[45:39] == item.llid[6:0] && value[35:32] == 4'd2
+               && value[15:0] == item.request;
+    endfunction
+
+    task automatic wait_for(ref longint cycles[$], input int count, output bit arrived);
+        int waited;
+        waited = 0;
+        while (cycles.size() < count && waited < WAIT_CYCLES) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        arrived = cycles.size() >= count;
+    endtask
+
+    // Eight REPORTs fill the queue with dba_ready low, then dba_ready is
+    // high for one cycle at an offset from the push of the ninth record.
+    // That record must be kept when the transfer falls in or before its
+    // push cycle, and dropped and counted when it falls after.
+    task automatic queue_point(input int point, input int offset);
+        frame_item items[$];
+        longint    last_beat;
+        longint    ready_cycle;
+        longint    push_cycle;
+        longint    ignored;
+        bit        arrived;
+        bit        kept;
+        bit        in_order;
+        bit [31:0] drops_before;
+        bit [31:0] drops_after;
+        int        drops;
+        int        expect_records;
+        int        errors;
+        string     verdict;
+
+        errors = failures;
+        register_read(ADDR_DBA_DROPS, drops_before);
+        set_dba_ready(current_cycle() + 1, 1'b0, ignored);
+        queue_eof_cycle.delete();
+        queue_push_cycle.delete();
+        queue_records.delete();
+        queue_watch = 1'b1;
+
+        lane.burst_start(0, 1'b0);
+        lane.idle_sets(IDLE_LEAD_SETS);
+        for (int number = 0; number <= QUEUE_DEPTH; number++) begin
+            items.push_back(queue_item(point, number));
+            lane.frame(items[number]);
+            lane.idle_sets(GAP_SETS);
+        end
+        lane.burst_end();
+
+        // Lead from last beat to push, the same for every REPORT
+        wait_for(queue_push_cycle, QUEUE_DEPTH, arrived);
+        if (!arrived || queue_eof_cycle.size() < QUEUE_DEPTH) begin
+            fail($sformatf("DBA point %0d: %0d of %0d records pushed within %0d cycles", point,
+                           queue_push_cycle.size(), QUEUE_DEPTH, WAIT_CYCLES));
+            queue_watch = 1'b0;
+            dba_ready = 1'b1;
+            return;
+        end
+        for (int number = 0; number < QUEUE_DEPTH; number++) begin
+            if (queue_lead < 0) begin
+                queue_lead = int'(queue_push_cycle[number] - queue_eof_cycle[number]);
+            end
+            if (queue_push_cycle[number] - queue_eof_cycle[number] != queue_lead) begin
+                fail($sformatf("DBA point %0d: REPORT %0d pushed %0d cycles after its last beat, not %0d", point,
+                               number, queue_push_cycle[number] - queue_eof_cycle[number], queue_lead));
+            end
+        end
+
+        // One transfer placed by the ninth REPORT's last beat
+        wait_for(queue_eof_cycle, QUEUE_DEPTH + 1, arrived);
+        if (!arrived) begin
+            fail($sformatf("DBA point %0d: ninth REPORT not delivered within %0d cycles", point, WAIT_CYCLES));
+            queue_watch = 1'b0;
+            dba_ready = 1'b1;
+            return;
+        end
+        last_beat = queue_eof_cycle[QUEUE_DEPTH];
+        set_dba_ready(last_beat + queue_lead + offset, 1'b1, ready_cycle);
+        set_dba_ready(ready_cycle + 1, 1'b0, ignored);
+        wait_for(queue_push_cycle, QUEUE_DEPTH + 1, arrived);
+        if (!arrived) begin
+            fail($sformatf("DBA point %0d: ninth record not pushed within %0d cycles", point, WAIT_CYCLES));
+            queue_watch = 1'b0;
+            dba_ready = 1'b1;
+            return;
+        end
+        push_cycle = queue_push_cycle[QUEUE_DEPTH];
+        if (push_cycle != last_beat + queue_lead) begin
+            fail($sformatf("DBA point %0d: ninth record pushed %0d cycles after its last beat, not %0d", point,
+                           push_cycle - last_beat, queue_lead));
+        end
+        if (ready_cycle != last_beat + queue_lead + offset) begin
+            fail($sformatf("DBA point %0d: dba_ready high in cycle %0d, not %0d", point, ready_cycle,
+                           last_beat + queue_lead + offset));
+        end
+
+        // The rest drained, then the drops read. Counters clear only on a
+        // write, so the point's drops are the change over it.
+        repeat (DRAIN_CYCLES) @(posedge core_clk);
+        set_dba_ready(current_cycle() + 1, 1'b1, ignored);
+        repeat (DRAIN_CYCLES) @(posedge core_clk);
+        queue_watch = 1'b0;
+        register_read(ADDR_DBA_DROPS, drops_after);
+        drops = int'(drops_after) - int'(drops_before);
+
+        kept = ready_cycle <= push_cycle;
+        expect_records = kept ? QUEUE_DEPTH + 1 : QUEUE_DEPTH;
+        in_order = 1'b1;
+        for (int number = 0; number < queue_records.size() && number <= QUEUE_DEPTH; number++) begin
+            if (!record_of(queue_records[number], items[number])) begin
+                in_order = 1'b0;
+            end
+        end
+        if (queue_records.size() != expect_records || !in_order || drops != (kept ? 0 : 1)) begin
+            failures++;
+        end
+        verdict = (failures == errors) ? "PASS" : "FAIL";
+        $display("latency: DBA ready at push %+0d (cycle %0d, push %0d): expected %-7s %0d records, drops %0d, seen %0d records %s, drops %0d: %s",
+                 int'(ready_cycle - push_cycle), ready_cycle, push_cycle, kept ? "kept" : "dropped", expect_records,
+                 kept ? 0 : 1, queue_records.size(), in_order ? "in order" : "not as sent", drops, verdict);
+        queue_points++;
+
+        while (lane.words.size() != 0) begin
+            @(posedge core_clk);
+        end
+        #1000.0;
+    endtask
+
+    task automatic queue_sweep();
+        bit [31:0] drops;
+        int        errors;
+        errors = failures;
+        register_read(ADDR_DBA_DROPS, drops);
+        if (drops != 0) begin
+            fail($sformatf("DBA_DROPS reads %0d after the latency runs", drops));
+        end
+        for (int offset = -SWEEP_EARLY; offset <= SWEEP_LATE; offset++) begin
+            queue_point(queue_points, offset);
+        end
+        $display("latency: DBA queue at eight records, push %0d cycles after the last beat, %0d points: %s", queue_lead,
+                 queue_points, (failures == errors && queue_points == SWEEP_EARLY + SWEEP_LATE + 1) ? "PASS" : "FAIL");
+    endtask
+
+    // =======================================================================
     // Results
     // =======================================================================
 
@@ -504,7 +735,9 @@ module brx_latency_tb #(
             $display("latency: %-27s %3d to %3d cycles", {kind_name[kind], " last beat"}, last_low[kind],
                      last_high[kind]);
         end
-        if (failures != 0 || samples != PHASES * KINDS) begin
+
+        queue_sweep();
+        if (failures != 0 || samples != PHASES * KINDS || queue_points != SWEEP_EARLY + SWEEP_LATE + 1) begin
             $display("latency: FAIL");
         end else begin
             $display("latency: PASS");
