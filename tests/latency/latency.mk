@@ -7,6 +7,7 @@ include tools/tools.mk
 include tools/checks.mk
 
 LATENCY_DIR   := build/latency
+DBA_MUTANT    := $(LATENCY_DIR)/dba_mutant
 ECO1_DESIGN   := build/eco1/src/design.json
 
 # Release 1.1 at its own core_clk period; the grade's figures are the
@@ -16,7 +17,7 @@ LATENCY_1_1 := CORE_PERIOD_NS=12.121 RECORD_CYCLES=8 \
                PLAIN_BEAT_MIN=41 PLAIN_BEAT_MAX=42 FEC_ARRIVAL_MIN=17 FEC_ARRIVAL_MAX=18 \
                PLAIN_ARRIVAL_MIN=18 PLAIN_ARRIVAL_MAX=19
 
-.PHONY: latency latency-2.0 latency-1.1 latency-test latency-sources
+.PHONY: latency latency-2.0 latency-1.1 latency-test latency-dba-test latency-sources
 
 latency: latency-2.0 latency-1.1
 
@@ -42,3 +43,20 @@ latency-test: latency-2.0 latency-sources
 	    echo "latency-test: FAIL, the 1.1 RTL passed the grade's figures"; exit 1; fi
 	@awk -f tests/latency/sample_delta.awk $(LATENCY_DIR)/1.1_test/latency.log $(LATENCY_DIR)/2.0/latency.log
 	@echo "latency-test: PASS, the 1.1 RTL fails the grade's figures"
+
+# Bad input: a copy of rtl/ with the DBA queue's earlier drop and store lines,
+# which drop a record that finds eight waiting even when one of them leaves in
+# that cycle. The DBA case must fail at the push cycle.
+latency-dba-test:
+	@rm -rf $(DBA_MUTANT) && mkdir -p $(DBA_MUTANT) && cp -r rtl $(DBA_MUTANT)/rtl
+	@sed -i -e 's/dropped <= push & store_full & ~load;/dropped <= push \& store_full;/' \
+	    -e 's/wire store      = push & (~store_full | load);/wire store      = push \& ~store_full;/' \
+	    $(DBA_MUTANT)/rtl/brx_report_queue.v
+	@diff rtl/brx_report_queue.v $(DBA_MUTANT)/rtl/brx_report_queue.v | grep -c '^>' | grep -qx 2 \
+	    || { echo "latency-dba-test: FAIL, the queue's drop and store lines were not found"; exit 1; }
+	@sed 's#"rtl/#"$(DBA_MUTANT)/rtl/#' design.json > $(DBA_MUTANT)/design.json
+	@SIM_CHECK="$(call sim_bench_command,brx_latency_tb)" bash tests/latency/run_latency.sh $(DBA_MUTANT)/work $(DBA_MUTANT)/design.json; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^latency: DBA ready at push +0 .*: FAIL' $(DBA_MUTANT)/work/latency.log; then \
+	    echo "latency-dba-test: FAIL, the DBA case passed the mutated queue"; exit 1; fi
+	@echo "latency-dba-test: PASS, the DBA case fails the mutated queue"
