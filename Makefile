@@ -11,7 +11,7 @@ include eco/eco1.mk
 include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-1.0 model-test cases signoff signoff-1.1 signoff-1.0 final-checks final-checks-test clean
+.PHONY: all test function function-1.0 model-test stream-latency cases signoff signoff-1.1 signoff-1.0 final-checks final-checks-test clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
@@ -34,6 +34,11 @@ function-1.0:
 
 model-test:
 	python3 -m unittest discover -s model -v
+
+# Stream latencies of the grade and of 1.1, the DBA queue case, and the bad
+# input of each
+stream-latency:
+	$(MAKE) --no-print-directory -f tests/latency/latency.mk latency latency-test latency-dba-test
 
 cases:
 	python3 tests/cases/gen_cases.py

@@ -47,6 +47,7 @@ done
 
 # The grade's flow through global placement, with its own checks
 step model make --no-print-directory model-test
+step stream_latency make --no-print-directory stream-latency
 step place make --no-print-directory g100-place
 step equivalence make --no-print-directory g100-equiv
 step early make --no-print-directory g100-early
