@@ -21,7 +21,7 @@ outputs change on the rising edge of the clock named in the table.
 ============================= ===== ========= =============================================
 Port                          Dir   Clock     Function
 ============================= ===== ========= =============================================
-core_clk                      in    -         Core clock, 82.5 MHz
+core_clk                      in    -         Core clock, 100.1 MHz (82.5 MHz in 1.x)
 core_rst_n                    in    async     Core reset, active low
 rx_clk0 .. rx_clk3            in    -         Lane clocks, 62.5 MHz, from the SerDes
 rx0_rst_n .. rx3_rst_n        in    async     Lane resets, active low
@@ -240,9 +240,12 @@ updates the ranging table and sends a DBA record, as follows.
 4.1 Timestamp check and ranging table
 -------------------------------------
 
-The arrival time of a frame is the value of mpcp_time in the core cycle in
-which the frame's start reaches its port buffer, between 150 and 400 ns after
-the last code group of its start delimiter is at the pins. The round-trip
+mpcp_time is registered at the pins on core_clk. The arrival time of a frame
+is that registered value in the core cycle in which the frame's start reaches
+its port buffer, so it is the value that mpcp_time had one core cycle
+earlier (in releases 1.0 and 1.1, the value of the same cycle). It lies
+between 150 and 400 ns after the last code group of the frame's start
+delimiter is at the pins. The round-trip
 time is RTT = arrival time - timestamp, modulo 2^32. The REPORT has a
 timestamp error when RTT is above RTT_MAX.
 
@@ -287,9 +290,14 @@ Bits   Field        Meaning
 15:0   REQUEST      Sum of the reports of the first queue set, 0xFFFF at most
 ====== ============ =========================================================
 
+A REPORT's record is presented no earlier than 10 core cycles after the
+cycle in which the REPORT's last beat is transferred on the MAC stream, and
+exactly then when no records wait (8 cycles in releases 1.0 and 1.1).
+
 Up to 8 records wait for the DBA engine. When dba_ready stays low and an
 accepted REPORT finds 8 records waiting, its record is dropped and counts in
-DBA_DROPS. The ranging table is updated all the same. The MAC stream is never
+DBA_DROPS. A record that finds 8 waiting in a cycle in which one of them is
+transferred is kept. The ranging table is updated all the same. The MAC stream is never
 held for the DBA stream.
 
 5. Register port

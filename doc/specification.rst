@@ -11,9 +11,12 @@ parnaiba-brx: Design Specification
 
 parnaiba-brx is a four-port 1G-EPON upstream burst receiver with RS(255,239)
 forward error correction. An OLT line card carries four instances, one for
-each quad of PON ports. The block is one flat level, ``brx``, in sky130hd at
-82.5 MHz, with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 60,000
-standard cells. The Chien and Forney stage evaluates P = 8 positions a cycle,
+each quad of PON ports. The block is one flat level, ``brx``, in sky130hd,
+with nine sky130_sram_2kbyte_1rw1r_32x512_8 macros and about 60,000
+standard cells. Releases 1.0 and 1.1 run core_clk at 82.5 MHz (12.121 ns).
+Release 2.0 is a speed grade of the same block, pin for pin in the same
+outline, timed at 9.99 ns (100.1 MHz), and section 13 states what it
+changes. The Chien and Forney stage evaluates P = 8 positions a cycle,
 the smallest value that the requirements accept. The first synthesis gave
 60,142 cells at P = 8, so the planned size of 38,000 cells is corrected to
 60,000 here, and nothing was cut or added to reach either figure.
@@ -146,8 +149,13 @@ nine.
 ----------
 
 The writer reads the FIFO, assembles beats and writes them through SRAM port
-0, which it alone uses. It samples mpcp_time when it takes up a START word, one
-core cycle after reading it from the FIFO. This is the arrival time. A frame
+0, which it alone uses. It samples mpcp_time_q, the copy of mpcp_time that a
+register at the pins takes on the always-on branch, when it takes up a START
+word, one core cycle after reading it from the FIFO. This is the arrival
+time. The register at the pins belongs to release 2.0 and keeps the pins'
+input budget off the four port buffers; the always-on branch clocks it
+because a gated port region cannot promise an edge in the cycle before a
+START word. A frame
 dropped for overflow is not counted again when its ABORT arrives. Its write pointer, high-water mark and the release
 pointer are 10 bits wide (one wrap bit over 512 beats). Before each write it
 checks that the beat lies less than 512 beats ahead of the release pointer;
@@ -167,8 +175,9 @@ after the falling edge of its clock and is captured at the dout1 pins by the
 wrapper's own flip-flops on the next rising edge, on the clock branch of that
 port. A read therefore returns its beat two cycles after the address is
 given. The release pointer moves to the end of a frame when the output stage
-releases it, one cycle after the frame's last beat has been transferred on the
-MAC stream.
+releases it, one cycle after the frame's last beat has left the MAC queue for
+the output registers (section 5.1), which is up to two beats before it is
+transferred on the MAC stream.
 
 5. Decoder
 ==========
@@ -183,7 +192,7 @@ stages.
 =================== ============================== ==============================
 Stage               Work for a codeword            Cycles (n = m + 16 bytes)
 =================== ============================== ==============================
-Syndrome            16 syndromes, 8 bytes a cycle  ceil(m / 8) + 2 + 1
+Syndrome            16 syndromes, 8 bytes a cycle  ceil(m / 8) + 3 + 1
 Key equation        Inversionless Berlekamp-Massey 16, back to back
 Chien and Forney    8 positions a cycle            ceil(n / 8) + 2
 Output              Second read, correction        ceil(m / 8), 1 more a frame
@@ -209,11 +218,46 @@ The Chien and Forney stage evaluates the error locator and evaluator at 8
 positions a cycle. The error values need 8 field inversions a cycle, done by
 composite-field GF((2^4)^2) inverters over two pipeline stages.
 
+The syndrome stage registers each aligned beat (step stage) before the
+Horner step, so that the lane rotation and the eight multiply-accumulates
+fall in different cycles, and converts its syndromes into the composite
+basis before it hands them over, so that the key equation's load cycle has
+no basis change. Both belong to release 2.0 and add one cycle a codeword to
+the syndrome stage, which the margins of section 8.2 absorb.
+
+5.1 MAC stream output
+---------------------
+
+The output stage pushes corrected beats into a five-beat MAC queue. Two
+registers stand behind it: the head register (out_beat), which drives every
+mac_* output, and a spare register (spare_beat). A beat leaves the queue
+whenever the spare register is empty, which is decided from registers alone,
+so the queue pointers, the credits, the frame records and the release
+pointers do not depend on mac_ready. mac_ready selects only what the head
+register, mac_valid and the spare register take next and when a frame is
+counted, so every output holds while mac_ready is low. The frame's arrival
+time is not carried in these registers. The parser reads it from the frame
+records through record_sent, an index that moves at each frame's last
+transfer. A record is rewritten only after its frame's last beat has left
+the queue, by when every beat but the last two has been transferred, and a
+REPORT's arrival time is read at its beat 3, which every REPORT of at least 8
+beats passes earlier. These registers belong to release 2.0 (Design Review,
+finding G1). They add one core cycle to every beat on the MAC stream.
+
 6. REPORT parser and ranging table
 ==================================
 
-The parser watches the transfers of the MAC stream, together with each
-frame's port and arrival time from the output stage. It decodes the fields of
+The parser works on a register of each transferred beat (transfer_valid,
+transfer_data and the frame fields), one core cycle behind the MAC port,
+together with each frame's port and arrival time from the output stage. Only
+that register sees mac_ready. The queue reports are added two at a time, one
+sum a beat, and the two halves of the round-trip subtraction are taken in
+parallel at beat 3 and joined at beat 4. The DBA queue holds seven records
+behind a registered output (dba_valid and dba_data), which dba_ready pops;
+with the output register it holds the eight records of the Interface
+Datasheet, section 4.2. A REPORT's record is therefore presented 10 core
+cycles after its last MAC transfer when none wait, 2 more than in release
+1.1 (one for the transfer register, one for the output register). It decodes the fields of
 the Interface Datasheet, section 4, computes the FCS, and at the last beat of
 an accepted REPORT performs the read-modify-write of its ranging entry in
 u_rng_ram. Writes use SRAM port 0 and reads port 1, whose data is captured at
@@ -235,7 +279,8 @@ The clocks are listed below.
 ============== ================ ============= ========================= ==============
 Clock          Function mode    Shift mode    Uncertainty (hold, setup) Reset
 ============== ================ ============= ========================= ==============
-core_clk       12.121 ns        40 ns         0.05, 0.36 ns             core_rst_n
+core_clk       9.99 ns (2.0),   40 ns         0.05, 0.36 ns             core_rst_n
+               12.121 ns (1.x)
 rx_clk0 .. 3   16 ns            40 ns         0.05, 0.5 ns              rx{p}_rst_n
 reg_clk        20 ns            40 ns         0.05, 0.5 ns              reg_rst_n
 ============== ================ ============= ========================= ==============
@@ -303,42 +348,44 @@ data bytes in c codewords takes 4 + d + 6 + 16c code groups for S_FEC, data,
 T_FEC and parity, one /R/ when d is odd, and at least 12 code groups of
 inter-frame gap. The table below gives the interval between frames of one
 port and between frames of the four ports together, in core cycles of
-12.121 ns.
+9.99 ns (release 2.0). At the 12.121 ns of releases 1.0 and 1.1 each
+interval is 0.824 times as many cycles.
 
 ============ ===== ================ ============= =============== ====================
 Frame        c     Code groups      One port      Four ports      Per codeword
 ============ ===== ================ ============= =============== ====================
-d = 71       1     110              72.6          18.15           18.15
-d = 239      1     278              183.5         45.9            45.9
-d = 240      2     294              194.0         48.5            24.3
-d = 1525     7     1660             1095.6        273.9           39.1
-d = 1673     7     1808             1193.3        298.3           42.6
+d = 71       1     110              88.1          22.0            22.0
+d = 239      1     278              222.6         55.7            55.7
+d = 240      2     294              235.4         58.9            29.4
+d = 1525     7     1660             1329.3        332.3           47.5
+d = 1673     7     1808             1447.8        362.0           51.7
 ============ ===== ================ ============= =============== ====================
 
 The minimum frame (a 64-byte Ethernet frame, d = 71) sets the interval that
-each stage must meet for every frame, 18.15 cycles. The maximum frame sets the
-codeword interval, 39.1 cycles.
+each stage must meet for every frame, 22.0 cycles. The maximum frame sets the
+codeword interval, 47.5 cycles.
 
 8.2 Stage margins
 -----------------
 
 The stage times of section 5 give the margins below against those intervals
-(minimum frames: one codeword of n = 87 bytes in 18.15 cycles; maximum
-frames: six full codewords and one of m = 91 in 273.9 cycles). Every stage
-keeps at least 10%.
+(minimum frames: one codeword of n = 87 bytes in 22.0 cycles; maximum
+frames: six full codewords and one of m = 91 in 332.3 cycles). Every stage
+keeps at least 10%, as it did at 82.5 MHz with one cycle less in the
+syndrome stage (the key equation then had 11.8% on minimum frames).
 
 ================== =================== ============ =================== ============
 Stage              Minimum frame       Margin       Maximum frame       Margin
 ================== =================== ============ =================== ============
-Syndrome           12 + 1 header read  28%          6 x 33 + 15 + 1     22%
-Key equation       16                  11.8%        7 x 16              59%
-Chien and Forney   13                  28%          6 x 34 + 16         20%
-Output             10                  45%          6 x 31 + 13         27%
+Syndrome           13 + 1 header read  36%          6 x 34 + 16 + 1     33%
+Key equation       16                  27%          7 x 16              66%
+Chien and Forney   13                  41%          6 x 34 + 16         34%
+Output             10                  55%          6 x 31 + 13         40%
 ================== =================== ============ =================== ============
 
-At 82.5 MHz the Chien and Forney stage limits a backlog of full codewords to
-255 bytes in 34 cycles, 619 MB/s, against the 500 MB/s that four ports deliver
-with every codeword corrected.
+At 100.1 MHz the Chien and Forney stage limits a backlog of full codewords to
+255 bytes in 34 cycles, 751 MB/s (619 MB/s at 82.5 MHz), against the 500 MB/s
+that four ports deliver with every codeword corrected.
 
 9. Floorplan
 ============
