@@ -9,4 +9,4 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Constraints
 # ---------------------------------------------------------------------------
 export SDC_FILE     = $(BRX_ROOT)/constraints/brx_g100_func.sdc
-export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_shift.sdc
+export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
