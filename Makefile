@@ -11,7 +11,7 @@ include eco/eco1.mk
 include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-1.0 model-test stream-latency cases signoff signoff-1.1 signoff-1.0 final-checks final-checks-test clean
+.PHONY: all test function function-1.0 model-test stream-latency cases signoff signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
@@ -48,7 +48,7 @@ cases:
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the 1.1 layout, so 1.0 and ECO 1 are built first.
 signoff: eco1-handoff
-	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
+	$(MAKE) --no-print-directory GRADE=g100 handoff pictures spare-report
 	signoff run signoff/brx_g100.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=g100 final-checks-test
 
@@ -59,6 +59,10 @@ signoff: eco1-handoff
 signoff-1.1: eco1-handoff eco1-pictures
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco1-final-checks-test
+
+# Spare clusters of the 1.1 layout
+eco1-reports: eco1-handoff
+	$(MAKE) --no-print-directory spare-report CAUSES_DEF=build/eco1/final.def CAUSES_OUT=build/eco1/reports
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.0, and the project's own checks on its layout

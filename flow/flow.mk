@@ -73,7 +73,7 @@ HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.t
                    scripts/clock_report.tcl scripts/clock_summary.py,$(FINAL_KEY))
 
 .PHONY: synth floorplan place early check_floorplan check_floorplan_test classes
-.PHONY: resize cts route eco final handoff pictures
+.PHONY: resize cts route eco final handoff pictures spare-report
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -213,6 +213,19 @@ $(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
 	FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SDC=$(ECO_RESULTS)/6_final.sdc CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_final.rpt \
 	    $(call pnr_command,flow/clock_figures.tcl) > $(FLOW_BUILD)/clock_final.log
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Spare clusters of the final layout
+# ---------------------------------------------------------------------------
+# CAUSES_DEF names another layout, such as that of release 1.1.
+CAUSES_DEF ?= $(FLOW_BUILD)/final.def
+CAUSES_OUT ?= $(FLOW_BUILD)/reports
+
+spare-report: $(if $(filter $(FLOW_BUILD)/final.def,$(CAUSES_DEF)),$(STAMP_DIR)/final.$(FINAL_KEY))
+	mkdir -p $(CAUSES_OUT)
+	python3 scripts/spare_report.py $(CAUSES_DEF) $(SRAM_VIEWS)/$(SRAM_MASTER).lef --title "Spare cells of $(CAUSES_DEF)" \
+	    > $(CAUSES_OUT)/spare_cells.rpt
+	cat $(CAUSES_OUT)/spare_cells.rpt
 
 # ---------------------------------------------------------------------------
 # Hand-off views
