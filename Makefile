@@ -48,7 +48,7 @@ cases:
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the 1.1 layout, so 1.0 and ECO 1 are built first.
 signoff: eco1-handoff
-	$(MAKE) --no-print-directory GRADE=g100 handoff pictures spare-report
+	$(MAKE) --no-print-directory GRADE=g100 handoff pictures cell-causes spare-report
 	signoff run signoff/brx_g100.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=g100 final-checks-test
 
@@ -60,9 +60,10 @@ signoff-1.1: eco1-handoff eco1-pictures
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco1-final-checks-test
 
-# Spare clusters of the 1.1 layout
+# Cells by cause and spare clusters of the 1.1 layout
 eco1-reports: eco1-handoff
-	$(MAKE) --no-print-directory spare-report CAUSES_DEF=build/eco1/final.def CAUSES_OUT=build/eco1/reports
+	$(MAKE) --no-print-directory cell-causes spare-report CAUSES_DEF=build/eco1/final.def \
+	    CAUSES_SYNTH=build/eco1/synth/synth.v CAUSES_OUT=build/eco1/reports
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.0, and the project's own checks on its layout

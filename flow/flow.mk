@@ -73,7 +73,7 @@ HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.t
                    scripts/clock_report.tcl scripts/clock_summary.py,$(FINAL_KEY))
 
 .PHONY: synth floorplan place early check_floorplan check_floorplan_test classes
-.PHONY: resize cts route eco final handoff pictures spare-report
+.PHONY: resize cts route eco final handoff pictures cell-causes spare-report
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -215,11 +215,19 @@ $(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
 	touch $@
 
 # ---------------------------------------------------------------------------
-# Spare clusters of the final layout
+# Cells by cause and spare clusters of the final layout
 # ---------------------------------------------------------------------------
-# CAUSES_DEF names another layout, such as that of release 1.1.
-CAUSES_DEF ?= $(FLOW_BUILD)/final.def
-CAUSES_OUT ?= $(FLOW_BUILD)/reports
+# CAUSES_DEF and CAUSES_SYNTH name another layout and its netlist, such as
+# those of release 1.1.
+CAUSES_DEF   ?= $(FLOW_BUILD)/final.def
+CAUSES_SYNTH ?= $(SYNTH_DIR)/synth.v
+CAUSES_OUT   ?= $(FLOW_BUILD)/reports
+
+cell-causes: $(if $(filter $(FLOW_BUILD)/final.def,$(CAUSES_DEF)),$(STAMP_DIR)/final.$(FINAL_KEY))
+	mkdir -p $(CAUSES_OUT)
+	python3 scripts/cell_causes.py $(CAUSES_DEF) $(wildcard $(CAUSES_SYNTH)) --title "Cells of $(CAUSES_DEF)" \
+	    > $(CAUSES_OUT)/cell_causes.rpt
+	cat $(CAUSES_OUT)/cell_causes.rpt
 
 spare-report: $(if $(filter $(FLOW_BUILD)/final.def,$(CAUSES_DEF)),$(STAMP_DIR)/final.$(FINAL_KEY))
 	mkdir -p $(CAUSES_OUT)
