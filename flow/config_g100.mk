@@ -12,6 +12,17 @@ export SDC_FILE     = $(BRX_ROOT)/constraints/brx_g100_func.sdc
 export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 
 # ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Every signal pin is copied from the layout of release 1.1, with the
+# floorplan and again before global placement, since the flow's pin
+# placement step runs in any case.
+export FOOTPRINT_TCL    = $(FLOW_DIR)/g100/release_pins.tcl
+export RELEASE_PINS_DEF = $(BRX_ROOT)/build/eco1/final.def
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/g100/after_global_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/g100/first_place.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
+export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/g100/after_global_place.tcl
