@@ -19,6 +19,11 @@ export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 # placement step runs in any case.
 export FOOTPRINT_TCL    = $(FLOW_DIR)/g100/release_pins.tcl
 export RELEASE_PINS_DEF = $(BRX_ROOT)/build/eco1/final.def
+# The channel west of u_rng_ram carries the register port, the ranging
+# table's write port and the east-face pins of u_port3_ram_b, and overflowed
+# at 50 um. It takes 30 um of the east channel, which carries only the
+# table's read address.
+export RNG_CHANNEL      = 80
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -26,3 +31,8 @@ export RELEASE_PINS_DEF = $(BRX_ROOT)/build/eco1/final.def
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/g100/first_place.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
 export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/g100/after_global_place.tcl
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+export CHECK_RNG_CHANNEL = $(RNG_CHANNEL)

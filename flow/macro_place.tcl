@@ -143,6 +143,12 @@ foreach {south north} {
 # A fifth column of the south row, beside the register port and the DBA pins,
 # so that no SRAM stands between the centre band and the east edge.
 set rng_x [on_site_grid [expr {$core_left + $west_channel + $column * ($sram_width + $channel_width)}]]
+# RNG_CHANNEL, where set, widens the channel west of u_rng_ram, which the
+# register port and the ranging table's write port share. Unset, it is as
+# wide as the others.
+if {[info exists ::env(RNG_CHANNEL)]} {
+    set rng_x [on_site_grid [expr {$rng_x - $channel_width + $::env(RNG_CHANNEL)}]]
+}
 if {$rng_x + $sram_width > $core_right - $channel_width} {
     error "core of [expr {$core_right - $core_left}] um leaves no east channel beside u_rng_ram"
 }

@@ -101,7 +101,8 @@ dict for {wrapper orient} $wanted_orient {
 # Rows and bands
 # ---------------------------------------------------------------------------
 # u_rng_ram is the fifth column of the south row, one channel east of
-# u_port3_ram_b, so that no SRAM stands in the centre band.
+# u_port3_ram_b, so that no SRAM stands in the centre band. That channel is
+# 50 um wide, or as wide as CHECK_RNG_CHANNEL gives.
 proc sram_um {wrapper} {
     set box [[dict get $::srams $wrapper] getBBox]
     return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -110,7 +111,8 @@ if {[dict exists $srams u_rng_ram] && [dict exists $srams u_port3_ram_b] && [dic
     lassign [sram_um u_rng_ram] rng_x0 rng_y0
     lassign [sram_um u_port3_ram_b] - row_y0 row_x1
     set gap [expr {$rng_x0 - $row_x1}]
-    verdict position/u_rng_ram [expr {abs($rng_y0 - $row_y0) < 0.01 && abs($gap - 50.0) < 0.5}] \
+    set rng_channel [expr {[info exists ::env(CHECK_RNG_CHANNEL)] ? $::env(CHECK_RNG_CHANNEL) : 50.0}]
+    verdict position/u_rng_ram [expr {abs($rng_y0 - $row_y0) < 0.01 && abs($gap - $rng_channel) < 0.5}] \
         [format "at %.2f %.2f, %.2f um east of u_port3_ram_b" $rng_x0 $rng_y0 $gap]
 
     lassign [sram_um u_port2_ram_a] - - - centre_bottom
