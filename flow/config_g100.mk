@@ -35,4 +35,7 @@ export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/g100/after_global_place.tcl
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
+# The floorplan check holds the grade to the strap ends of release 1.1,
+# which the sign-off configurations take as their power sources.
 export CHECK_RNG_CHANNEL = $(RNG_CHANNEL)
+export CHECK_STRAP_ENDS  = $(BRX_ROOT)/signoff/brx_shared.toml

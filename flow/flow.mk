@@ -127,6 +127,7 @@ check_floorplan: place
 
 check_floorplan_test: place
 	CHECK_BUILD=$(FLOW_BUILD) $(call pnr_command,tests/cases/check_floorplan_flipped_macro.tcl)
+	$(if $(CHECK_STRAP_ENDS),CHECK_BUILD=$(FLOW_BUILD) $(call pnr_command,tests/cases/check_floorplan_moved_strap.tcl))
 
 # Failing setup paths of the repaired placement at the slow corner, with
 # every path of less than CLASS_SLACK ns listed, grouped by unit

@@ -436,6 +436,88 @@ verdict layers/signals [expr {[llength $high] == 0}] \
     [expr {[llength $high] ? "above met4: [lrange $high 0 3]" : "no signal pin or wire above met4"}]
 
 # ---------------------------------------------------------------------------
+# Supply entry points
+# ---------------------------------------------------------------------------
+# CHECK_STRAP_ENDS names a sign-off configuration whose power sources are the
+# strap ends of a released layout, where a chip's grid meets the block. When
+# it is given, every source must lie on a met5 strap of its net that ends on
+# the core edge there, and no other strap may end on the west or east edge.
+if {[info exists ::env(CHECK_STRAP_ENDS)]} {
+    set channel [open $::env(CHECK_STRAP_ENDS) r]
+    set text [read $channel]
+    close $channel
+    set sources {}
+    set net ""
+    foreach line [split $text \n] {
+        if {[regexp {^sources\.(\w+)\s*=} $line -> name]} {
+            set net $name
+        } elseif {[regexp {^\]} $line]} {
+            set net ""
+        } elseif {$net ne "" && [regexp {\["(\w+)",\s*([-\d.]+),\s*([-\d.]+)\]} $line -> layer x y]} {
+            lappend sources [list $net $layer $x $y]
+        }
+    }
+
+    set core_left  [um [$core xMin]]
+    set core_right [um [$core xMax]]
+    set straps {}
+    foreach net_name [lsort -unique [lmap source $sources {lindex $source 0}]] {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "met5"} continue
+                set x0 [um [$box xMin]]
+                set x1 [um [$box xMax]]
+                if {$x0 > $core_left + 0.01 && $x1 < $core_right - 0.01} continue
+                lappend straps [list $net_name $x0 [um [$box yMin]] $x1 [um [$box yMax]]]
+            }
+        }
+    }
+
+    # Each source on a strap of its net that reaches the edge beside it
+    set missing {}
+    set used {}
+    foreach source $sources {
+        lassign $source net layer x y
+        set edge_x [expr {$x < ($core_left + $core_right) / 2 ? $core_left : $core_right}]
+        set found -1
+        foreach strap $straps k [lsearch -all $straps *] {
+            lassign $strap strap_net x0 y0 x1 y1
+            if {$strap_net eq $net && $layer eq "met5" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
+                && $edge_x >= $x0 - 0.01 && $edge_x <= $x1 + 0.01 && abs(($y0 + $y1) / 2 - $y) < 0.01} {
+                set found $k
+                break
+            }
+        }
+        if {$found < 0} {
+            lappend missing [format "%s %s %.2f %.2f" $net $layer $x $y]
+        } else {
+            dict lappend used $found [expr {$edge_x == $core_left ? "west" : "east"}]
+        }
+    }
+
+    # No strap end on the west or east edge beyond those of the sources
+    set extra {}
+    foreach strap $straps k [lsearch -all $straps *] {
+        lassign $strap net x0 y0 x1 y1
+        set ends [expr {[dict exists $used $k] ? [dict get $used $k] : {}}]
+        if {$x0 <= $core_left + 0.01 && "west" ni $ends} {
+            lappend extra [format "%s west %.2f" $net [expr {($y0 + $y1) / 2}]]
+        }
+        if {$x1 >= $core_right - 0.01 && "east" ni $ends} {
+            lappend extra [format "%s east %.2f" $net [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    verdict strap_ends/sources [expr {[llength $sources] > 0 && ![llength $missing]}] \
+        [expr {[llength $missing] ? "[llength $missing] off their straps, such as [lindex $missing 0]" : \
+            "[llength $sources] sources of [file tail $::env(CHECK_STRAP_ENDS)] on met5 strap ends"}]
+    verdict strap_ends/others [expr {![llength $extra]}] \
+        [expr {[llength $extra] ? "[llength $extra] strap ends not among the sources, such as [lindex $extra 0]" : \
+            "no other strap ends on the west or east core edge"}]
+}
+
+# ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 if {$failures} {
