@@ -30,7 +30,11 @@ export RNG_CHANNEL      = 80
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/g100/first_place.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
-export POST_GLOBAL_PLACE_TCL        = $(FLOW_DIR)/g100/after_global_place.tcl
+
+# ---------------------------------------------------------------------------
+# Placement repair
+# ---------------------------------------------------------------------------
+export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
 
 # ---------------------------------------------------------------------------
 # Checks
