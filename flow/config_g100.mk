@@ -37,6 +37,11 @@ export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN = 0.05
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 # The floorplan check holds the grade to the strap ends of release 1.1,
