@@ -30,6 +30,10 @@ export RNG_CHANNEL      = 80
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/g100/first_place.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
+# Cells fill about a sixth of the free rows. Global placement packs them to
+# 0.39 rather than the 0.50 that also sizes the bands, so that the decoder's
+# field arithmetic in the centre band spreads out.
+export PLACE_DENSITY_LB_ADDON       = 0.25
 
 # ---------------------------------------------------------------------------
 # Placement repair
