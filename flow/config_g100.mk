@@ -25,6 +25,8 @@ export RELEASE_PINS_DEF = $(BRX_ROOT)/build/eco1/final.def
 # table's read address.
 export RNG_CHANNEL      = 80
 
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/g100/macro_place.tcl
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
