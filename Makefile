@@ -60,10 +60,11 @@ signoff-1.1: eco1-handoff eco1-pictures
 	signoff run $(ECO1_CONFIG) -j $(THREADS)
 	$(MAKE) --no-print-directory eco1-final-checks-test
 
-# Cells by cause and spare clusters of the 1.1 layout
+# Cells by cause and spare clusters of the 1.1 layout, whose synthesized
+# cells keep the names of the 1.0 netlist
 eco1-reports: eco1-handoff
 	$(MAKE) --no-print-directory cell-causes spare-report CAUSES_DEF=build/eco1/final.def \
-	    CAUSES_SYNTH=build/eco1/synth/synth.v CAUSES_OUT=build/eco1/reports
+	    CAUSES_SYNTH=build/brx/synth/synth.v CAUSES_OUT=build/eco1/reports
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 1.0, and the project's own checks on its layout
