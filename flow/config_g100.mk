@@ -36,6 +36,10 @@ export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
 # 0.39 rather than the 0.50 that also sizes the bands, so that the decoder's
 # field arithmetic in the centre band spreads out.
 export PLACE_DENSITY_LB_ADDON       = 0.25
+# The syndrome stage fans every byte of a beat into sixteen multiply and
+# accumulate networks, whose wiring formed the last hot spot. Placement
+# that looks at routes widens the cells there.
+export GPL_ROUTABILITY_DRIVEN       = 1
 
 # ---------------------------------------------------------------------------
 # Placement repair
