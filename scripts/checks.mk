@@ -4,7 +4,7 @@
 
 include tools/checks.mk
 
-CHECKS_DIR    ?= build/checks
+CHECKS_DIR    ?= $(FLOW_BUILD)/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/placed.v
 
 # The RTL and bench of the release under check: the grade's design file, or
@@ -29,6 +29,8 @@ checks-test: equiv-test scan-sim-test reset-sim-test enable-check-test clock-rep
 # Equivalence of the placed netlist with the RTL
 # ---------------------------------------------------------------------------
 EQUIV_NETLIST ?= $(CHECK_NETLIST)
+# The bad input changes a gate in front of a flip-flop named so
+EQUIV_TEST_FLOP ?=
 EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
 
 equiv:
@@ -36,7 +38,7 @@ equiv:
 
 equiv-test:
 	@mkdir -p $(CHECKS_DIR)/equiv_test
-	@python3 tests/cases/checks/changed_gate.py $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv_test/changed_gate.v
+	@python3 tests/cases/checks/changed_gate.py $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv_test/changed_gate.v $(EQUIV_TEST_FLOP)
 	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(CHECK_RTL_FILES)); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
