@@ -35,3 +35,21 @@ brx_eco1,setup_slack_ns,0.963627
 brx_eco1,synth_cells,60075
 brx_eco1,timed_endpoints,53616
 brx_eco1,wire_length_um,4.07703e+06
+brx_g100,bench_decoder_mbps,695
+brx_g100,bench_full_end_ns,44635
+brx_g100,bench_full_start_ns,13843
+brx_g100,bench_idle_end_ns,11703
+brx_g100,bench_idle_start_ns,6703
+brx_g100,cell_area_um2,807635
+brx_g100,core_area_um2,6.9806e+06
+brx_g100,die_area_um2,7.10015e+06
+brx_g100,excepted_endpoints,753
+brx_g100,exceptions,12
+brx_g100,hold_slack_ns,0.082566
+brx_g100,max_delays_ns,17.992
+brx_g100,period_ns,9.99
+brx_g100,power_mw,182.976
+brx_g100,setup_slack_ns,0.815113
+brx_g100,synth_cells,60722
+brx_g100,timed_endpoints,55449
+brx_g100,wire_length_um,4.39403e+06
