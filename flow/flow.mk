@@ -26,11 +26,12 @@ SOURCES        ?= design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
 SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_g100.toml
-# The equivalence check's bad input changes a gate in front of a lane
-# register. The first candidate of the whole netlist feeds a MAC output
-# register, deeper than the equivalence tool's search for a differing run
-# reaches, so its verdict stayed undecided rather than different.
-EQUIV_TEST_FLOP := g_port[0].u_frontend.
+# The equivalence check's bad input changes a gate in front of a read data
+# register of the register bank. The first candidates of the whole netlist
+# feed a MAC output register, a lane register and a port buffer register,
+# which the equivalence tool's search for a differing run did not reach, so
+# its verdict stayed undecided rather than different.
+EQUIV_TEST_FLOP := u_register_bank.access_rdata
 else
 $(error GRADE=$(GRADE) is not a release: give 1.0 or g100)
 endif
