@@ -16,8 +16,9 @@ include eco/eco1_release.mk
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
 
-# Any flow or check target of the 100 MHz grade: make g100-place, say
-g100-%:
+# Any flow or check target of the 100 MHz grade: make g100-place, say. The
+# grade takes its pins from the placement of 1.0, which is built first.
+g100-%: place
 	$(MAKE) --no-print-directory GRADE=g100 $*
 
 # ---------------------------------------------------------------------------
@@ -47,7 +48,7 @@ cases:
 # Sign-off of the current release, the 100 MHz grade (2.0)
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the 1.1 layout, so 1.0 and ECO 1 are built first.
-signoff: eco1-handoff
+signoff: eco1-handoff place
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures cell-causes spare-report
 	signoff run signoff/brx_g100.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=g100 final-checks-test

@@ -16,9 +16,12 @@ export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 # ---------------------------------------------------------------------------
 # Every signal pin is copied from the layout of release 1.1, with the
 # floorplan and again before global placement, since the flow's pin
-# placement step runs in any case.
+# placement step runs in any case. Release 1.1 keeps the pins of 1.0 shape
+# for shape (its frozen check), so they are read from 1.0's placement, which
+# builds in a few minutes; the grade's own frozen check compares them with
+# the 1.1 layout.
 export FOOTPRINT_TCL    = $(FLOW_DIR)/g100/release_pins.tcl
-export RELEASE_PINS_DEF = $(BRX_ROOT)/build/eco1/final.def
+export RELEASE_PINS_DEF = $(BRX_ROOT)/build/brx/placed.def
 # The channel west of u_rng_ram carries the register port, the ranging
 # table's write port and the east-face pins of u_port3_ram_b, and overflowed
 # at 50 um. It takes 30 um of the east channel, which carries only the

@@ -3,14 +3,14 @@
 # ---------------------------------------------------------------------------
 
 # The grade replaces release 1.1 in a chip's floorplan, so every signal pin
-# keeps the layer, shape and place that it has in the 1.1 layout, given as
-# RELEASE_PINS_DEF. The supply pins come with the grid.
+# keeps the layer, shape and place that it has in the released layouts,
+# given as RELEASE_PINS_DEF. The supply pins come with the grid.
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set def_file $::env(RELEASE_PINS_DEF)
 
 if {![file exists $def_file]} {
-    error "release_pins: $def_file not found; the release layout is built by make eco1-handoff"
+    error "release_pins: $def_file not found; make place builds it"
 }
 
 set channel [open $def_file r]
