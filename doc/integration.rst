@@ -19,10 +19,53 @@ on the north half of the east edge and the DBA stream with mpcp_time on the
 south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
-the layout of release 1.1 (run 016), a functional ECO on the layout of
+the layout of release 2.0, the 100 MHz grade (runs 020 and 021), unless a
+section names release 1.1 (run 016), a functional ECO on the layout of
 release 1.0 (runs 014 and 015); the README names the runs and commits.
 
-1.1 Changes in release 1.1
+1.1 Changes in release 2.0
+--------------------------
+
+Release 2.0 is a speed grade of the block: core_clk runs at up to 100.1 MHz
+(timed at 9.99 ns), and a chip can take it in place of 1.1 without a change
+to its floorplan or grid. What it changes for the chip is listed below.
+
+======================= ================================================================
+Item                    Release 2.0 against 1.1
+======================= ================================================================
+core_clk                Timed at 9.99 ns (12.121 ns in 1.1). The other clocks, the
+                        uncertainties and every port budget in ns are unchanged
+Pins, outline, grid     Unchanged: the same ports, pin shapes and order, die and core
+                        (the sign-off's frozen check against the 1.1 layout), and the
+                        same met5 strap ends on the west and east core edges (the
+                        floorplan check). Placement, clock trees and cells inside the
+                        core are new
+MAC stream              Every mac_* output leaves a register. At the same period and
+                        lane phase a beat of an FEC frame leaves 2 core cycles later
+                        and a beat of a plain frame 1 later; at 100.1 MHz the first
+                        beat of a 71-byte FEC frame still leaves 712 to 721 ns after
+                        its last code group (798 to 810 ns in 1.1 at 82.5 MHz)
+DBA stream              Every dba_* output leaves a register. A REPORT's record comes
+                        10 core cycles after the REPORT's last MAC beat (8 in 1.1),
+                        and still after it
+mpcp_time               Registered at the pins, so a frame's arrival time is the
+                        value one core cycle earlier than in 1.1, still 150 to 400 ns
+                        after its start delimiter
+Timing views            New Liberty views and constraints at 9.99 ns; the chip must
+                        time the block with them. Crossings launched on core_clk are
+                        bounded at 7.992 ns (10 ns in 1.1)
+Clock latency           core_clk sinks 2.828 to 3.240 ns at ss (3.071 to 3.404 ns in
+                        1.1), pin to the regional gates 0.786 ns (0.830 ns)
+Scan                    16 chains of 775 or 776 flip-flops (12,407 in all), ten
+                        lockup latches as before
+Spare cells             222 clusters of the 1.1 mix, placed by register density
+                        (Specification, section 13.4), none on the 1.1 grid
+Power                   Standard cells 99.1 mW at full load and 8.8 mW idle (8.9%),
+                        at the higher clock rate; static drop 0.57% (VDD) and 0.56%
+                        (VSS)
+======================= ================================================================
+
+1.2 Changes in release 1.1
 --------------------------
 
 Release 1.1 fixes two faults of release 1.0 (Design Review, section 5) by a
@@ -59,10 +102,11 @@ Power                   Idle 7.488 mW, full load 92.971 mW (standard cells), wit
 2. Views
 ========
 
-``make eco1-handoff`` writes the views of release 1.1 listed below into
-build/eco1/handoff/, and ``make eco1-final-checks`` adds the power view.
-Every view comes from the database of the ECO stage, after metal fill.
-``make handoff`` still writes the views of release 1.0 into
+``make g100-handoff`` writes the views of release 2.0 listed below into
+build/g100/handoff/, and ``make g100-final-checks`` adds the power view.
+Every view comes from the database of the routed-layout ECO stage, after
+metal fill. ``make eco1-handoff`` still writes the views of release 1.1 into
+build/eco1/handoff/, and ``make handoff`` those of release 1.0 into
 build/brx/handoff/.
 
 =============================== ==============================================================
@@ -93,22 +137,23 @@ The budgets of the core_clk and reg_clk interfaces count from the mean
 clock arrival at the block's registers, so the chip's core_clk tree must
 deliver the clock to the pin early by the block's insertion delay. The
 latency at the pin that the chip's tree balances against is listed below for
-each corner (run 016, extracted, no derates). The Liberty views include it in
+each corner (run 020, extracted, no derates). The Liberty views include it in
 every arc.
 
 ============== ======================= ======================= =================
 Corner         core_clk sinks, ns      reg_clk sinks, ns       Pin to gates
 ============== ======================= ======================= =================
-ss_100C_1v60   3.071 to 3.404          0.636 to 0.669          0.829 to 0.830 ns
-tt_025C_1v80   1.664 to 1.808          0.356 to 0.384          0.452 to 0.453 ns
-ff_n40C_1v95   1.100 to 1.222          0.243 to 0.271          0.303 to 0.304 ns
+ss_100C_1v60   2.828 to 3.240          0.559 to 0.613          0.784 to 0.786 ns
+tt_025C_1v80   1.562 to 1.754          0.322 to 0.357          0.434 to 0.435 ns
+ff_n40C_1v95   1.048 to 1.191          0.224 to 0.251          0.294 to 0.295 ns
 ============== ======================= ======================= =================
 
 The lane budgets count from rx_clk{p} at the block's pin, since the SerDes
 forwards its clock with the data, so the chip must route each lane's clock
 and data with matched delays and needs no balancing. The block's own
 crossings and asynchronous inputs (resets and rx{p}_sd into the core) are
-bounded at 10 ns and need nothing from the chip. All inputs are timed with a
+bounded at 10 ns, and those launched on core_clk at 7.992 ns, and need
+nothing from the chip. All inputs are timed with a
 sky130_fd_sc_hd__buf_4 driver and all outputs with a 30 fF load.
 
 4. Supplies
@@ -118,15 +163,16 @@ VDD and VSS enter at both ends of every met5 strap, on the west and east
 core edges, which the chip's grid must reach. The SRAMs' vccd1 and vssd1 are
 joined to VDD and VSS inside the block. The static drop inside the block is
 limited to 3% of each rail, at the workload's power with 6 mW for each SRAM,
-and measured 0.53% on VDD and 0.51% on VSS in run 016. The drop of the
+and measured 0.57% on VDD and 0.56% on VSS in run 020 (0.53% and 0.51% in
+release 1.1). The drop of the
 chip's grid up to the strap ends adds to it, so the chip's IR budget must
 hold its own drop to its limit less the block's share.
 
 5. Test
 =======
 
-Sixteen scan chains run from scan_in[i] to scan_out[i], 747 or 748
-flip-flops each (11,958 in all), with ten sky130_fd_sc_hd__dlxtn lockup
+Sixteen scan chains run from scan_in[i] to scan_out[i], 775 or 776
+flip-flops each (12,407 in all), with ten sky130_fd_sc_hd__dlxtn lockup
 latches where a chain changes clock. In shift, every clock runs at 25 MHz
 from the tester, scan_en and scan_mode are 1, all clock gates are open and
 every synchronized reset follows its pin. scan_en fans out through the
@@ -149,8 +195,8 @@ The clock figures are timed without derates.
 7. Clock report
 ===============
 
-``make eco1-handoff`` writes the clock report of the 1.1 layout into
-build/eco1/handoff/, as brx_clock_report.txt with a tab-separated copy in
+``make g100-handoff`` writes the clock report of the 2.0 layout into
+build/g100/handoff/, as brx_clock_report.txt with a tab-separated copy in
 brx_clock_report.tsv. The clocks are timed at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (ss, tt and ff below) on the hand-off SPEF of each corner, with
 propagated clocks and without derates. The report comes from the same scripts
@@ -164,23 +210,22 @@ always-on branch. The flip-flop that drives each gate's enable stands at the
 root by design, so it is left out of the arrival ranges and skews but counts
 in the insertion delay.
 
-The regional gates of core_clk on the 1.1 layout (run 016) are listed
-below. The
-regions have no skew limit of their own, because the core_clk skew limit of
-the next table spans all of them.
+The regional gates of core_clk on the 2.0 layout (run 020) are listed
+below. The regions have no skew limit of their own, because the core_clk
+skew limit of the next table spans all of them.
 
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
 \                Pin to gate, ns         Sink arrivals, ns                            Skew, ns
 ---------- ----- ----------------- ----- -------------------------------------------- -----------------
 Region     Sinks ss    tt    ff    Limit ss             tt             ff             ss    tt    ff
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
-PORT0      430   0.829 0.452 0.303 1.20  3.150 to 3.299 1.717 to 1.788 1.138 to 1.182 0.149 0.071 0.043
-PORT1      431   0.829 0.452 0.303 1.20  3.175 to 3.337 1.712 to 1.808 1.126 to 1.197 0.162 0.096 0.070
-PORT2      430   0.829 0.453 0.303 1.20  3.100 to 3.170 1.675 to 1.721 1.100 to 1.146 0.069 0.046 0.046
-PORT3      432   0.830 0.453 0.304 1.20  3.161 to 3.404 1.732 to 1.808 1.149 to 1.192 0.242 0.076 0.043
-DEC        6180  0.830 0.453 0.304 1.20  3.071 to 3.270 1.664 to 1.774 1.113 to 1.187 0.199 0.111 0.075
-RPT        863   0.830 0.453 0.304 1.20  3.109 to 3.299 1.693 to 1.796 1.132 to 1.189 0.190 0.103 0.057
-Always-on  702   -     -     -     -     3.157 to 3.237 1.724 to 1.806 1.155 to 1.222 0.080 0.082 0.066
+PORT0      430   0.784 0.434 0.294 1.20  2.998 to 3.165 1.602 to 1.710 1.057 to 1.136 0.167 0.107 0.079
+PORT1      431   0.785 0.434 0.294 1.20  3.072 to 3.169 1.648 to 1.695 1.091 to 1.122 0.097 0.047 0.031
+PORT2      430   0.785 0.435 0.294 1.20  3.017 to 3.086 1.641 to 1.687 1.090 to 1.124 0.069 0.046 0.035
+PORT3      430   0.785 0.435 0.295 1.20  3.041 to 3.240 1.632 to 1.736 1.085 to 1.163 0.200 0.104 0.079
+DEC        6448  0.786 0.435 0.295 1.20  2.828 to 3.176 1.562 to 1.754 1.048 to 1.191 0.348 0.192 0.144
+RPT        1014  0.786 0.435 0.295 1.20  3.045 to 3.190 1.670 to 1.736 1.118 to 1.159 0.144 0.066 0.041
+Always-on  734   -     -     -     -     3.054 to 3.136 1.681 to 1.742 1.117 to 1.176 0.082 0.061 0.059
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
 
 The clock domains on the same layout are listed below with the
@@ -193,12 +238,12 @@ include the enable flip-flops.
 ---------- ----- ----------------- ----- ----------------- -----
 Domain     Sinks ss    tt    ff    Limit ss    tt    ff    Limit
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-core_clk   9474  3.404 1.808 1.222 3.50  0.333 0.144 0.121 0.60
-rx_clk0    606   2.154 1.185 0.797 3.00  0.092 0.062 0.052 0.50
-rx_clk1    606   2.429 1.341 0.911 3.00  0.121 0.050 0.038 0.50
-rx_clk2    606   1.783 0.983 0.660 3.00  0.075 0.054 0.044 0.50
-rx_clk3    606   2.415 1.338 0.901 3.00  0.089 0.063 0.057 0.50
-reg_clk    88    0.669 0.384 0.271 -     0.033 0.028 0.028 0.60
+core_clk   9923  3.240 1.754 1.191 3.50  0.412 0.192 0.144 0.60
+rx_clk0    606   2.208 1.213 0.819 3.00  0.035 0.029 0.030 0.50
+rx_clk1    606   2.077 1.125 0.762 3.00  0.090 0.066 0.069 0.50
+rx_clk2    606   1.531 0.834 0.562 3.00  0.088 0.056 0.041 0.50
+rx_clk3    606   2.201 1.216 0.819 3.00  0.053 0.037 0.031 0.50
+reg_clk    88    0.613 0.357 0.251 -     0.054 0.035 0.027 0.60
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
 Every limit is met at all three corners. The report also lists each lane's
@@ -226,13 +271,13 @@ The workload run is simulated on the final netlist with the kit's cell models,
 without timing, and the SRAM's behavioural model. Each window is dumped as
 SAIF by a run of its own that stops at the window's end. The activity is read
 at tt_025C_1v80 with the typical extraction of the hand-off views, and all
-284,512 pins of the block are annotated in both windows. The simulation has
+292,664 pins of the block are annotated in both windows. The simulation has
 no cell delays, so glitches are missing and the combinational switching power
 is a lower bound.
 
-The figures below come from the layout of release 1.1 (run 016).
-``make eco1-final-checks`` writes them into build/eco1/handoff/ as
-brx_power.txt and brx_power.tsv, from the same run that checks the idle ratio.
+The figures below come from the layout of release 2.0 (run 020), with
+core_clk at 100.1 MHz. ``make g100-final-checks`` writes them into
+build/g100/handoff/ as brx_power.txt and brx_power.tsv, from the same run that checks the idle ratio.
 The power of each cell group is listed below in mW. A flip-flop's clock pin
 counts in the sequential group, and the clock tree group holds the buffers and
 inverters of every clock net.
@@ -240,13 +285,13 @@ inverters of every clock net.
 ================================ ========= ===========
 Group                            Idle      Full load
 ================================ ========= ===========
-Sequential                       3.112     43.491
-Combinational                    1.227     23.095
-Clock gates                      0.021     0.107
-Clock tree                       3.127     26.278
-Standard cells                   7.488     92.971
+Sequential                       3.845     45.895
+Combinational                    1.048     24.020
+Clock gates                      0.024     0.110
+Clock tree                       3.856     29.053
+Standard cells                   8.773     99.078
 SRAMs (estimate)                 0.160     41.221
-Block (estimate)                 7.648     134.192
+Block (estimate)                 8.933     140.299
 ================================ ========= ===========
 
 The standard-cell and SRAM power is split into its components as follows, in
@@ -256,10 +301,10 @@ mW.
 Component  Cells,    Cells,      SRAMs,    SRAMs,
            idle      full load   idle      full load
 ========== ========= =========== ========= ===========
-Internal   4.463     53.336      0.000     41.014
-Switching  3.024     39.634      0.0002    0.048
-Leakage    0.0003    0.0003      0.160     0.160
-Total      7.488     92.971      0.160     41.221
+Internal   5.363     59.030      0.000     41.014
+Switching  3.410     40.048      0.0002    0.048
+Leakage    0.0004    0.0004      0.160     0.160
+Total      8.773     99.078      0.160     41.221
 ========== ========= =========== ========= ===========
 
 The flat netlist keeps the instance path of each unit in the names of its
@@ -270,36 +315,37 @@ apart.
 ======================== ======================= ======= ======== ===========
 Unit                     Instance path           Cells   Idle     Full load
 ======================== ======================= ======= ======== ===========
-Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.547
-Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.695
-Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.342
-SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.122
+Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.567
+Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.697
+Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.311
+SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.107
                          u_rng_ram
-Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.169
-Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.937
-Syndrome stage           u_decoder.u_syndrome    564     0.002    2.267
-Key equation stage       u_decoder               920     0.003    3.368
+Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.168
+Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.948
+Syndrome stage           u_decoder.u_syndrome    641     0.002    2.561
+Key equation stage       u_decoder               920     0.003    3.367
                          .u_key_equation
-Chien and Forney         u_decoder               600     0.002    2.662
+Chien and Forney         u_decoder               600     0.002    2.709
                          .u_chien_forney
-Error queue              u_decoder               1,552   0.004    5.244
+Error queue              u_decoder               1,552   0.004    5.245
                          .u_error_queue
-Output stage             u_decoder               844     0.001    3.155
+Output stage             u_decoder               1,033   0.002    3.931
                          .u_output_stage
-REPORT parser            u_parser                829     0.002    2.883
-Register bank            u_register_bank         762     2.853    2.853
-Clock control            u_clock_control         82      0.242    0.328
-Scan lockup latches      scan_lockup_*           10      0.002    0.026
-Clock tree               none                    1,503   3.127    26.278
-Logic                    none                    66,011  1.227    23.095
-Standard cells                                   79,544  7.488    92.971
+REPORT parser            u_parser                980     0.003    3.456
+Register bank            u_register_bank         762     3.422    3.422
+Clock control            u_clock_control         82      0.272    0.358
+Scan lockup latches      scan_lockup_*           10      0.003    0.024
+Clock tree               none                    1,437   3.856    29.053
+Logic                    none                    68,352  1.183    24.155
+Standard cells                                   82,236  8.773    99.078
 ======================== ======================= ======= ======== ===========
 
-Idle standard-cell power is 8.1% of full load, against a limit of 15%. The
-SRAMs are left out of this ratio. Most of the idle power is drawn on the
-ungated clocks, by the register bank's flip-flops (2.853 mW) and by the clock
-tree (3.127 mW), whose gated branches stand still. The spare cells of
-release 1.1 are counted in the logic group; their inputs are tied, so they
-draw leakage alone. The SRAM figures rest on
+Idle standard-cell power is 8.9% of full load, against a limit of 15% (8.1%
+in release 1.1 at 82.5 MHz). The SRAMs are left out of this ratio. Most of
+the idle power is drawn on the ungated clocks, by the register bank's
+flip-flops (3.422 mW) and by the clock tree (3.856 mW), whose gated branches
+stand still. mpcp_time's register at the pins runs on the ungated clock too.
+The spare cells are counted in the logic group; their inputs are tied, so
+they draw leakage alone. The SRAM figures rest on
 the typical-only view of section 6 and are estimates. In the idle window they
 are almost all leakage.

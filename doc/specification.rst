@@ -581,7 +581,8 @@ Register bank                       761         129
 =================================== =========== =================
 
 The port buffers' far registers stand in the channels between the SRAMs,
-which hold no clusters, and the parser's beside u_rng_ram.
+which hold no clusters, and the parser's beside u_rng_ram. Release 2.0 keeps
+the mix but places the clusters by register density (section 13.4).
 
 The routed layout of release 1.1 is shown below, with the spare clusters
 circled in blue and the cells that ECO 1 added in magenta.
@@ -690,7 +691,8 @@ taken within one cycle of the early clock at the root. A flip-flop on the
 root net itself would start 2.4 ns earlier, but in scan shift the reset
 bypass puts the enable flip-flops on the core_rst_n port paths, whose
 registers must lie within 1.2 ns of the mean clock arrival, and that port
-skew limit would fail.
+skew limit would fail. These figures are those of releases 1.0 and 1.1, and
+section 13.1 gives the grade's.
 
 11.3 rx_clk and reg_clk
 -----------------------
@@ -733,3 +735,169 @@ a copy, and its layout is a functional ECO on the routed 1.0 database (run
 016), which adds four flip-flops (one cut flag in each lane) and the spare
 cells of section 9.6 and keeps the outline, the pins and every 1.0 cell in
 place.
+
+Release 2.0 keeps the released RTL of 1.0 under release/1.0, from which make
+still builds 1.0 and, with the patch of ECO 1, release 1.1. Its own RTL is
+that of 1.1 with the pipeline changes of section 13, which passed the review
+of the 100 MHz grade plan (Design Review, section 6).
+
+13. The 100 MHz grade (release 2.0)
+===================================
+
+Release 2.0 times core_clk at 9.99 ns and keeps every other target, the
+outline, the pins and their order, and the supply entry points of release
+1.1, so that a chip can take it in place of 1.1. Its design file, functional
+and shift constraints, flow settings (flow/config_g100.mk and flow/g100/) and
+sign-off settings (signoff/brx_g100.toml) are its own. Releases 1.0 and 1.1
+keep theirs exactly, and the three share only supplies, SRAM, scan and
+crossing settings (signoff/brx_shared.toml).
+
+13.1 Clock and budgets
+----------------------
+
+The grade is timed at 9.99 ns rather than 10.000 ns. The testbench changes
+core_rst_n 5.0 ns after a rising edge and its monitor samples on the falling
+edge, which at exactly 10 ns fall in one time step, so a mid-traffic reset
+would depend on event order (Design Review, finding G4). At 9.99 ns the reset
+follows that edge by 5 ps.
+
+The port budgets of the Interface Datasheet stay in nanoseconds: 6.0 ns on
+mac_ready, dba_ready and mpcp_time, 5.5 ns on the MAC and DBA outputs, 6.4 ns
+on the lanes and 10 ns on the register port. The inputs on core_clk now leave
+9.99 - 6.0 - 0.36 = 3.63 ns for the path to the first register, which is why
+mac_ready, dba_ready and mpcp_time reach registers only (section 5.1, 6 and
+4.2).
+
+The crossing bounds are derived again. A Gray-coded pointer must reach its
+synchronizer with its bits less than one period of its launching clock apart,
+so that at most one step is in flight. Crossings launched on core_clk are
+bounded at 80% of its period, 7.992 ns, the share that release 1.0 used
+(10.0 ns of 12.121 ns). Crossings launched on rx_clk (16 ns) and reg_clk
+(20 ns) keep 10.0 ns, the limit of the specification, which is below 80% of
+either period. The bounds on the resets and on rx{p}_sd stay at 10.0 ns. A
+reset is asserted asynchronously and released through synchronizers, so its
+bound only limits the assertion delay. The bound on rx{p}_sd counts the
+lane's 6.4 ns input budget, so the pin-to-synchronizer path has at most
+3.6 ns, less than one core cycle, and the wake-up still takes at most one
+cycle for it (Interface Datasheet, section 6: 7 core cycles).
+
+The regional enables keep their one-cycle check against the early clock at
+the root. Each enable flip-flop is clocked from the always-on branch, which
+reaches its sinks at 3.054 to 3.136 ns at ss_100C_1v60 (run 020), while the
+gates see the root at 0.786 ns. The path then has 9.99 - (3.136 - 0.786) =
+7.64 ns for the flip-flop's clock-to-output, at most three cells and the
+gate's setup, which sign-off times as a clock-gating check on the routed
+layout (run 020).
+
+No path within one clock carries a multicycle or false-path exception in
+either mode. The exceptions are the crossing bounds above, their hold
+false paths between asynchronous clocks, and the shift mode's hold false
+paths into the data inputs of crossing ends, which shift never selects.
+
+13.2 Pipeline and latency
+-------------------------
+
+The RTL changes of the grade are stated in sections 4.2 (mpcp_time register
+at the pins), 4.3 (buffer release), 5 (syndrome step stage and basis), 5.1
+(MAC output registers) and 6 (the parser's transfer register, its split
+sums and the DBA output register). The changes at the ports, measured by
+the project's latency bench (tests/latency/, run 019), are listed below.
+
+=========================================== ============ ============
+Figure, core cycles                         Release 1.1  Release 2.0
+=========================================== ============ ============
+REPORT's last MAC beat to its DBA record    8            10
+FEC frame, last code group to first beat    66 to 67     72 to 73
+Plain frame, /T/ to first beat              41 to 42     46 to 47
+Arrival sample after the start delimiter    17 to 18     19 to 20
+=========================================== ============ ============
+
+At one period and lane phase the grade adds 2 cycles to a beat of an FEC
+frame (MAC output register and syndrome step stage), 1 to a beat of a plain
+frame and 2 to the DBA record, and samples the arrival time one cycle
+earlier. The decoder's rate stays at 8 bytes a cycle, and the wake-up and
+the register access keep their cycle counts.
+
+13.3 Floorplan and placement
+----------------------------
+
+The outline, both SRAM rows, the bands, the pins and their order, the grid
+and the met5 strap ends on the west and east core edges are those of 1.1. A
+flow step (flow/g100/release_pins.tcl) copies every signal pin shape from
+the 1.1 layout, and the floorplan check holds each supply source of the
+sign-off settings to a met5 strap end on the core edge. Inside the core the
+grade changes the following, each for a reason found in its runs (run 020).
+
+* u_rng_ram stands 29.90 um further east, so the channel west of it is
+  80 um wide (50 um in 1.x). It carries the register port's crossing nets,
+  the ranging table's write port and u_port3_ram_b's read address, and held
+  24 of the 25 edges over capacity after global routing on the 1.1 netlist.
+  The channel east of it keeps 60 um for the table's read address alone.
+* Soft blockages keep 15 um beyond both ends of every SRAM channel free of
+  cells. The SRAMs close met1 to met3, so wires along a row edge and wires
+  entering a channel meet there.
+* Global placement packs to 0.39 instead of 0.50 and looks at routes, so
+  that the syndrome stage's wiring in the centre band spreads.
+* Hold is repaired with a margin of 0.05 ns. With 0.10 ns, 173 of 245
+  buffered endpoints met hold at every mode and corner without their
+  buffers.
+
+Global routing then ends with no overflow (1.0 ended 6 tracks over).
+
+13.4 Spare cells
+----------------
+
+The spare clusters keep the mix of section 9.6 but stand where the registers
+are. After global placement the registers are cut into parts of about 60, a
+cluster is put at the allowed place nearest each part's centre, none within
+60 um of an SRAM, and clusters are added until every register lies within
+150 um of one, or within 50 um more than its own distance to an allowed
+place. 222 clusters (3,330 cells) stand in the layout of run 020. The
+farthest register of each unit from the centre of its nearest cluster is
+listed below, with that register's own distance to an allowed place.
+
+=================================== =========== ============ ============
+Unit                                Registers   Farthest, um Floor, um
+=================================== =========== ============ ============
+Lane front ends                     400 each    79 to 105    0
+Lane FIFOs                          228 each    65 to 112    0 to 66
+Port buffers 0 to 3                 397 each    260 to 271   242 to 258
+Decoder                             6,180       148          40
+REPORT parser                       980         190          182
+Register bank                       761         261          256
+Clock control                       66          111          22
+Read capture at the SRAMs           288         140          44
+=================================== =========== ============ ============
+
+The port buffers' far registers are their SRAM write registers, which
+placement puts in the channels between the SRAMs, and the parser's and the
+register bank's stand beside u_rng_ram. No allowed place lies within 150 um
+of them.
+
+13.5 Cells added after synthesis
+--------------------------------
+
+The cells that the layout adds to the synthesized netlist are counted by
+cause in the final layout (make cell-causes, scripts/cell_causes.py) and
+listed below for 1.0, 1.1 and 2.0 (runs 015, 016 and 020).
+
+=============================================== ========= ========= =========
+Cause                                           1.0       1.1       2.0
+=============================================== ========= ========= =========
+Spare cells                                     0         3,105     3,330
+Scan (lockup latches)                           10        10        10
+Clock tree                                      1,502     1,502     1,437
+Design repair (slew, load, fanout, ports)       948       1,008     1,198
+Timing repair (buffers, remapped gates)         15,313    15,259    18,295
+Hold                                            221       221       207
+Ties and antenna repair                         187       187       185
+Functional ECO                                  0         276       0
+Added in all                                    18,181    21,568    24,662
+=============================================== ========= ========= =========
+
+Timing repair is the largest share. Most of it comes from the repair passes
+of timing-driven global placement, which the placer keeps as buffers on long
+and heavily loaded nets (the smallest buffers and inverters, 10,088 of the
+18,295). Keeping none of them gave 3,249 fewer cells on the grade but 0.1 ns
+less setup slack and 4 edges of global-route overflow, so they stay. The
+hold buffers fell from 321 to 207 with the smaller hold margin.
