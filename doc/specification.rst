@@ -874,6 +874,12 @@ placement puts in the channels between the SRAMs, and the parser's and the
 register bank's stand beside u_rng_ram. No allowed place lies within 150 um
 of them.
 
+The routed layout of release 2.0 is shown below, as ``make g100-pictures``
+draws it from the final DEF (run 020).
+
+.. image:: figures/brx_g100_routed.png
+   :width: 700
+
 13.5 Cells added after synthesis
 --------------------------------
 
