@@ -168,3 +168,52 @@ model                                             Datasheet (section 5.1) states
 225 or 226 beats for a 1,673-byte frame           225, as the writer and the scheduler use; the Specification, section 4.1, is
                                                   corrected
 ================================================= ================================================================================
+
+6. Review of the 100 MHz grade plan
+===================================
+
+The plan for release 2.0 (core_clk at 100 MHz, pin for pin in the outline of
+1.1, testbench unchanged) was reviewed against the requirements, the 1.1 RTL,
+constraints, sign-off settings and testbench, by working cases against the
+budgets and at mode changes. The regional enable path, the wake-up, the SRAM
+half-cycle captures and scan shift were worked through and hold at 100 MHz.
+The four findings and the fix of each are listed below.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+G1   The worst path of 1.1, mac_valid & mac_ready    High     mac_ready and dba_ready drive only the pop of    Run 018 (the class before), run 019 (after);
+     into the parser's stream_valid, fails at 10 ns.          registered output stages; every mac_* and dba_*  the testbench's stream and DBA-order checks
+     A register or skid buffer on ready breaks the            output leaves a flip-flop; the parser takes a    on the 2.0 RTL and netlists (sign-off bench
+     stream, whose beat moves in the cycle in which           register of each transferred beat, one cycle     and gatesim checks, run 021)
+     valid and ready are high, and moving the                 behind the port, so a REPORT's record still
+     parser's tap ahead of the port lets a DBA                follows its last MAC beat
+     record leave before its REPORT's last beat
+G2   One design file, constraint set and shared      High     1.0 and 1.1 keep their design file, constraints  make signoff-1.0 and make signoff-1.1
+     settings cannot serve 2.0 and rebuild 1.0 and            and modes; 2.0 has its own design file,          rebuild both layouts with DEFs equal to
+     1.1: the sign-off passes the first clock's               functional and shift constraints and sign-off    runs 015 and 016 (run 021)
+     period to every bench run, and the flow and the          settings, and the settings all three share
+     func mode read the period from the released SDC          (supplies, SRAM, scan, crossings) stand apart
+G3   A new grid moves the chip's supply entry        High     The strap ends on the west and east core edges   The floorplan check holds every supply source
+     points: the chip's grid meets the block at both          stay as in 1.1, and the grid changes only        of the sign-off settings to a met5 strap end
+     ends of every met5 strap on the west and east            inside the core                                  on the core edge, and fails on a copy of the
+     core edges                                                                                                placed layout with one strap moved (runs 020,
+                                                                                                               021)
+G4   At exactly 10.000 ns the bench's core reset     Medium   The grade is timed at 9.99 ns, so the reset      The testbench at 9.99 ns on the 2.0 RTL,
+     changes in the same time step as its monitor's           follows the monitor's edge by 5 ps               netlists and mutants (run 021)
+     sampling edge, so a mid-traffic reset case
+     depends on event order
+==== =============================================== ======== ================================================ =============================================
+
+The lesser points of that review are settled as listed below.
+
+================================================= ================================================================================
+Point                                             Outcome
+================================================= ================================================================================
+A 150 um bound from every register to a spare     The grade places clusters by register density, none within 60 um of an SRAM,
+cluster cannot be met while no cluster stands     and the Specification, section 13, lists each unit's farthest register from its
+within 60 um of an SRAM                           nearest cluster (run 020)
+The crossing bound of 10.0 ns is a whole core_clk Derived again in the Specification, section 13: crossings launched on core_clk
+period at 100 MHz                                 are bounded at 80% of its period, 7.992 ns
+================================================= ================================================================================
+

@@ -312,3 +312,20 @@ every bad input on the final layout (``make final-checks-test``).
 
 The routed power run takes two to three minutes, most of it in dumping the
 activity of a netlist that holds the filler cells.
+
+8. Release 2.0
+==============
+
+``make signoff`` runs every own check and its bad input on the grade's layout
+(``make g100-final-checks-test``), in build/g100/checks/. Two checks changed
+for the grade. The floorplan check also holds every supply source of the
+sign-off settings to a met5 strap end on the west or east core edge, and a
+copy of the placed layout with one VDD strap moved 2.72 um fails it. The
+equivalence check's bad input changes a gate in front of a read data
+register of the register bank: with the first candidate of the netlist, in
+front of a MAC output register, and with gates in front of a lane and a port
+buffer register, the proof found the changed gate but no run that shows the
+difference at a port, and answered undecided, which the check fails but its
+test does not take as a catch. The results of run 021 are listed in
+runs/021_release.rst, where every check passed and every bad input failed.
+
