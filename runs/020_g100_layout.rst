@@ -71,7 +71,10 @@ edges)::
 Hold. With a repair margin of 0.10 ns, 173 of the 245 endpoints behind hold
 buffers met hold at every mode and corner once their buffers were removed
 (one corner loaded at a time, as sign-off times it). The margin is 0.05 ns
-now, and the hold buffers fell to 207.
+now, and the hold buffers fell to 207. A later trial with the margin just
+under zero (-0.001 ns) took a layout of the same flow from 341 hold buffers
+to 116 with sign-off hold at +0.084 ns, since even 0.05 ns pads endpoints
+that meet hold narrowly. It came after the release run and is not in 2.0.
 
 Cells. Placement's timing repair keeps about 15,000 buffers from its passes
 at 30% and 18% overflow. Keeping them virtual (E1, E8) saved about 3,250
