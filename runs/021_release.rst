@@ -71,17 +71,43 @@ The bad inputs gave::
     PASS  the floorplan check rejects a VDD strap moved from y 1860.48 to 1863.20 um
     scan-hops-test: PASS, both the blanket hold exception and the missing latch fail
 
-3. Figures
+3. Releases 1.0 and 1.1 from the same clone
+===========================================
+
+``make signoff-1.1`` then ran in the same clone on the rebuilt 1.1 layout
+and ended with exit 0 after 49 min 42 s (SIGNOFF PASS brx_eco1, 31 checks,
+frozen and goals included; every own check and bad input passed), so the
+1.1 configuration still signs off with its modes in brx_common.toml and its
+supplies, SRAM, scan and crossings in brx_shared.toml. ``make signoff-1.0``
+ran in the same clone beside the last part of it and ended with exit 0
+after 44 min 49 s (SIGNOFF PASS brx, 30 checks; every own check and bad
+input passed on the 1.0 layout), with the 1.0 design file under
+release/1.0. Both layouts were those of runs 015 and 016, byte for byte
+(Design Review, finding G2).
+
+4. Figures
 ==========
+
+Slack by mode and corner, in ns, is listed below. TNS is zero in every mode
+and corner of both releases.
+
+================ ============ ============ ============ ============
+Mode, corner     1.1 setup    2.0 setup    1.1 hold     2.0 hold
+================ ============ ============ ============ ============
+func, ss         +0.964       +0.815       +0.362       +0.405
+func, tt         +2.279       +2.134       +0.172       +0.177
+func, ff         +2.752       +2.687       +0.095       +0.083
+shift, ss        +12.557      +14.950      +0.381       +0.238
+shift, tt        +16.957      +17.081      +0.199       +0.176
+shift, ff        +17.848      +17.932      +0.095       +0.083
+================ ============ ============ ============ ============
+
+The other figures of both releases are listed below.
 
 =============================================== ============== ==============
 Figure                                          1.1 (run 017)  2.0 (run 021)
 =============================================== ============== ==============
 core_clk period                                 12.121 ns      9.99 ns
-Setup slack func, ss                            +0.964 ns      +0.815 ns
-Setup slack shift, ss                           +12.557 ns     +14.950 ns
-Hold slack, worst (ff_n40C_1v95)                +0.095 ns      +0.083 ns
-Setup and hold TNS, every mode and corner       0              0
 Synthesized cells (files.synth)                 60,075         60,722
 Standard cells in the layout                    79,544         82,236
 Cell area (um2)                                 781,640        807,635
@@ -104,7 +130,7 @@ The cells added after synthesis are given by cause in the Specification,
 section 13.5. The decoder's rate from the testbench, 695 MB/s as the
 testbench counts it at 82.5 MHz, is 843 MB/s at 100.1 MHz.
 
-4. Not checked
+5. Not checked
 ==============
 
 The sign-off does not check metal density or the inside of the SRAMs. Paths

@@ -20,4 +20,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 018,2026-12-21,4f6d822,final,0.028,0.000,0.096,1 track on 1 edge,,6980604,77454,release 1.1 RTL at 9.99 ns with the released floorplan: 66 placed endpoints fail (worst -1.547 ns; 63 behind mac_ready); routed sign-off timing +0.028 ns on mac_ready into u_parser.pair_a
 019,2026-12-21,8c3aa1f,place,0.381,0.000,,,,6980604,,RTL of the grade: MAC and DBA outputs from registers with the parser one cycle behind the port, mpcp_time at the pins, syndrome step stage, split parser sums; every placed class of run 018 cleared (worst +0.381 ns); bench 20 of 20 at 9.99 ns, mutants 86.7% / 95%
 020,2026-12-21,187dce2,final,0.815,0.000,0.083,none,,6980604,82236,layout of the grade: 1.1 pins copied, channel west of u_rng_ram 80 um, channel-mouth blockages, placement density 0.39 and routability-driven, spares by register density, hold margin 0.05 ns; global route ends with no overflow; sign-off of every check but the decks passes (setup +0.815 ns)
-021,2026-12-21,3d82604,signoff,0.815,0.000,0.083,none,0,6980604,82236,release run of 2.0: make signoff on a fresh clone rebuilt 1.0 and 1.1 (DEFs equal to runs 015 and 016) and the grade (DEF equal to run 020); SIGNOFF PASS on brx_g100.toml (31 checks) and every own check and bad input passed; 58 min 26 s
+021,2026-12-21,3d82604,signoff,0.815,0.000,0.083,none,0,6980604,82236,release run of 2.0: make signoff on a fresh clone rebuilt 1.0 and 1.1 (DEFs equal to runs 015 and 016) and the grade (DEF equal to run 020); SIGNOFF PASS on brx_g100.toml (31 checks) and every own check and bad input passed; 58 min 26 s; make signoff-1.1 and signoff-1.0 in the same clone also gave SIGNOFF PASS with every own check
