@@ -11,15 +11,20 @@ include eco/eco1.mk
 include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-1.0 model-test stream-latency cases signoff signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test clean
+.PHONY: all test function function-2.0 function-1.0 model-test stream-latency cases signoff signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
+	$(MAKE) --no-print-directory GRADE=lp handoff pictures
 
-# Any flow or check target of the 100 MHz grade: make g100-place, say. The
-# grade takes its pins from the placement of 1.0, which is built first.
+# Any flow or check target of the 100 MHz grade (2.0) or of its power and
+# area recovery (2.1): make g100-place or make lp-handoff, say. Both take
+# their pins from the placement of 1.0, which is built first.
 g100-%: place
 	$(MAKE) --no-print-directory GRADE=g100 $*
+
+lp-%: place
+	$(MAKE) --no-print-directory GRADE=lp $*
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -28,7 +33,10 @@ test:
 	bash scripts/ci_test.sh
 
 function:
-	signoff run signoff/brx_g100.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	signoff run signoff/brx_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+
+function-2.0:
+	signoff run signoff/brx_g100.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_2.0
 
 function-1.0:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_1.0
@@ -45,10 +53,20 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # ---------------------------------------------------------------------------
-# Sign-off of the current release, the 100 MHz grade (2.0)
+# Sign-off of the current release, power and area recovery (2.1)
+# ---------------------------------------------------------------------------
+# Its [frozen] start is the 2.0 layout, which is built first.
+signoff: place
+	$(MAKE) --no-print-directory GRADE=g100 final
+	$(MAKE) --no-print-directory GRADE=lp handoff pictures cell-causes spare-report
+	signoff run signoff/brx_lp.toml -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=lp final-checks-test
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 2.0, the 100 MHz grade
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the 1.1 layout, so 1.0 and ECO 1 are built first.
-signoff: eco1-handoff place
+signoff-2.0: eco1-handoff place
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures cell-causes spare-report
 	signoff run signoff/brx_g100.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=g100 final-checks-test
@@ -92,4 +110,4 @@ final-checks-test: final-checks
 # Housekeeping
 # ---------------------------------------------------------------------------
 clean:
-	rm -rf build/brx build/eco1 build/g100 build/signoff build/ci
+	rm -rf build/brx build/eco1 build/g100 build/lp build/signoff build/ci

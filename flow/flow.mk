@@ -6,8 +6,9 @@
 # Release
 # ---------------------------------------------------------------------------
 # GRADE selects what the stages build: 1.0, the released layout from which
-# ECO 1 makes release 1.1, or g100, the 100 MHz grade (release 2.0). Each
-# has its own sources, constraints, settings and build folder.
+# ECO 1 makes release 1.1, g100, the 100 MHz grade (release 2.0), or lp,
+# its power and area recovery (release 2.1). Each has its own sources,
+# settings and build folder.
 GRADE ?= 1.0
 
 ifeq ($(GRADE),1.0)
@@ -22,7 +23,7 @@ else ifeq ($(GRADE),g100)
 FLOW_CONFIG    := $(abspath flow/config_g100.mk)
 FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk $(sort $(wildcard flow/g100/*.tcl))
 FLOW_BUILD     := build/g100
-SOURCES        ?= design.json
+SOURCES        ?= release/2.0/design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
 SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_g100.toml
@@ -32,8 +33,18 @@ SIGNOFF_CONFIG := signoff/brx_g100.toml
 # which the equivalence tool's search for a differing run did not reach, so
 # its verdict stayed undecided rather than different.
 EQUIV_TEST_FLOP := u_register_bank.access_rdata
+else ifeq ($(GRADE),lp)
+FLOW_CONFIG    := $(abspath flow/config_lp.mk)
+FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk flow/config_lp.mk \
+                     $(sort $(wildcard flow/g100/*.tcl flow/lp/*.tcl))
+FLOW_BUILD     := build/lp
+SOURCES        ?= design.json
+FUNC_SDC       := constraints/brx_g100_func.sdc
+SHIFT_SDC      := constraints/brx_g100_shift.sdc
+SIGNOFF_CONFIG := signoff/brx_lp.toml
+EQUIV_TEST_FLOP := u_register_bank.access_rdata
 else
-$(error GRADE=$(GRADE) is not a release: give 1.0 or g100)
+$(error GRADE=$(GRADE) is not a release: give 1.0, g100 or lp)
 endif
 export BRX_FUNC_SDC  := $(FUNC_SDC)
 export BRX_SHIFT_SDC := $(SHIFT_SDC)

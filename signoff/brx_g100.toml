@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/brx.limits.toml", "signoff/brx_shared.toml"]
-design = "design.json"
+design = "release/2.0/design.json"
 
 [files]
 synth = "build/g100/synth/synth.v"

@@ -1,0 +1,63 @@
+# ---------------------------------------------------------------------------
+# config_lp.mk  Layout flow settings of release 2.1
+# ---------------------------------------------------------------------------
+
+BRX_BUILD := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/lp
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+export SDC_FILE     = $(BRX_ROOT)/constraints/brx_g100_func.sdc
+export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Every signal pin is copied from the layout of release 1.1, with the
+# floorplan and again before global placement, since the flow's pin
+# placement step runs in any case. Release 1.1 keeps the pins of 1.0 shape
+# for shape (its frozen check), so they are read from 1.0's placement, which
+# builds in a few minutes; the grade's own frozen check compares them with
+# the 1.1 layout.
+export FOOTPRINT_TCL    = $(FLOW_DIR)/g100/release_pins.tcl
+export RELEASE_PINS_DEF = $(BRX_ROOT)/build/brx/placed.def
+# The channel west of u_rng_ram carries the register port, the ranging
+# table's write port and the east-face pins of u_port3_ram_b, and overflowed
+# at 50 um. It takes 30 um of the east channel, which carries only the
+# table's read address.
+export RNG_CHANNEL      = 80
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/g100/macro_place.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/g100/first_place.tcl
+export PRE_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/g100/release_pins.tcl
+# Cells fill about a sixth of the free rows. Global placement packs them to
+# 0.39 rather than the 0.50 that also sizes the bands, so that the decoder's
+# field arithmetic in the centre band spreads out.
+export PLACE_DENSITY_LB_ADDON       = 0.25
+# The syndrome stage fans every byte of a beat into sixteen multiply and
+# accumulate networks, whose wiring formed the last hot spot. Placement
+# that looks at routes widens the cells there.
+export GPL_ROUTABILITY_DRIVEN       = 1
+
+# ---------------------------------------------------------------------------
+# Placement repair
+# ---------------------------------------------------------------------------
+export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN = 0.05
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+# The floorplan check holds the grade to the strap ends of release 1.1,
+# which the sign-off configurations take as their power sources.
+export CHECK_RNG_CHANNEL = $(RNG_CHANNEL)
+export CHECK_STRAP_ENDS  = $(BRX_ROOT)/signoff/brx_shared.toml
