@@ -30,10 +30,10 @@ Own trunk, larger clusters 3.79 to 4.03  1.50 to 2.60     0.24
 Target (specification)     at most 3.5   at most 1.2      at most 0.6
 ========================== ============= ================ =========
 
-The builder's log for the stock tree::
-
-    [WARNING CTS-0927] core_clk reaches a clock gate or divider 2578.2 ps before its last register.
-    [INFO CTS-0901]  Latency 3663.3 - 3731.3 ps, skew 68.0 ps, largest slew at a register 164.7 ps
+For the stock tree, the builder warned that core_clk arrives at a clock gate
+2578.2 ps ahead of its last register. It gave a latency of 3663.3 to
+3731.3 ps, a skew of 68.0 ps and a worst register slew of 164.7 ps. Its
+lines are quoted in Run Log Excerpts, section 2.
 
 2. Fix
 ======

@@ -13,10 +13,11 @@ The first pass of the full flow reached detailed routing with the tree of run
 002 and global-route adjustments of 0.45, 0.35, 0.10 and 0.10 on met1 to met4.
 Detailed routing converged to no violations and no antenna faults in under a
 minute, but the global route ended with overflow, so the layer settings were
-studied before any later run (run 004)::
-
-    [INFO GRT-9010] 1042 gcell edges exceed the adjusted capacity by 1448 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (2939.4, 1173.0) (2967.0, 1200.6) um: 116% of what detailed routing can fill
+studied before any later run (run 004). The router reported 1448 tracks over
+the adjusted capacity on 1042 gcell edges, each with free tracks left. Its
+most congested area, from (2939.4, 1173.0) to (2967.0, 1200.6) um, was at
+116% of the capacity that detailed routing can use. The router's lines are
+quoted in Run Log Excerpts, section 3.
 
 Most of the overflow lies in the 87 um gap between the east end of the north
 SRAM row (u_port1_ram_b) and u_rng_ram, through which every wire between the

@@ -21,10 +21,10 @@ floorplan script was changed only in that copy.
 =========
 
 The overflow stayed in the pinch and grew, as global placement filled the
-wider pinch with the error queue again::
-
-    [INFO GRT-9010] 143 gcell edges exceed the adjusted capacity by 160 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (2980.8, 1145.4) (3008.4, 1173.0) um: 122% of what detailed routing can fill
+wider pinch with the error queue again. The router reported 160 tracks over
+the adjusted capacity on 143 gcell edges, each with free tracks left, and its
+most congested area, from (2980.8, 1145.4) to (3008.4, 1173.0) um, at 122% of
+the capacity that detailed routing can use (Run Log Excerpts, section 4).
 
 =============================== ================= =================
 Figure                          Run 008           Run 009

@@ -24,9 +24,10 @@ Run A, at commit 7a25846, ended the sign-off after 46 min with::
     SIGNOFF PASS brx_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
 The own checks that follow then stopped at their first step, because the
-machine's disk had filled with the build folders of earlier sessions::
+machine's disk had filled with the build folders of earlier sessions. The
+synthesis of the equivalence reference could not write its list of findings
+for lack of space (Run Log Excerpts, section 5), and the check failed::
 
-    ERROR: [UTIL-003] cannot write in/findings.txt: No space left on device (os error 28)
     equiv: FAIL, the reference was not written (exit 3)
 
 After the folders were removed, ``make eco1-final-checks-test`` on the same

@@ -61,12 +61,10 @@ placement now packs to 0.39 instead of 0.50, looks at routes, and keeps
 15 um beyond both ends of every SRAM channel free under soft blockages, where
 wires along a row edge meet those that enter the channel. Global routing
 ends with no overflow, before and after its repairs (1.0: 6 tracks on 6
-edges)::
-
-    [INFO GRT-9038] Overflow of the first routes: 16976 tracks on 6152 gcell edges, 4896 edges short of tracks.
-    [INFO GRT-9038] Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-    [INFO GRT-0096] Final congestion report:
-    Total          3405059        627794           18.44%             0 /  0 /  0
+edges). The router reported 16,976 tracks of overflow on 6,152 gcell edges
+after its first routes, then 1 track on 1 edge with no edge short of tracks.
+Its final congestion report shows 18.44% of the resources in use and no
+overflow. The router's lines are quoted in Run Log Excerpts, section 6.
 
 Hold. With a repair margin of 0.10 ns, 173 of the 245 endpoints behind hold
 buffers met hold at every mode and corner once their buffers were removed
