@@ -16,7 +16,7 @@ BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
+.PHONY: clock-levels checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
@@ -155,6 +155,21 @@ enable-check-test:
 	    grep -E 'FAIL|at most 3$$|flip-flops in' $(CHECKS_DIR)/enable_test/$$kind.log | grep -v PASS; \
 	done; \
 	echo "enable-check-test: PASS, both bad enable cones fail"
+
+# ---------------------------------------------------------------------------
+# core_clk latency by level of the tree
+# ---------------------------------------------------------------------------
+# A report, not a check: arrivals at the regional gates, leaf gates, last
+# stages and flip-flops at each corner, on the hand-off extractions.
+clock-levels: handoff
+	@mkdir -p $(FLOW_BUILD)/reports/clock_levels
+	@for corner in $(CHECK_CORNERS); do \
+	    CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/brx_$$corner.spef CLOCK_CORNER=$$corner \
+	    CLOCK_OUT=$(FLOW_BUILD)/reports/clock_levels/$$corner.tsv \
+	    $(call pnr_check_command,scripts/clock_levels.tcl) > $(FLOW_BUILD)/reports/clock_levels/$$corner.log 2>&1 \
+	        || { tail -5 $(FLOW_BUILD)/reports/clock_levels/$$corner.log; exit 1; }; \
+	done
+	@cat $(FLOW_BUILD)/reports/clock_levels/*.tsv | awk 'NR == 1 || !/^corner/' | column -t -s "$$(printf '\t')"
 
 # ---------------------------------------------------------------------------
 # Clock latency and skew
