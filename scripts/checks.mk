@@ -16,7 +16,7 @@ BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: clock-levels checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
+.PHONY: clock-levels register-activity checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
@@ -242,6 +242,17 @@ tail -1 $(POWER_TEST)/$(1)/summary.txt; \
 if [ $$status -eq 0 ] || ! grep -Eq '^power_summary: .*FAIL, $(2)' $(POWER_TEST)/$(1)/summary.txt; then \
     echo "power-ratio-test: FAIL, the $(1) bad input was not failed for its fault"; exit 1; fi
 endef
+
+# A report, not a check: clock edges at which registers keep their value,
+# by unit, from the activity of the last power-ratio run
+register-activity:
+	@test -f $(POWER_DIR)/full_window.saif -a -f $(POWER_DIR)/idle_window.saif \
+	    || (echo "register-activity: FAIL, run power-ratio first"; exit 1)
+	@for window in full idle; do \
+	    python3 scripts/register_activity.py $(POWER_NETLIST) $(POWER_DIR) $$window \
+	        > $(POWER_DIR)/register_activity_$$window.txt || { cat $(POWER_DIR)/register_activity_$$window.txt; exit 1; }; \
+	done
+	@cat $(POWER_DIR)/register_activity_full.txt $(POWER_DIR)/register_activity_idle.txt
 
 # Two bad inputs: the full-load activity stands in for the idle window, so
 # idle equals full load, and the idle activity lacks the REPORT parser's cells.

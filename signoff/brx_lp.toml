@@ -36,6 +36,15 @@ reason = """release 2.1 drops in for 2.0 in a chip's floorplan, so its outline, 
 figure = "period_ns"
 max = 10.0
 
+# Standard-cell power of 2.0 at sign-off: power_mw 182.976 less
+# macro_power_mw 95.560 gives 87.416 mW on the layout of run 020, and 2.1
+# takes at most 85% of that.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 74.30
+
+# 5% under the 807,635 um2 of release 2.0
 [[goal]]
 figure = "cell_area_um2"
 max = 767253
