@@ -33,6 +33,9 @@ Target              Reads                                                     Pa
 =================== ========================================================= ======================================
 ``equiv``           ``EQUIV_NETLIST``, the synthesis stage folder, the RTL    the equivalence checker proves the
                     of design.json                                            netlist equal (exit 0)
+``rtl-equiv``       the RTL of design.json (2.1) and of                       the equivalence checker proves every
+                    release/2.0/design.json, always in build/lp/checks/       register and port of 2.1 equal to 2.0
+                                                                              with scan_en and scan_mode at 0 (exit 0)
 ``scan-sim``        ``SCAN_NETLIST``, the stitch report                       each chain is traced in the netlist at
                                                                               the reported length, and 64 bits shift
                                                                               through it at exactly that length

@@ -16,7 +16,7 @@ BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
+.PHONY: checks checks-test equiv equiv-test rtl-equiv rtl-equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
@@ -43,6 +43,37 @@ equiv-test:
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
 	echo "equiv-test: PASS, the changed gate is found"
+
+# ---------------------------------------------------------------------------
+# Equivalence of the 2.1 RTL with the 2.0 RTL
+# ---------------------------------------------------------------------------
+# Every port is compared with scan_en and scan_mode held at 0, and scan_out
+# left out. The bad input saturates the event counters at 16'hfffe, which
+# the testbench never reaches.
+RTL_EQUIV_GOLDEN    ?= release/2.0/design.json
+RTL_EQUIV_CANDIDATE ?= design.json
+RTL_EQUIV_DIR       ?= build/lp/checks/rtl_equiv
+RTL_EQUIV_TEST_DIR  ?= build/lp/checks/rtl_equiv_test
+file_list = python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)
+
+rtl-equiv:
+	@mkdir -p $(RTL_EQUIV_DIR)
+	@$(call file_list,$(RTL_EQUIV_GOLDEN)) > $(RTL_EQUIV_DIR)/golden.f
+	@$(call file_list,$(RTL_EQUIV_CANDIDATE)) > $(RTL_EQUIV_DIR)/candidate.f
+	@$(call rtl_equiv_command,$(RTL_EQUIV_DIR)/work,$(RTL_EQUIV_DIR)/golden.f,$(RTL_EQUIV_DIR)/candidate.f)
+
+rtl-equiv-test:
+	@mkdir -p $(RTL_EQUIV_TEST_DIR)
+	@$(call file_list,$(RTL_EQUIV_GOLDEN)) > $(RTL_EQUIV_TEST_DIR)/golden.f
+	@$(call file_list,$(RTL_EQUIV_CANDIDATE)) > $(RTL_EQUIV_TEST_DIR)/design.f
+	@counter=$$(grep '/brx_counter\.v$$' $(RTL_EQUIV_TEST_DIR)/design.f); \
+	test -n "$$counter" || { echo "rtl-equiv-test: FAIL, no brx_counter.v in $(RTL_EQUIV_CANDIDATE)"; exit 1; }; \
+	python3 tests/cases/checks/counter_saturation.py $$counter $(RTL_EQUIV_TEST_DIR)/brx_counter.v || exit 1; \
+	sed "s|^$$counter\$$|$(RTL_EQUIV_TEST_DIR)/brx_counter.v|" $(RTL_EQUIV_TEST_DIR)/design.f > $(RTL_EQUIV_TEST_DIR)/candidate.f
+	@$(call rtl_equiv_command,$(RTL_EQUIV_TEST_DIR)/work,$(RTL_EQUIV_TEST_DIR)/golden.f,$(RTL_EQUIV_TEST_DIR)/candidate.f); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "rtl-equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
+	echo "rtl-equiv-test: PASS, the counter that saturates at 16'hfffe is found"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain

@@ -48,6 +48,8 @@ done
 # The grade's flow through global placement, with its own checks
 step model make --no-print-directory model-test
 step stream_latency make --no-print-directory stream-latency
+step rtl_equivalence make --no-print-directory rtl-equiv
+step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
 step place make --no-print-directory g100-place
 step equivalence make --no-print-directory g100-equiv
 step early make --no-print-directory g100-early
