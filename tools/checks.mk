@@ -14,8 +14,8 @@ pnr_check_command = $(OPENROAD_EXE) -exit -no_init -threads $(CHECK_THREADS) $(1
 # ---------------------------------------------------------------------------
 # Equivalence
 # ---------------------------------------------------------------------------
-# $(call equiv_check_command,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES)
-equiv_check_command = bash $(CHECK_TOOLS_DIR)equiv.sh $(1) $(2) $(3) $(4)
+# $(call equiv_check_command,NETLIST,STAGES_DIR,WORK_DIR,RTL_FILES[,HINTS_DIR])
+equiv_check_command = bash $(CHECK_TOOLS_DIR)equiv.sh $(if $(5),--hints $(5)) $(1) $(2) $(3) $(4)
 
 # $(call rtl_equiv_command,WORK_DIR,GOLDEN.f,CANDIDATE.f): one RTL release
 # against another, register by register

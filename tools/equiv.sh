@@ -2,8 +2,16 @@
 # ---------------------------------------------------------------------------
 # equiv.sh  eqcheck of a scan-stitched netlist against the RTL
 # ---------------------------------------------------------------------------
-# tools/equiv.sh NETLIST STAGES_DIR WORK_DIR RTL_FILE...
+# tools/equiv.sh [--hints HINTS_DIR] NETLIST STAGES_DIR WORK_DIR RTL_FILE...
 set -u
+
+# A synthesis that infers clock gates writes hints beside its stages, and
+# the proof may end undecided without them.
+hints=
+if [ "${1:-}" = --hints ]; then
+    hints=$2
+    shift 2
+fi
 
 netlist=$1
 stages=$2
@@ -17,7 +25,7 @@ sram_lib=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1r
 clocks="core_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3, reg_clk"
 budget_s=540
 
-for input in "$netlist" "$stages" "$cell_lib" "$sram_lib" "${sources[@]}"; do
+for input in "$netlist" "$stages" ${hints:+"$hints/hints.lec"} "$cell_lib" "$sram_lib" "${sources[@]}"; do
     if [ ! -e "$input" ]; then
         echo "equiv: FAIL, $input not found"
         exit 3
@@ -26,6 +34,9 @@ done
 
 netlist=$(realpath "$netlist")
 stages=$(realpath "$stages")
+if [ -n "$hints" ]; then
+    hints=$(realpath "$hints")
+fi
 sources=($(realpath "${sources[@]}"))
 
 # eqcheck refuses paths through a symbolic link and inputs in its own
@@ -44,6 +55,15 @@ cp "$cell_lib" "$sram_lib" in/
 cell_lib=in/$(basename "$cell_lib")
 sram_lib=in/$(basename "$sram_lib")
 cp -r "$stages" in/stages
+hint_paths="'in/stages'"
+extra_keys=
+if [ -n "$hints" ]; then
+    cp -r "$hints" in/hints
+    hint_paths="$hint_paths, 'in/hints'"
+    # The hints name the keys that the job needs, such as clock_gates:
+    # as_enables for inferred clock gates.
+    extra_keys=$(sed -n 's/^# the job needs //p' in/hints/hints.lec)
+fi
 
 gatesyn ref --top $top --lib "$cell_lib" --lib "$sram_lib" --remove-port scan_out \
     --findings in/findings.txt -o in/reference.v "${sources[@]}" > reference.log 2>&1
@@ -79,12 +99,15 @@ coarse_cells: true
 clock: [$clocks]
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
-hints: ['in/stages']
+hints: [$hint_paths]
 budget_wall_s: $budget_s
 threads: 4
 report_json: report.json
 log_file: eqcheck.log
 EOF
+if [ -n "$extra_keys" ]; then
+    echo "$extra_keys" >> job.yaml
+fi
 
 # ---------------------------------------------------------------------------
 # Proof
@@ -95,7 +118,7 @@ status=$?
 verdict=$(grep -o 'Verdict: .*' run.log | tail -1)
 echo "equiv: eqcheck exit $status after $((SECONDS - start)) s"
 echo "${verdict:-no verdict line}" | fold -s -w 100 | sed 's/^/equiv:   /'
-echo "equiv: reference from ${#sources[@]} RTL files, candidate $netlist, log $work/run.log"
+echo "equiv: reference from ${#sources[@]} RTL files, candidate $netlist${hints:+, hints $hints}, log $work/run.log"
 case $status in
     0) echo "equiv: PASS" ;;
     1) echo "equiv: FAIL, not equivalent"; grep -i 'differ\|mismatch' run.log | head -8 ;;
