@@ -32,7 +32,8 @@ cannot trace the scan inputs through the hold buffers that repair added.
 Target              Reads                                                     Passes when
 =================== ========================================================= ======================================
 ``equiv``           ``EQUIV_NETLIST``, the synthesis stage folder, the RTL    the equivalence checker proves the
-                    of design.json                                            netlist equal (exit 0)
+                    of design.json, and the synthesis hints folder            netlist equal (exit 0)
+                    (``EQUIV_HINTS``) where synthesis infers clock gates
 ``rtl-equiv``       the RTL of design.json (2.1) and of                       the equivalence checker proves every
                     release/2.0/design.json, always in build/lp/checks/       register and port of 2.1 equal to 2.0
                                                                               with scan_en and scan_mode at 0 (exit 0)

@@ -32,14 +32,17 @@ EQUIV_NETLIST ?= $(CHECK_NETLIST)
 # The bad input changes a gate in front of a flip-flop named so
 EQUIV_TEST_FLOP ?=
 EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
+# A synthesis that infers clock gates writes hints beside its stages. The
+# folder is looked up when the check runs, after synthesis.
+EQUIV_HINTS   ?= $(wildcard $(SYNTH_DIR)/hints)
 
 equiv:
-	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(CHECK_RTL_FILES))
+	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(CHECK_RTL_FILES),$(EQUIV_HINTS))
 
 equiv-test:
 	@mkdir -p $(CHECKS_DIR)/equiv_test
 	@python3 tests/cases/checks/changed_gate.py $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv_test/changed_gate.v $(EQUIV_TEST_FLOP)
-	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(CHECK_RTL_FILES)); \
+	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(CHECK_RTL_FILES),$(EQUIV_HINTS)); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
 	echo "equiv-test: PASS, the changed gate is found"
