@@ -16,14 +16,19 @@ BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: checks checks-test equiv equiv-test rtl-equiv rtl-equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
+.PHONY: checks checks-test equiv equiv-test rtl-equiv rtl-equiv-test scan-sim scan-sim-test scan-sim-gate-test \
+        reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
 checks: equiv scan-sim reset-sim enable-check clock-report power-ratio outline-check scan-hops
 
-checks-test: equiv-test scan-sim-test reset-sim-test enable-check-test clock-report-test power-ratio-test \
-             outline-check-test scan-hops-test
+# Release 2.1 has clock gates that synthesis infers, with a bad input of
+# their own.
+CHECK_INFERRED_GATES ?= $(filter lp,$(GRADE))
+
+checks-test: equiv-test scan-sim-test $(if $(CHECK_INFERRED_GATES),scan-sim-gate-test) reset-sim-test \
+             enable-check-test clock-report-test power-ratio-test outline-check-test scan-hops-test
 
 # ---------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -97,6 +102,18 @@ scan-sim-test:
 	if [ $$status -eq 0 ] || ! grep -q '^scan_shift: FAIL' $(CHECKS_DIR)/scan_test/shift.log; then \
 	    echo "scan-sim-test: FAIL, the shift simulation passed the cut chain"; exit 1; fi; \
 	echo "scan-sim-test: PASS, the cut chain fails the shift simulation"
+
+# A clock gate that synthesis inferred must take scan_en at its test enable,
+# or its flip-flops shift only where their functional enable is high.
+scan-sim-gate-test:
+	@mkdir -p $(CHECKS_DIR)/scan_gate_test
+	@python3 tests/cases/checks/tied_gate_enable.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_gate_test/tied_gate.v
+	@SIM_CHECK="$(call sim_check_command,scan_shift_tb)" \
+	bash scripts/scan_sim.sh $(CHECKS_DIR)/scan_gate_test/tied_gate.v $(SCAN_REPORT) $(CHECKS_DIR)/scan_gate_test; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^scan_shift: FAIL' $(CHECKS_DIR)/scan_gate_test/shift.log; then \
+	    echo "scan-sim-gate-test: FAIL, the shift simulation passed the gate with its test enable tied low"; exit 1; fi; \
+	echo "scan-sim-gate-test: PASS, the gate with its test enable tied low fails the shift simulation"
 
 # ---------------------------------------------------------------------------
 # Scan hops between clocks, hold in shift
