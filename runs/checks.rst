@@ -333,3 +333,43 @@ difference at a port, and answered undecided, which the check fails but its
 test does not take as a catch. The results of run 021 are listed in
 runs/021_release.rst, where every check passed and every bad input failed.
 
+
+9. Release 2.1
+==============
+
+Release 2.1 must behave cycle for cycle as 2.0, so ``make rtl-equiv`` proves
+its RTL against the RTL of release/2.0. Both are read into generic gates by
+the synthesis tool, stopped before any gate optimization, and the
+equivalence checker pairs their registers one to one with scan_en and
+scan_mode at 0 and scan_out left out. Pairing is needed because the bad
+input, counters that load 16'hfffe where they would pass 16'hffff, differs
+only after 65,536 events. With free registers the checker found no run that
+long and answered undecided. With a word-level golden of 2.0, even the
+unchanged RTL stayed undecided after 636 s. Registers paired one to one also
+mean that a 2.1 change which merges or re-encodes registers fails this
+check, and must then be proved by other means.
+
+Synthesis of 2.1 infers clock gates, and each inferred gate's test enable
+is tied low until the layout connects it to scan_en. The netlist
+equivalence check then also reads the synthesis hints, and a new bad input
+ties one inferred gate's test enable low again. The results below come
+from the counters that load only on a step or a clear, a trial synthesis
+with 582 inferred gates, and an early placed netlist of 2.1 with 861
+inferred gates and 16 chains of 775 or 776 flip-flops.
+
+====================== ===================== ======== ================================================ ======
+Target                 Input                 Result   Figures                                          Time
+====================== ===================== ======== ================================================ ======
+rtl-equiv              2.1 RTL               pass     every register and port equal, proof 1 s         24 s
+rtl-equiv-test         counter at 16'hfffe   fails    not equivalent at 35 counters' data pins         23 s
+equiv                  trial synthesis       pass     proved with and without hints (34 s, 36 s)       38 s
+equiv                  placed                pass     proved with hints in 29 s, without in 28 s       34 s
+equiv-test             placed, with hints    fails    not equivalent at reg_rdata[20]                  101 s
+scan-sim               placed                pass     16 chains, 64 of 64 bits equal on each           5 s
+scan-sim-test          placed, cut chain     fails    one chain fails                                  7 s
+scan-sim-gate-test     placed, tied gate     fails    chain 13 shifts 64 unknown bits                  8 s
+====================== ===================== ======== ================================================ ======
+
+The tied gate fails because its enable is unknown in shift, where the
+registers behind that enable start unknown. A gate whose enable were high
+throughout the shift would still pass the check.
