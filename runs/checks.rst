@@ -361,7 +361,7 @@ inferred gates and 16 chains of 775 or 776 flip-flops.
 Target                 Input                 Result   Figures                                          Time
 ====================== ===================== ======== ================================================ ======
 rtl-equiv              2.1 RTL               pass     every register and port equal, proof 1 s         24 s
-rtl-equiv-test         counter at 16'hfffe   fails    not equivalent at 35 counters' data pins         23 s
+rtl-equiv-test         counter at 16'hfffe   fails    not equivalent at the counters' value[0] pins    23 s
 equiv                  trial synthesis       pass     proved with and without hints (34 s, 36 s)       38 s
 equiv                  placed                pass     proved with hints in 29 s, without in 28 s       34 s
 equiv-test             placed, with hints    fails    not equivalent at reg_rdata[20]                  101 s
