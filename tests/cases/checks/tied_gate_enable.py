@@ -13,6 +13,21 @@ source, target = sys.argv[1:3]
 design = netlist.Netlist(source)
 drivers, loads = design.connectivity(netlist.pin_directions())
 
+def clocked_flops(net):
+    """Scan flip-flops on a gated clock, through the buffers of its tree."""
+    flops = []
+    nets = [net]
+    while nets:
+        for load, pin in loads.get(nets.pop(), []):
+            if load == "PORT":
+                continue
+            if pin == "CLK" and "__sdf" in load.cell:
+                flops.append(load)
+            elif netlist.inversion(load.cell) is not None:
+                nets.extend(load.pins[output] for output in ("X", "Y") if load.pins.get(output))
+    return flops
+
+
 # The first clock gate that synthesis inferred gets its test enable from a
 # tie cell, as synthesis leaves it, so in shift its flip-flops are clocked
 # only where the functional enable happens to be high. The regional and lane
@@ -22,8 +37,7 @@ for instance in design.instances:
         continue
     if netlist.plain(instance.name).startswith("u_clock_control."):
         continue
-    flops = [load for load, pin in loads.get(instance.pins.get("GCLK"), [])
-             if load != "PORT" and pin == "CLK" and "__sdf" in load.cell]
+    flops = clocked_flops(instance.pins.get("GCLK"))
     if not flops:
         continue
     tie = "tied_gate_sce"
