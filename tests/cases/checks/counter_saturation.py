@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# counter_saturation.py  Event counter copy saturating one value early
+# counter_saturation.py  Event counter copy with another saturation value
 # ---------------------------------------------------------------------------
 # python3 tests/cases/checks/counter_saturation.py IN.v OUT.v
 
