@@ -16,14 +16,19 @@ BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: clock-levels register-activity checks checks-test equiv equiv-test scan-sim scan-sim-test reset-sim reset-sim-test \
+.PHONY: clock-levels register-activity checks checks-test equiv equiv-test rtl-equiv rtl-equiv-test \
+        scan-sim scan-sim-test scan-sim-gate-test reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
 checks: equiv scan-sim reset-sim enable-check clock-report power-ratio outline-check scan-hops
 
-checks-test: equiv-test scan-sim-test reset-sim-test enable-check-test clock-report-test power-ratio-test \
-             outline-check-test scan-hops-test
+# Release 2.1 has clock gates that synthesis infers, with a bad input of
+# their own.
+CHECK_INFERRED_GATES ?= $(filter lp,$(GRADE))
+
+checks-test: equiv-test scan-sim-test $(if $(CHECK_INFERRED_GATES),scan-sim-gate-test) reset-sim-test \
+             enable-check-test clock-report-test power-ratio-test outline-check-test scan-hops-test
 
 # ---------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
@@ -32,17 +37,51 @@ EQUIV_NETLIST ?= $(CHECK_NETLIST)
 # The bad input changes a gate in front of a flip-flop named so
 EQUIV_TEST_FLOP ?=
 EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
+# A synthesis that infers clock gates writes hints beside its stages. The
+# folder is looked up when the check runs, after synthesis.
+EQUIV_HINTS   ?= $(wildcard $(SYNTH_DIR)/hints)
 
 equiv:
-	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(CHECK_RTL_FILES))
+	@$(call equiv_check_command,$(EQUIV_NETLIST),$(EQUIV_STAGES),$(CHECKS_DIR)/equiv,$(CHECK_RTL_FILES),$(EQUIV_HINTS))
 
 equiv-test:
 	@mkdir -p $(CHECKS_DIR)/equiv_test
 	@python3 tests/cases/checks/changed_gate.py $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv_test/changed_gate.v $(EQUIV_TEST_FLOP)
-	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(CHECK_RTL_FILES)); \
+	@$(call equiv_check_command,$(CHECKS_DIR)/equiv_test/changed_gate.v,$(EQUIV_STAGES),$(CHECKS_DIR)/equiv_test/work,$(CHECK_RTL_FILES),$(EQUIV_HINTS)); \
 	status=$$?; \
 	if [ $$status -ne 1 ]; then echo "equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
 	echo "equiv-test: PASS, the changed gate is found"
+
+# ---------------------------------------------------------------------------
+# Equivalence of the 2.1 RTL with the 2.0 RTL
+# ---------------------------------------------------------------------------
+# Every port is compared with scan_en and scan_mode held at 0, and scan_out
+# left out. The bad input saturates the event counters at 16'hfffe, which
+# the testbench never reaches.
+RTL_EQUIV_GOLDEN    ?= release/2.0/design.json
+RTL_EQUIV_CANDIDATE ?= design.json
+RTL_EQUIV_DIR       ?= build/lp/checks/rtl_equiv
+RTL_EQUIV_TEST_DIR  ?= build/lp/checks/rtl_equiv_test
+file_list = python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)
+
+rtl-equiv:
+	@mkdir -p $(RTL_EQUIV_DIR)
+	@$(call file_list,$(RTL_EQUIV_GOLDEN)) > $(RTL_EQUIV_DIR)/golden.f
+	@$(call file_list,$(RTL_EQUIV_CANDIDATE)) > $(RTL_EQUIV_DIR)/candidate.f
+	@$(call rtl_equiv_command,$(RTL_EQUIV_DIR)/work,$(RTL_EQUIV_DIR)/golden.f,$(RTL_EQUIV_DIR)/candidate.f)
+
+rtl-equiv-test:
+	@mkdir -p $(RTL_EQUIV_TEST_DIR)
+	@$(call file_list,$(RTL_EQUIV_GOLDEN)) > $(RTL_EQUIV_TEST_DIR)/golden.f
+	@$(call file_list,$(RTL_EQUIV_CANDIDATE)) > $(RTL_EQUIV_TEST_DIR)/design.f
+	@counter=$$(grep '/brx_counter\.v$$' $(RTL_EQUIV_TEST_DIR)/design.f); \
+	test -n "$$counter" || { echo "rtl-equiv-test: FAIL, no brx_counter.v in $(RTL_EQUIV_CANDIDATE)"; exit 1; }; \
+	python3 tests/cases/checks/counter_saturation.py $$counter $(RTL_EQUIV_TEST_DIR)/brx_counter.v || exit 1; \
+	sed "s|^$$counter\$$|$(RTL_EQUIV_TEST_DIR)/brx_counter.v|" $(RTL_EQUIV_TEST_DIR)/design.f > $(RTL_EQUIV_TEST_DIR)/candidate.f
+	@$(call rtl_equiv_command,$(RTL_EQUIV_TEST_DIR)/work,$(RTL_EQUIV_TEST_DIR)/golden.f,$(RTL_EQUIV_TEST_DIR)/candidate.f); \
+	status=$$?; \
+	if [ $$status -ne 1 ]; then echo "rtl-equiv-test: FAIL, exit $$status where 1 (not equivalent) was expected"; exit 1; fi; \
+	echo "rtl-equiv-test: PASS, the counter that saturates at 16'hfffe is found"
 
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
@@ -63,6 +102,18 @@ scan-sim-test:
 	if [ $$status -eq 0 ] || ! grep -q '^scan_shift: FAIL' $(CHECKS_DIR)/scan_test/shift.log; then \
 	    echo "scan-sim-test: FAIL, the shift simulation passed the cut chain"; exit 1; fi; \
 	echo "scan-sim-test: PASS, the cut chain fails the shift simulation"
+
+# A clock gate that synthesis inferred must take scan_en at its test enable,
+# or its flip-flops shift only where their functional enable is high.
+scan-sim-gate-test:
+	@mkdir -p $(CHECKS_DIR)/scan_gate_test
+	@python3 tests/cases/checks/tied_gate_enable.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan_gate_test/tied_gate.v
+	@SIM_CHECK="$(call sim_check_command,scan_shift_tb)" \
+	bash scripts/scan_sim.sh $(CHECKS_DIR)/scan_gate_test/tied_gate.v $(SCAN_REPORT) $(CHECKS_DIR)/scan_gate_test; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q '^scan_shift: FAIL' $(CHECKS_DIR)/scan_gate_test/shift.log; then \
+	    echo "scan-sim-gate-test: FAIL, the shift simulation passed the gate with its test enable tied low"; exit 1; fi; \
+	echo "scan-sim-gate-test: PASS, the gate with its test enable tied low fails the shift simulation"
 
 # ---------------------------------------------------------------------------
 # Scan hops between clocks, hold in shift
