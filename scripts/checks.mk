@@ -21,13 +21,15 @@ ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
-checks: equiv scan-sim reset-sim enable-check clock-report power-ratio outline-check scan-hops
-
 # Release 2.1 has clock gates that synthesis infers, with a bad input of
-# their own.
+# their own, and its RTL is proven equal to that of 2.0.
 CHECK_INFERRED_GATES ?= $(filter lp,$(GRADE))
 
-checks-test: equiv-test scan-sim-test $(if $(CHECK_INFERRED_GATES),scan-sim-gate-test) reset-sim-test \
+checks: equiv $(if $(CHECK_INFERRED_GATES),rtl-equiv) scan-sim reset-sim enable-check clock-report power-ratio \
+        outline-check scan-hops
+
+checks-test: equiv-test $(if $(CHECK_INFERRED_GATES),rtl-equiv-test) scan-sim-test \
+             $(if $(CHECK_INFERRED_GATES),scan-sim-gate-test) reset-sim-test \
              enable-check-test clock-report-test power-ratio-test outline-check-test scan-hops-test
 
 # ---------------------------------------------------------------------------
