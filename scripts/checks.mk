@@ -153,8 +153,17 @@ enable-check-test:
 	    if python3 scripts/check_enables.py $(CHECKS_DIR)/enable_test/$$kind.v > $(CHECKS_DIR)/enable_test/$$kind.log; then \
 	        echo "enable-check-test: FAIL, the $$kind bad input passed"; exit 1; fi; \
 	    grep -E 'FAIL|at most 3$$|flip-flops in' $(CHECKS_DIR)/enable_test/$$kind.log | grep -v PASS; \
-	done; \
-	echo "enable-check-test: PASS, both bad enable cones fail"
+	done
+	@python3 tests/cases/checks/leaf_gate.py $(ENABLE_NETLIST) $(CHECKS_DIR)/enable_test/leaf.v scan_en
+	@python3 scripts/check_enables.py $(CHECKS_DIR)/enable_test/leaf.v > $(CHECKS_DIR)/enable_test/leaf.log \
+	    || { grep -v ' ok$$' $(CHECKS_DIR)/enable_test/leaf.log; echo "enable-check-test: FAIL, leaf gates on scan_en failed"; exit 1; }
+	@python3 tests/cases/checks/leaf_gate.py $(ENABLE_NETLIST) $(CHECKS_DIR)/enable_test/tied.v tied
+	@if python3 scripts/check_enables.py $(CHECKS_DIR)/enable_test/tied.v > $(CHECKS_DIR)/enable_test/tied.log; then \
+	    echo "enable-check-test: FAIL, the leaf gate with its test enable tied off passed"; exit 1; fi; \
+	grep -E 'FAIL|tied off' $(CHECKS_DIR)/enable_test/tied.log; \
+	if ! grep -q 'test enable tied off' $(CHECKS_DIR)/enable_test/tied.log; then \
+	    echo "enable-check-test: FAIL, the tied test enable was not named"; exit 1; fi; \
+	echo "enable-check-test: PASS, both bad enable cones and the tied leaf test enable fail"
 
 # ---------------------------------------------------------------------------
 # Clock latency and skew

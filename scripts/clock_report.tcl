@@ -71,10 +71,17 @@ if {$spef ne ""} {
 # ---------------------------------------------------------------------------
 # Every clock port is followed forward through buffers, inverters and clock
 # gates. A sink is a register's, latch's or SRAM's clock pin that the clock
-# reaches, and its region is the last clock gate passed, or the port itself
-# for the ungated branch. Antenna diodes and other loads are not sinks.
+# reaches. Its region is the regional or lane gate above it, or the port
+# itself for the ungated branch, and a leaf gate passed on the way does not
+# change it. Antenna diodes and other loads are not sinks.
 set pass_through {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|clkinv|clkinvlp|inv|dlygate4sd\d+|dlymetal6s\d+s)_\d+$}
 set clock_gate   {^sky130_fd_sc_hd__sdlclkp_\d+$}
+
+# Regional and lane gates by instance, with their region names
+set region_gates {}
+foreach region {port0 port1 port2 port3 dec rpt rx0 rx1 rx2 rx3} {
+    dict set region_gates u_clock_control.u_gate_$region.u_cell u_gate_$region
+}
 
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
@@ -85,7 +92,7 @@ proc output_net {inst} {
     return "NULL"
 }
 
-proc walk {net clock region} {
+proc walk {net clock region leaf} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst   [$iterm getInst]
@@ -93,21 +100,31 @@ proc walk {net clock region} {
         set pin    [[$iterm getMTerm] getName]
         if {[regexp $::clock_gate $master]} {
             if {$pin ne "CLK"} continue
-            dict set ::gates [$inst getName] [list $clock [$inst getName]/CLK]
+            set name [$inst getName]
+            if {[dict exists $::region_gates $name]} {
+                dict set ::gates $name [list $clock $name/CLK]
+                set above $name
+                set below ""
+            } else {
+                dict set ::leaves $name [list $clock $region $name/CLK]
+                set above $region
+                set below $name
+            }
             set next [output_net $inst]
-            if {$next ne "NULL"} { walk $next $clock [$inst getName] }
+            if {$next ne "NULL"} { walk $next $clock $above $below }
         } elseif {[regexp $::pass_through $master]} {
             set next [output_net $inst]
-            if {$next ne "NULL"} { walk $next $clock $region }
+            if {$next ne "NULL"} { walk $next $clock $region $leaf }
         } elseif {[regexp {^(CLK|CLK_N|GATE|GATE_N|clk0|clk1)$} $pin]} {
-            dict lappend ::sinks $clock [list [$inst getName]/$pin $region]
+            dict lappend ::sinks $clock [list [$inst getName]/$pin $region $leaf]
         }
     }
 }
 
 # The clocks and their ports are those of the functional constraints.
-set gates {}
-set sinks {}
+set gates  {}
+set leaves {}
+set sinks  {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     foreach source [get_property $clock sources] {
@@ -115,15 +132,22 @@ foreach clock [all_clocks] {
         if {$port eq "NULL" || [$port getNet] eq "NULL"} {
             error "clock_report: no clock port [get_full_name $source] for $name"
         }
-        walk [$port getNet] $name $name
+        walk [$port getNet] $name $name ""
+    }
+}
+
+foreach name [dict keys $region_gates] {
+    if {![dict exists $gates $name]} {
+        error "clock_report: no clock reaches the gate $name"
     }
 }
 
 # ---------------------------------------------------------------------------
 # Enable flip-flops
 # ---------------------------------------------------------------------------
-# The flip-flop behind each gate's enable stands at the root by design and
-# is left out of the skew.
+# The flip-flop behind each regional and lane gate's enable stands at the
+# root by design and is left out of the skew. Leaf gates take their enables
+# from the logic of their region, whose flip-flops stay in.
 proc enable_flops {gate_name} {
     set found {}
     set nets [list [[[$::block findInst $gate_name] findITerm GATE] getNet]]
@@ -169,6 +193,7 @@ proc arrival {pin_name} {
 }
 
 set rows {}
+set leaf_sinks {}
 proc row {item value} {
     lappend ::rows [format "%s\t%s\t%.4f" $::corner $item $value]
 }
@@ -177,17 +202,28 @@ proc spread {values} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
+proc region_name {clock region} {
+    expr {$region eq $clock ? "ungated" : [dict get $::region_gates $region]}
+}
+
 dict for {clock clock_sinks} $sinks {
     set all {}
     set balanced {}
     set by_region {}
+    set by_leaf {}
     foreach sink $clock_sinks {
-        lassign $sink pin region
+        lassign $sink pin region leaf
         set value [arrival $pin]
         lappend all $value
+        if {$leaf ne ""} {
+            dict incr leaf_sinks $leaf
+        }
         if {![dict exists $excluded $pin]} {
             lappend balanced $value
             dict lappend by_region $region $value
+            if {$leaf ne ""} {
+                dict lappend by_leaf $leaf $value
+            }
         }
     }
     lassign [spread $all] - latest
@@ -197,21 +233,36 @@ dict for {clock clock_sinks} $sinks {
     row $clock/sinks [llength $all]
     dict for {region values} $by_region {
         lassign [spread $values] low high
-        set name [expr {$region eq $clock ? "ungated" : [lindex [split $region .] end-1]}]
+        set name [region_name $clock $region]
         row $clock/$name/min $low
         row $clock/$name/max $high
         row $clock/$name/sinks [llength $values]
+    }
+    dict for {leaf values} $by_leaf {
+        lassign [dict get $leaves $leaf] - region
+        lassign [spread $values] low high
+        set name $clock/leaf/[region_name $clock $region]/$leaf
+        row $name/min $low
+        row $name/max $high
     }
 }
 
 dict for {gate info} $gates {
     lassign $info clock pin
-    row $clock/[lindex [split $gate .] end-1]/gate [arrival $pin]
+    row $clock/[dict get $region_gates $gate]/gate [arrival $pin]
+}
+
+# A leaf gate without sinks behind it is still listed, with a bank of none.
+dict for {leaf info} $leaves {
+    lassign $info clock region pin
+    set name $clock/leaf/[region_name $clock $region]/$leaf
+    row $name/gate [arrival $pin]
+    row $name/sinks [expr {[dict exists $leaf_sinks $leaf] ? [dict get $leaf_sinks $leaf] : 0}]
 }
 
 set channel [open $out_file w]
 puts $channel "# $corner, layout $database, parasitics $parasitics"
 puts $channel [join $rows \n]
 close $channel
-puts "clock_report: $corner, $database, parasitics $parasitics, [dict size $gates] clock gates,\
-[dict size $excluded] enable flip-flops left out of the skew, written to $out_file"
+puts "clock_report: $corner, $database, parasitics $parasitics, [dict size $gates] regional and lane gates,\
+[dict size $leaves] leaf gates, [dict size $excluded] enable flip-flops left out of the skew, written to $out_file"

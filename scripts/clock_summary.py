@@ -23,7 +23,17 @@ LIMITS = {
     "reg_clk":  {"skew": 0.6},
 }
 
-COLUMNS = ["corner", "kind", "name", "clock", "sinks", "gate", "gate_limit", "arrival_min", "arrival_max",
+# Regional and lane gates by region name, as the per-corner report files
+# its sinks
+REGIONS = {
+    "core_clk": ["u_gate_port0", "u_gate_port1", "u_gate_port2", "u_gate_port3", "u_gate_dec", "u_gate_rpt"],
+    "rx_clk0":  ["u_gate_rx0"],
+    "rx_clk1":  ["u_gate_rx1"],
+    "rx_clk2":  ["u_gate_rx2"],
+    "rx_clk3":  ["u_gate_rx3"],
+}
+
+COLUMNS = ["corner", "kind", "name", "clock", "region", "sinks", "gate", "gate_limit", "arrival_min", "arrival_max",
            "insertion", "insertion_limit", "skew", "skew_limit", "status"]
 
 
@@ -41,6 +51,19 @@ def read_figures(paths):
     return figures, notes
 
 
+# Leaf items read CLOCK/leaf/REGION/INSTANCE/FIELD, and the instance may
+# hold any character but a tab.
+def leaf_gates(figures, corner, clock):
+    leaves = {}
+    for (item_corner, item), value in figures.items():
+        if item_corner != corner or not item.startswith(f"{clock}/leaf/"):
+            continue
+        region, rest = item[len(clock) + 6:].split("/", 1)
+        instance, field = rest.rsplit("/", 1)
+        leaves.setdefault((region, instance), {})[field] = value
+    return leaves
+
+
 def region_label(region):
     return "ungated" if region == "ungated" else region.removeprefix("u_gate_").upper()
 
@@ -56,6 +79,7 @@ def check(value, limit, name, failures):
 def corner_rows(figures, corner):
     clocks = list(LIMITS) + sorted({item.split("/")[0] for c, item in figures if c == corner} - set(LIMITS))
     region_rows = []
+    leaf_rows = []
     domain_rows = []
     for clock in clocks:
         limits = LIMITS.get(clock, {})
@@ -65,6 +89,13 @@ def corner_rows(figures, corner):
                          key=lambda region: (region == "ungated", region))
         lows = []
         highs = []
+        absent = [region for region in REGIONS.get(clock, []) if region not in regions]
+        for region in absent:
+            region_rows.append({
+                "corner": corner, "kind": "region", "name": region_label(region), "clock": clock,
+                "region": region_label(region), "sinks": None, "gate": None, "gate_limit": limits.get("gate"),
+                "arrival_min": None, "arrival_max": None, "insertion": None, "insertion_limit": None,
+                "skew": None, "skew_limit": None, "failures": ["region missing"]})
         for region in regions:
             low = figures[(corner, f"{clock}/{region}/min")]
             high = figures[(corner, f"{clock}/{region}/max")]
@@ -76,12 +107,25 @@ def corner_rows(figures, corner):
                 check(gate, limits.get("gate"), "gate", failures)
             region_rows.append({
                 "corner": corner, "kind": "region", "name": region_label(region), "clock": clock,
-                "sinks": int(figures[(corner, f"{clock}/{region}/sinks")]), "gate": gate,
+                "region": region_label(region), "sinks": int(figures[(corner, f"{clock}/{region}/sinks")]), "gate": gate,
                 "gate_limit": limits.get("gate") if region != "ungated" else None,
                 "arrival_min": low, "arrival_max": high, "insertion": None, "insertion_limit": None,
                 "skew": high - low, "skew_limit": None, "failures": failures})
         if regions == ["ungated"]:
             region_rows.pop()
+
+        # Leaf gates have no limit of their own, because their banks count in
+        # the region and domain figures.
+        for (region, instance), fields in sorted(leaf_gates(figures, corner, clock).items(),
+                                                 key=lambda entry: (entry[0][0] == "ungated", entry[0])):
+            failures = [f"{field} missing" for field in ("gate", "sinks") if field not in fields]
+            leaf_rows.append({
+                "corner": corner, "kind": "leaf", "name": instance, "clock": clock, "region": region_label(region),
+                "sinks": int(fields["sinks"]) if "sinks" in fields else None, "gate": fields.get("gate"),
+                "gate_limit": None, "arrival_min": fields.get("min"), "arrival_max": fields.get("max"),
+                "insertion": None, "insertion_limit": None,
+                "skew": fields["max"] - fields["min"] if "min" in fields else None, "skew_limit": None,
+                "failures": failures})
 
         insertion = figures.get((corner, f"{clock}/insertion"))
         skew = figures.get((corner, f"{clock}/skew"))
@@ -90,13 +134,13 @@ def corner_rows(figures, corner):
         check(skew, limits.get("skew"), "skew", failures)
         sinks = figures.get((corner, f"{clock}/sinks"))
         domain_rows.append({
-            "corner": corner, "kind": "domain", "name": clock, "clock": clock,
+            "corner": corner, "kind": "domain", "name": clock, "clock": clock, "region": None,
             "sinks": int(sinks) if sinks is not None else None, "gate": None, "gate_limit": None,
             "arrival_min": min(lows) if lows else None, "arrival_max": max(highs) if highs else None,
             "insertion": insertion, "insertion_limit": limits.get("insertion"),
             "skew": skew, "skew_limit": limits.get("skew"),
             "failures": failures})
-    return region_rows, domain_rows
+    return region_rows, leaf_rows, domain_rows
 
 
 def number(value, width=6, places=3):
@@ -109,6 +153,10 @@ def limit(value):
 
 def status(row):
     return "FAIL " + ", ".join(row["failures"]) if row["failures"] else "ok"
+
+
+def sink_count(row):
+    return f"{row['sinks']:6d}" if row["sinks"] is not None else f"{'-':>6s}"
 
 
 def span(row):
@@ -130,20 +178,24 @@ def main():
         return 2
 
     print("Clock arrivals in ns at the clock pins of registers, latches and SRAMs, without")
-    print("derates. The flip-flop behind each gate's enable stands at the root by design, so")
-    print("it is left out of the arrival ranges and skews, but counted in the insertion delay.")
+    print("derates. A region holds the sinks behind its regional or lane gate, leaf gates")
+    print("included. The flip-flop behind each regional and lane gate's enable stands at the")
+    print("root by design, so it is left out of the arrival ranges and skews, but counted in")
+    print("the insertion delay. Leaf gates are listed with their banks and have no limit.")
     for note in notes:
         print(f"  {note}")
 
     rows = []
     targets = set()
     missing = []
+    leaves = set()
     for corner in CORNERS:
         if (corner, "core_clk/insertion") not in figures:
             missing.append(corner)
             continue
-        region_rows, domain_rows = corner_rows(figures, corner)
-        rows += region_rows + domain_rows
+        region_rows, leaf_rows, domain_rows = corner_rows(figures, corner)
+        rows += region_rows + leaf_rows + domain_rows
+        leaves.update(row["name"] for row in leaf_rows)
         for row in region_rows + domain_rows:
             targets.update((row["name"], item) for item in ("gate", "insertion", "skew")
                            if row[f"{item}_limit"] is not None)
@@ -154,14 +206,23 @@ def main():
         print(f"{'Region':10s} {'Clock':9s} {'Sinks':>6s}  {'Pin to gate':>11s} {'Limit':>6s}  "
               f"{'Arrivals':>16s}  {'Skew':>6s}  Status")
         for row in region_rows:
-            print(f"{row['name']:10s} {row['clock']:9s} {row['sinks']:6d}  {number(row['gate'], 11)} "
+            print(f"{row['name']:10s} {row['clock']:9s} {sink_count(row)}  {number(row['gate'], 11)} "
                   f"{limit(row['gate_limit'])}  {span(row):>16s}  {number(row['skew'])}  {status(row)}")
+        print()
+        if leaf_rows:
+            width = max(len("Leaf gate"), *(len(row["name"]) for row in leaf_rows))
+            print(f"{'Leaf gate':{width}s} {'Clock':9s} {'Region':10s} {'Sinks':>6s}  {'Pin to gate':>11s}  "
+                  f"{'Arrivals':>16s}  {'Skew':>6s}  Status")
+            for row in leaf_rows:
+                print(f"{row['name']:{width}s} {row['clock']:9s} {row['region']:10s} {sink_count(row)}  "
+                      f"{number(row['gate'], 11)}  {span(row):>16s}  {number(row['skew'])}  {status(row)}")
+        else:
+            print("No leaf gates")
         print()
         print(f"{'Domain':10s} {'Sinks':>6s}  {'Arrivals':>16s}  {'Insertion':>9s} {'Limit':>6s}  "
               f"{'Skew':>6s} {'Limit':>6s}  Status")
         for row in domain_rows:
-            sinks = f"{row['sinks']:6d}" if row["sinks"] is not None else f"{'-':>6s}"
-            print(f"{row['name']:10s} {sinks}  {span(row):>16s}  {number(row['insertion'], 9)} "
+            print(f"{row['name']:10s} {sink_count(row)}  {span(row):>16s}  {number(row['insertion'], 9)} "
                   f"{limit(row['insertion_limit'])}  {number(row['skew'])} {limit(row['skew_limit'])}  {status(row)}")
 
     if arguments.table:
@@ -184,7 +245,7 @@ def main():
     if misses:
         print(f"clock_summary: FAIL, {len(misses)} of {len(targets)} targets missed at one corner or more")
         return 1
-    print(f"clock_summary: PASS, {len(targets)} targets met at {len(CORNERS)} corners")
+    print(f"clock_summary: PASS, {len(targets)} targets met at {len(CORNERS)} corners, {len(leaves)} leaf gates listed")
     return 0
 
 
