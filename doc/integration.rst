@@ -204,11 +204,18 @@ as the project's clock-report check, which reads the final DEF and gives the
 same figures.
 
 A sink is the clock pin of a register, latch or SRAM. The sinks of a region
-are those behind its clock gate, found by following the clock from its pin
-through buffers, inverters and gates, and those that pass no gate form the
-always-on branch. The flip-flop that drives each gate's enable stands at the
-root by design, so it is left out of the arrival ranges and skews but counts
-in the insertion delay.
+are those behind its regional or lane gate, found by following the clock from
+its pin through buffers, inverters and gates, and those that pass no regional
+or lane gate form the always-on branch. The flip-flop that drives each
+regional or lane gate's enable stands at the root by design, so it is left
+out of the arrival ranges and skews but counts in the insertion delay.
+
+Clock gates that synthesis infers inside a unit (leaf gates) do not form
+regions. Their sinks count in the region above them and in the domain's skew,
+and the report lists each leaf gate apart with its region, its sinks, its pin
+arrival and the arrivals of its bank. The pin to gate limit applies to the
+six regional gates only, because a leaf gate sits deep in its region's tree.
+The 2.0 layout has no leaf gates.
 
 The regional gates of core_clk on the 2.0 layout (run 020) are listed
 below. The regions have no skew limit of their own, because the core_clk

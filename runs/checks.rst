@@ -38,12 +38,14 @@ Target              Reads                                                     Pa
                                                                               through it at exactly that length
 ``reset-sim``       the RTL of design.json, and ``RESET_NETLIST`` if given    no control output is unknown later
                                                                               than 200 ns after any reset is released
-``enable-check``    ``ENABLE_NETLIST``                                        each gate's enable has one flip-flop
-                                                                              on its ungated clock and at most three
-                                                                              gates
+``enable-check``    ``ENABLE_NETLIST``                                        each regional and lane gate's enable
+                                                                              has one flip-flop on its ungated clock
+                                                                              and at most three gates, and every
+                                                                              gate's test enable comes from scan_en
 ``clock-report``    ``CLOCK_DB`` (DEF or database with a clock tree),         every latency and skew target is met at
                     ``CLOCK_SPEF`` if given, with % for the corner            ss_100C_1v60, tt_025C_1v80 and
-                                                                              ff_n40C_1v95
+                                                                              ff_n40C_1v95, with leaf gates' sinks
+                                                                              in the region above them
 ``power-ratio``     ``POWER_NETLIST``, the bench files of design.json         idle standard-cell power is at most 15%
                     (``BENCH_FILES``), ``POWER_SPEF`` if given, and writes    of full load at tt_025C_1v80, every pin
                     the power view to ``POWER_VIEW`` if given                 is annotated in both windows and the

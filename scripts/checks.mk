@@ -191,20 +191,31 @@ clock-report:
 	@set -o pipefail; python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(corner).tsv) \
 	    | tee $(CHECKS_DIR)/clock/clock_report.txt
 
+# $(call clock_bad_input,NAME,SCRIPT,DIR): the copy that SCRIPT writes from
+# CLOCK_DB must miss the core_clk skew target
+define clock_bad_input
+@mkdir -p $(3)
+@CLOCK_DB=$(CLOCK_DB) LATE_DEF=$(3)/$(1).def \
+$(call pnr_check_command,$(2)) > $(3)/$(1).log 2>&1 \
+    || { tail -5 $(3)/$(1).log; exit 1; }
+@grep -E '^late_(branch|leaf):' $(3)/$(1).log
+$(call clock_corners,$(3)/$(1).def,$(3))
+@python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(3)/$(corner).tsv) > $(3)/clock_report.txt; \
+status=$$?; \
+grep -E '^(Corner|core_clk|clock_summary)' $(3)/clock_report.txt; \
+if [ $$status -ne 1 ] || ! grep -q '^core_clk .*FAIL.*skew' $(3)/clock_report.txt; then \
+    echo "clock-report-test: FAIL, no core_clk skew miss on the $(1) input (exit $$status)"; exit 1; fi
+endef
+
+# Two bad inputs: the RPT region behind eight buffers, and one leaf gate's
+# bank behind eight buffers, with a leaf gate added where the layout has none.
 clock-report-test:
 	@test -n "$(CLOCK_DB)" || (echo "clock-report-test: FAIL, no layout database with a clock tree yet"; exit 1)
-	@mkdir -p $(CHECKS_DIR)/clock_test
-	@CLOCK_DB=$(CLOCK_DB) LATE_DEF=$(CHECKS_DIR)/clock_test/late_branch.def \
-	$(call pnr_check_command,tests/cases/checks/late_branch.tcl) > $(CHECKS_DIR)/clock_test/late_branch.log 2>&1 \
-	    || { tail -5 $(CHECKS_DIR)/clock_test/late_branch.log; exit 1; }
-	$(call clock_corners,$(CHECKS_DIR)/clock_test/late_branch.def,$(CHECKS_DIR)/clock_test)
-	@python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock_test/$(corner).tsv) \
-	    > $(CHECKS_DIR)/clock_test/clock_report.txt; \
-	status=$$?; \
-	grep -E '^(Corner|core_clk|clock_summary)' $(CHECKS_DIR)/clock_test/clock_report.txt; \
-	if [ $$status -ne 1 ] || ! grep -q '^core_clk .*FAIL.*skew' $(CHECKS_DIR)/clock_test/clock_report.txt; then \
-	    echo "clock-report-test: FAIL, no core_clk skew miss on the late region (exit $$status)"; exit 1; fi; \
-	echo "clock-report-test: PASS, the late region fails the core_clk skew target"
+	$(call clock_bad_input,late_branch,tests/cases/checks/late_branch.tcl,$(CHECKS_DIR)/clock_test)
+	$(call clock_bad_input,late_leaf,tests/cases/checks/late_leaf.tcl,$(CHECKS_DIR)/clock_test/leaf)
+	@grep -A1 '^Leaf gate' $(CHECKS_DIR)/clock_test/leaf/clock_report.txt | head -2 | grep . \
+	    || (echo "clock-report-test: FAIL, the late leaf gate is not listed"; exit 1)
+	@echo "clock-report-test: PASS, the late region and the late leaf bank both fail the core_clk skew target"
 
 # ---------------------------------------------------------------------------
 # Idle against full-load power

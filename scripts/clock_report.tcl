@@ -241,7 +241,7 @@ dict for {clock clock_sinks} $sinks {
     dict for {leaf values} $by_leaf {
         lassign [dict get $leaves $leaf] - region
         lassign [spread $values] low high
-        set name $clock/leaf/[region_name $clock $region]/$leaf
+        set name $clock/leaf/[region_name $clock $region]/[string map {\\ {}} $leaf]
         row $name/min $low
         row $name/max $high
     }
@@ -255,7 +255,7 @@ dict for {gate info} $gates {
 # A leaf gate without sinks behind it is still listed, with a bank of none.
 dict for {leaf info} $leaves {
     lassign $info clock region pin
-    set name $clock/leaf/[region_name $clock $region]/$leaf
+    set name $clock/leaf/[region_name $clock $region]/[string map {\\ {}} $leaf]
     row $name/gate [arrival $pin]
     row $name/sinks [expr {[dict exists $leaf_sinks $leaf] ? [dict get $leaf_sinks $leaf] : 0}]
 }
