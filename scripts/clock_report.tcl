@@ -75,7 +75,7 @@ if {$spef ne ""} {
 # itself for the ungated branch, and a leaf gate passed on the way does not
 # change it. Antenna diodes and other loads are not sinks.
 set pass_through {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|clkinv|clkinvlp|inv|dlygate4sd\d+|dlymetal6s\d+s)_\d+$}
-set clock_gate   {^sky130_fd_sc_hd__sdlclkp_\d+$}
+set clock_gate   {^sky130_fd_sc_hd__s?dlclkp_\d+$}
 
 # Regional and lane gates by instance, with their region names
 set region_gates {}
