@@ -213,8 +213,9 @@ clock-report-test:
 	@test -n "$(CLOCK_DB)" || (echo "clock-report-test: FAIL, no layout database with a clock tree yet"; exit 1)
 	$(call clock_bad_input,late_branch,tests/cases/checks/late_branch.tcl,$(CHECKS_DIR)/clock_test)
 	$(call clock_bad_input,late_leaf,tests/cases/checks/late_leaf.tcl,$(CHECKS_DIR)/clock_test/leaf)
-	@grep -A1 '^Leaf gate' $(CHECKS_DIR)/clock_test/leaf/clock_report.txt | head -2 | grep . \
-	    || (echo "clock-report-test: FAIL, the late leaf gate is not listed"; exit 1)
+	@leaf=$$(sed -n 's/^late_leaf: .* loads of \(.*\) moved behind .*/\1/p' $(CHECKS_DIR)/clock_test/leaf/late_leaf.log | tr -d '\\'); \
+	grep -F "$$leaf " $(CHECKS_DIR)/clock_test/leaf/clock_report.txt | head -1 | grep . \
+	    || { echo "clock-report-test: FAIL, the late leaf gate $$leaf is not listed"; exit 1; }
 	@echo "clock-report-test: PASS, the late region and the late leaf bank both fail the core_clk skew target"
 
 # ---------------------------------------------------------------------------

@@ -23,6 +23,7 @@ set block  [ord::get_db_block]
 set buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_1]
 set clock_gate    {^sky130_fd_sc_hd__s?dlclkp_\d+$}
 set flop          {^sky130_fd_sc_hd__(s?df|sedf|edf)\w*_\d+$}
+set pass_through  {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s\d+|clkinv|clkinvlp|inv|dlygate4sd\d+|dlymetal6s\d+s)_\d+$}
 
 set routed 0
 foreach net [$block getNets] {
@@ -56,45 +57,46 @@ proc output_net {inst} {
 # ---------------------------------------------------------------------------
 # Leaf gate
 # ---------------------------------------------------------------------------
-# The first gate in a port region that is not a regional or lane gate. A
-# layout without one gets a leaf gate on the first clock net of the PORT0
-# region that feeds flip-flops only, named as synthesis names its own, with
-# its enable tied high and its test enable tied low.
-set leaf "NULL"
-foreach inst [$block getInsts] {
-    if {[regexp $clock_gate [[$inst getMaster] getName]] && ![string match u_clock_control.u_gate_* [$inst getName]]} {
-        set leaf $inst
-        if {[string match u_port* [$inst getName]]} break
-    }
+# The first leaf gate met in the clock tree of the PORT0 region. A region
+# without one gets a leaf gate on its first clock net that feeds flip-flops
+# only, named as synthesis names its own, with its enable tied high and its
+# test enable tied low.
+set region [$block findInst u_clock_control.u_gate_port0.u_cell]
+if {$region eq "NULL"} {
+    error "late_leaf: no clock gate u_clock_control.u_gate_port0.u_cell"
 }
-
-if {$leaf eq "NULL"} {
-    set region [$block findInst u_clock_control.u_gate_port0.u_cell]
-    if {$region eq "NULL"} {
-        error "late_leaf: no clock gate u_clock_control.u_gate_port0.u_cell"
-    }
-    set nets [list [output_net $region]]
-    set bank_net "NULL"
-    while {$bank_net eq "NULL" && [llength $nets]} {
-        set net  [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        set sinks 0
-        set others 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp $flop [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                incr sinks
-            } else {
-                incr others
+set leaf     "NULL"
+set bank_net "NULL"
+set nets [list [output_net $region]]
+while {$leaf eq "NULL" && [llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks 0
+    set others 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin    [[$iterm getMTerm] getName]
+        if {[regexp $clock_gate $master] && $pin eq "CLK"} {
+            set leaf $inst
+            break
+        } elseif {[regexp $flop $master] && $pin eq "CLK"} {
+            incr sinks
+        } else {
+            incr others
+            if {[regexp $pass_through $master]} {
                 set next [output_net $inst]
                 if {$next ne "NULL"} { lappend nets $next }
             }
         }
-        if {$sinks && !$others} {
-            set bank_net $net
-        }
     }
+    if {$bank_net eq "NULL" && $sinks && !$others} {
+        set bank_net $net
+    }
+}
+
+if {$leaf eq "NULL"} {
     if {$bank_net eq "NULL"} {
         error "late_leaf: no clock net of flip-flops in the PORT0 region"
     }
@@ -105,8 +107,8 @@ if {$leaf eq "NULL"} {
     }
     set first [[lindex $loads 0] getInst]
     set unit  [join [lrange [split [$first getName] .] 0 end-1] .]
-    if {$unit eq ""} { set unit late_leaf }
-    set leaf  [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdlclkp_4] $unit.clockgate\$_9001]
+    set name  [expr {$unit eq "" ? "clockgate\$_9001" : "$unit.clockgate\$_9001"}]
+    set leaf  [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__sdlclkp_4] $name]
     set tie   [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] late_leaf_tie]
     lassign [$first getLocation] x y
     foreach inst [list $leaf $tie] {

@@ -41,8 +41,8 @@ def bank_net(region):
 
 def add_leaf(region, number):
     first, clock_net = bank_net(region)
-    unit = netlist.plain(first.name).rsplit(".", 1)[0] if "." in netlist.plain(first.name) else "leaf"
-    name = f"\\{unit}.clockgate$_{number}"
+    unit = netlist.plain(first.name).rsplit(".", 1)[0] + "." if "." in netlist.plain(first.name) else ""
+    name = f"\\{unit}clockgate$_{number}"
     gated = f"leaf_gate_{number}_gclk"
     design.add_wire(gated)
     bank = [instance for instance, pin in loads[clock_net] if instance != "PORT" and pin == "CLK"
