@@ -62,6 +62,11 @@ if {$spef ne ""} {
     read_spef $spef
     set parasitics "extracted with the [dict get $rules $corner] rules"
 } else {
+    # A DEF brings no routing layers, and without them the estimate prices
+    # the clock nets on other layers than the database does (0.38 ns more
+    # insertion at ss_100C_1v60 on a tree of 2.1).
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
