@@ -125,8 +125,8 @@ brx_CORNER.lib                  Timing model for ss_100C_1v60, tt_025C_1v80 and
 brx_CORNER.spef                 Parasitics extracted for each corner with the kit's maximum,
                                 nominal and minimum rules
 brx_func.sdc, brx_shift.sdc     Constraints of each mode as timed, with propagated clocks
-brx_clock_report.txt, .tsv      Clock latency and skew by regional gate and by domain
-                                (section 7)
+brx_clock_report.txt, .tsv      Clock latency and skew by region, by leaf gate and by
+                                domain (section 7)
 brx_power.txt, .tsv             Idle and full-load power of the workload (section 8)
 =============================== ==============================================================
 
@@ -210,12 +210,13 @@ or lane gate form the always-on branch. The flip-flop that drives each
 regional or lane gate's enable stands at the root by design, so it is left
 out of the arrival ranges and skews but counts in the insertion delay.
 
-Clock gates that synthesis infers inside a unit (leaf gates) do not form
-regions. Their sinks count in the region above them and in the domain's skew,
-and the report lists each leaf gate apart with its region, its sinks, its pin
-arrival and the arrivals of its bank. The pin to gate limit applies to the
-six regional gates only, because a leaf gate sits deep in its region's tree.
-The 2.0 layout has no leaf gates.
+Clock gates that synthesis infers from register enables (leaf gates) do not
+form regions. Their sinks count in the region above them and in the domain's
+skew, and the report lists each leaf gate apart with its region, its sinks,
+its pin arrival and the arrivals of its bank, which the tab-separated copy
+gives as rows of kind leaf. The pin to gate limit applies to the six regional
+gates only, because a leaf gate sits deep in its region's tree. The 2.0
+layout has no leaf gates.
 
 The regional gates of core_clk on the 2.0 layout (run 020) are listed
 below. The regions have no skew limit of their own, because the core_clk
