@@ -5,6 +5,7 @@
 # Exit 0 when every target is met, 1 when one is missed, 2 without figures.
 
 import argparse
+import re
 import sys
 
 CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
@@ -64,6 +65,10 @@ def leaf_gates(figures, corner, clock):
     return leaves
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def region_label(region):
     return "ungated" if region == "ungated" else region.removeprefix("u_gate_").upper()
 
@@ -117,7 +122,8 @@ def corner_rows(figures, corner):
         # Leaf gates have no limit of their own, because their banks count in
         # the region and domain figures.
         for (region, instance), fields in sorted(leaf_gates(figures, corner, clock).items(),
-                                                 key=lambda entry: (entry[0][0] == "ungated", entry[0])):
+                                                 key=lambda entry: (entry[0][0] == "ungated", entry[0][0],
+                                                                    natural(entry[0][1]))):
             failures = [f"{field} missing" for field in ("gate", "sinks") if field not in fields]
             leaf_rows.append({
                 "corner": corner, "kind": "leaf", "name": instance, "clock": clock, "region": region_label(region),
