@@ -331,3 +331,62 @@ difference at a port, and answered undecided, which the check fails but its
 test does not take as a catch. The results of run 021 are listed in
 runs/021_release.rst, where every check passed and every bad input failed.
 
+
+9. Leaf gates of release 2.1
+============================
+
+Synthesis of 2.1 infers clock gates from register enables (leaf gates,
+sdlclkp_4 cells named ``clockgate$_N`` at the top of the flat netlist) below
+the six regional gates and on the ungated core_clk. The clock report filed
+each sink under the last gate it passed and named a region by the instance's
+parent module, so all 861 leaf gates of the 2.1 clock tree fell into one
+nameless row, which kept only the last gate's 8 sinks and failed the 1.2 ns
+pin to gate limit at 2.534 ns (ss_100C_1v60). The other 7,710 sinks behind
+leaf gates dropped out of every region row. The enable check took all 19
+gates on core_clk for regional ones and failed 848 leaf gates as clocked
+behind another gate.
+
+Both checks now know the six regional and four lane gates by instance. A
+sink counts in the region of the regional or lane gate above it, through any
+leaf gate, and only those ten gates' enable flip-flops leave the skew. Leaf
+gates are listed apart with their region, sinks, pin arrival and bank
+arrivals, without a limit. The enable check keeps its cone rules for the ten
+gates and traces the test enable of every gate, leaf gates included, to
+scan_en through buffers and inverter pairs.
+
+The figures of the 2.0 layout (build/g100/final.def and final.v, extracted
+with the kit's rules) are equal before and after, line for line in every
+corner's figures, and so are those of 1.0 and 1.1. The 2.1 clock tree was
+read from its database after clock tree synthesis, with parasitics estimated
+from placement. The results are listed below.
+
+============= ================================= =================================
+Layout        Before                            After
+============= ================================= =================================
+2.0 routed    17 targets met; core_clk          the same figures; no leaf gates;
+              insertion 3.240, 1.754, 1.191 ns, enable check passes 10 gates
+              skew 0.412, 0.192, 0.144 ns
+2.1 tree      fails the pin to gate limit of    17 targets met, 861 leaf gates
+              the nameless row at ss and tt;    listed (pin arrival 2.467 to
+              DEC 774, PORT0 109, RPT 172       3.050 ns at ss); DEC 6,446, PORT0
+              sinks                             430, RPT 1,014 sinks; core_clk
+                                                insertion 3.449 ns, skew 0.333 ns
+2.1 tree      enable check fails 862 problems   passes, 10 gates and 861 leaf
+netlist       (19 gates on core_clk)            gates on scan_en
+============= ================================= =================================
+
+Each check was seen to fail on its new bad input, on 1.0, 2.0 and the 2.1
+tree. ``late_leaf.tcl`` puts eight buffers after the first leaf gate of the
+PORT0 tree, or first adds a leaf gate on a PORT0 clock net of a layout that
+has none. On 2.0 the core_clk skew then reads 2.208, 1.117 and 0.712 ns, on
+the 2.1 tree it misses at ss and tt. ``leaf_gate.py`` ties a leaf gate's
+test enable low through a tie cell, after adding two leaf gates to a netlist
+without them, and the enable check names it (``test enable tied off``). The
+same copy with its test enables on scan_en passes. The late region and both
+enable cone bad inputs still fail.
+
+Not yet run on 2.1: the routed layout and its hand-off report, since the
+2.1 layout had reached clock tree synthesis only. The flow's own clock
+figures of the tree stage (``flow/clock_report.tcl``, which the 2.0 tree
+stage also reads) still file leaf sinks under a nameless group, and were
+left unchanged.
