@@ -363,9 +363,10 @@ from placement. The results are listed below.
 ============= ================================= =================================
 Layout        Before                            After
 ============= ================================= =================================
-2.0 routed    17 targets met; core_clk          the same figures; no leaf gates;
-              insertion 3.240, 1.754, 1.191 ns, enable check passes 10 gates
-              skew 0.412, 0.192, 0.144 ns
+2.0 routed    17 targets met, core_clk          the same figures, no leaf gates;
+              insertion 3.240, 1.754, 1.191 ns, enable check passes with the same
+              skew 0.412, 0.192, 0.144 ns;      cones, every test enable on
+              enable check passes               scan_en
 2.1 tree      fails the pin to gate limit of    17 targets met, 861 leaf gates
               the nameless row at ss and tt;    listed (pin arrival 2.467 to
               DEC 774, PORT0 109, RPT 172       3.050 ns at ss); DEC 6,446, PORT0
