@@ -372,8 +372,8 @@ Layout        Before                            After
               DEC 774, PORT0 109, RPT 172       3.050 ns at ss); DEC 6,446, PORT0
               sinks                             430, RPT 1,014 sinks; core_clk
                                                 insertion 3.449 ns, skew 0.333 ns
-2.1 tree      enable check fails 862 problems   passes, 10 gates and 861 leaf
-netlist       (19 gates on core_clk)            gates on scan_en
+2.1 netlist   enable check fails 862 problems   passes, 10 gates and 861 leaf
+              (19 gates on core_clk)            gates on scan_en
 ============= ================================= =================================
 
 Each check was seen to fail on its new bad input, on 1.0, 2.0 and the 2.1
