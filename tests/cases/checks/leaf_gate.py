@@ -49,7 +49,7 @@ def add_leaf(region, number):
             and check_enables.FLOP.match(instance.cell)][:8]
     for instance in bank:
         instance.pins["CLK"] = gated
-    scan_en = next(bit for bit in design.bits("scan_en"))
+    scan_en = design.bits("scan_en")[0]
     leaf = design.add_instance("sky130_fd_sc_hd__sdlclkp_1", name,
                                {"GATE": first.pins.get("Q") or first.pins.get("Q_N"), "SCE": scan_en, "CLK": clock_net, "GCLK": gated})
     print(f"leaf_gate: {netlist.plain(name)} gates {len(bank)} flip-flops of {netlist.plain(clock_net)}")
