@@ -386,8 +386,22 @@ without them, and the enable check names it (``test enable tied off``). The
 same copy with its test enables on scan_en passes. The late region and both
 enable cone bad inputs still fail.
 
-Not yet run on 2.1: the routed layout and its hand-off report, since the
-2.1 layout had reached clock tree synthesis only. The flow's own clock
+A routed 2.1 layout of the layout flow (final DEF and netlist, extracted
+with the kit's rules) was judged too. The enable check passes it with the
+same 861 leaf gates (618 in DEC, 35 in each port region, 90 in RPT and 13 on
+the ungated core_clk). The clock report misses the core_clk insertion at ss,
+as shown below, where the earlier report also failed the nameless row's pin
+to gate limit at ss and tt. Both new bad inputs fail on this layout as well.
+
+============ ===== ============== ========= ===== ==============================
+Corner       Sinks Arrivals, ns   Insertion Skew  Result
+============ ===== ============== ========= ===== ==============================
+ss_100C_1v60 9,923 3.198 to 3.642 3.642     0.444 insertion over its 3.5 ns limit
+tt_025C_1v80 9,923 1.723 to 1.976 1.976     0.253 met
+ff_n40C_1v95 9,923 1.136 to 1.306 1.306     0.171 met
+============ ===== ============== ========= ===== ==============================
+
+Not yet run on 2.1: the hand-off report of its layout. The flow's own clock
 figures of the tree stage (``flow/clock_report.tcl``, which the 2.0 tree
 stage also reads) still file leaf sinks under a nameless group, and were
 left unchanged.
