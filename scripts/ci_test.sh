@@ -45,16 +45,21 @@ for index in "${!function_steps[@]}"; do
     function_jobs+=($!)
 done
 
-# The grade's flow through global placement, with its own checks
+# The release's flow through global placement, with its own checks, and
+# that of release 2.0, which must still build and prove equal to its RTL
 step model make --no-print-directory model-test
 step stream_latency make --no-print-directory stream-latency
 step rtl_equivalence make --no-print-directory rtl-equiv
 step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
-step place make --no-print-directory g100-place
-step equivalence make --no-print-directory g100-equiv
-step early make --no-print-directory g100-early
-step floorplan make --no-print-directory g100-check_floorplan
-step floorplan_bad_input make --no-print-directory g100-check_floorplan_test
+step place make --no-print-directory lp-place
+step equivalence make --no-print-directory lp-equiv
+step early make --no-print-directory lp-early
+step floorplan make --no-print-directory lp-check_floorplan
+step floorplan_bad_input make --no-print-directory lp-check_floorplan_test
+step enables make --no-print-directory lp-enable-check
+step enables_bad_input make --no-print-directory lp-enable-check-test
+step place_2.0 make --no-print-directory g100-place
+step equivalence_2.0 make --no-print-directory g100-equiv
 
 wait "${function_jobs[@]}"
 for name in "${function_steps[@]}"; do
