@@ -59,6 +59,15 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -per_port
 
+# Clock gates inferred on enable registers, for the grades whose flow sets
+# BRX_CLOCK_GATE_CELL and BRX_CLOCK_GATE_BITS (fewest and most bits behind
+# one gate). Without them the netlist is that of the earlier releases.
+set clock_gating [expr {[info exists env(BRX_CLOCK_GATE_CELL)] && $env(BRX_CLOCK_GATE_CELL) ne ""}]
+if {$clock_gating} {
+    lassign $env(BRX_CLOCK_GATE_BITS) min_bits max_bits
+    set_clock_gating -cells $env(BRX_CLOCK_GATE_CELL) -min_bits $min_bits -max_bits $max_bits
+}
+
 link_design $top
 
 # The regional clock gates are instantiated in the RTL and must stay as they are.
@@ -71,6 +80,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # ---------------------------------------------------------------------------
 synthesize -stages $out_dir/stages
 write_netlist $out_dir/synth.v
+
+# The equivalence job of a gated netlist needs the gates' hints.
+if {$clock_gating} {
+    write_hints $out_dir/hints
+}
 
 # ---------------------------------------------------------------------------
 # Reports
