@@ -12,8 +12,28 @@ export SDC_FILE     = $(BRX_ROOT)/constraints/brx_g100_func.sdc
 export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 
 # ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# Enable registers below the regional and lane gates get leaf clock gates
+# of the strongest size, which drive their banks with no buffer behind them
+# and so take the place of the tree's last buffer level. The tree builder
+# leaves a net of ten registers or fewer unbuffered, and sdlclkp_4 reaches
+# the 150 ps clock pin slew at ss_100C_1v60 near 45 fF: ten clock pins of
+# 1.7 to 2.3 fF leave 22 fF, or about 100 um of met3, for the bank's wiring.
+# Below four bits the gate's own clock pin (4.0 fF) outweighs the pins that
+# it stops.
+export BRX_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export BRX_CLOCK_GATE_BITS = 4 10
+
+# ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
+# Clock gating takes the enable multiplexers out, so the netlist sizes a
+# core below the frozen outline, which stays.
+export FROZEN_LEAST_CHANGE = -0.05
+# The test enable of every leaf gate is joined to scan_en after the swap.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lp/scan_swap.tcl
+
 # Every signal pin is copied from the layout of release 1.1, with the
 # floorplan and again before global placement, since the flow's pin
 # placement step runs in any case. Release 1.1 keeps the pins of 1.0 shape

@@ -1,9 +1,12 @@
 # ---------------------------------------------------------------------------
 # floorplan_size.tcl  Die and core size from the synthesis areas
 # ---------------------------------------------------------------------------
-# tclsh flow/floorplan_size.tcl SYNTH_AREA_REPORT OUTPUT.mk ?DIE_WIDTH DIE_HEIGHT?
+# tclsh flow/floorplan_size.tcl SYNTH_AREA_REPORT OUTPUT.mk ?DIE_WIDTH DIE_HEIGHT ?LEAST_CHANGE??
 
-lassign $argv area_report output_file frozen_width frozen_height
+lassign $argv area_report output_file frozen_width frozen_height least_change
+if {$least_change eq ""} {
+    set least_change -0.01
+}
 
 set channel [open $area_report r]
 foreach line [split [read $channel] \n] {
@@ -49,7 +52,8 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 # ---------------------------------------------------------------------------
 # Once the outline is frozen, every later layout keeps it. A netlist whose
 # own size would differ by more than 1% of the core area is stopped, since
-# such a change needs the review of an RTL change.
+# such a change needs the review of an RTL change. A release that shrinks
+# the netlist on purpose gives the least change that it allows.
 if {$frozen_width ne ""} {
     set sized_area [expr {$core_width * $core_height}]
     set core_width  [expr {$frozen_width - 2 * $margin_x}]
@@ -57,7 +61,7 @@ if {$frozen_width ne ""} {
     set die_width   $frozen_width
     set die_height  $frozen_height
     set change [expr {$sized_area / ($core_width * $core_height) - 1.0}]
-    if {abs($change) > 0.01} {
+    if {$change > 0.01 || $change < $least_change} {
         error [format "floorplan_size: the netlist sizes a core %.2f%% off the frozen outline" [expr {100 * $change}]]
     }
 }

@@ -43,9 +43,12 @@ FUNC_SDC       := constraints/brx_g100_func.sdc
 SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_lp.toml
 EQUIV_TEST_FLOP := u_register_bank.access_rdata
+# Synthesis times the reset ports, so that it can infer clock gates.
+SYNTH_SDC      := constraints/brx_lp_synth.sdc
 else
 $(error GRADE=$(GRADE) is not a release: give 1.0, g100 or lp)
 endif
+SYNTH_SDC     ?= $(FUNC_SDC)
 export BRX_FUNC_SDC  := $(FUNC_SDC)
 export BRX_SHIFT_SDC := $(SHIFT_SDC)
 
@@ -78,7 +81,7 @@ MODE_SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/brx_common.sdc
 # the stage's own files and settings together with the key of the stage before.
 content_key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(SOURCES) $(RTL_FILES) $(MODE_SDC) $(SYNTHESIS_SCRIPT) flow/sram_views.tcl tools/tools.mk,$(SYNTH_VERSION) $(RTL_INCS))
+SYNTH_KEY     := $(call content_key,$(SOURCES) $(RTL_FILES) $(MODE_SDC) $(filter-out $(MODE_SDC),$(SYNTH_SDC)) $(SYNTHESIS_SCRIPT) flow/sram_views.tcl tools/tools.mk,$(SYNTH_VERSION) $(RTL_INCS)$(if $(BRX_CLOCK_GATE_CELL), $(BRX_CLOCK_GATE_CELL) $(BRX_CLOCK_GATE_BITS)))
 FLOORPLAN_KEY := $(call content_key,flow/flow.mk $(FLOW_CONFIG_FILES) flow/flow_constraints.tcl flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl,$(PNR_VERSION) $(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,flow/first_place.tcl flow/scan_stitch.tcl flow/io_pins.tcl flow/check_placed.tcl flow/write_def.tcl,$(FLOORPLAN_KEY))
 RESIZE_KEY    := $(call content_key,flow/clock_root.tcl flow/tie_padding.tcl,$(PLACE_KEY))
@@ -90,7 +93,7 @@ HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.t
                    scripts/clock_report.tcl scripts/clock_summary.py,$(FINAL_KEY))
 
 .PHONY: synth floorplan place early check_floorplan check_floorplan_test classes
-.PHONY: resize cts route eco final handoff pictures cell-causes spare-report
+.PHONY: resize cts clock-levels route eco final handoff pictures cell-causes spare-report
 
 # ---------------------------------------------------------------------------
 # Synthesis
@@ -103,7 +106,7 @@ $(STAMP_DIR)/synth.$(SYNTH_KEY):
 	mkdir -p $(STAMP_DIR) $(SYNTH_DIR)
 	tclsh flow/sram_views.tcl $(SRAM_VIEWS)
 	( $(foreach inc,$(RTL_INCS),echo '-I $(inc)';) $(foreach file,$(RTL_FILES),echo '$(file)';) ) > $(SYNTH_DIR)/sources.f
-	$(call synth_command,$(SYNTH_DIR)/sources.f,$(SYNTH_DIR),$(SRAM_VIEWS),$(FUNC_SDC)) \
+	$(call synth_command,$(SYNTH_DIR)/sources.f,$(SYNTH_DIR),$(SRAM_VIEWS),$(SYNTH_SDC)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	touch $@
 
@@ -114,7 +117,7 @@ floorplan: $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
 
 $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY): $(STAMP_DIR)/synth.$(SYNTH_KEY)
 	rm -f $(STAMP_DIR)/floorplan.* $(STAMP_DIR)/place.*
-	tclsh flow/floorplan_size.tcl $(SYNTH_DIR)/synth_area.rpt $(FLOW_BUILD)/floorplan.mk $(FROZEN_DIE_SIZE)
+	tclsh flow/floorplan_size.tcl $(SYNTH_DIR)/synth_area.rpt $(FLOW_BUILD)/floorplan.mk $(FROZEN_DIE_SIZE) $(FROZEN_LEAST_CHANGE)
 	rm -rf $(WORK_HOME)
 	$(ORFS_MAKE) do-yosys do-1_synth do-floorplan
 	FLOW_DB=$(ORFS_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOW_BUILD)/floorplan.def \
@@ -180,6 +183,18 @@ $(STAMP_DIR)/cts.$(CTS_KEY): $(STAMP_DIR)/resize.$(RESIZE_KEY)
 	FLOW_DB=$(ORFS_RESULTS)/4_cts.odb FLOW_SDC=$(ORFS_RESULTS)/4_cts.sdc CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_cts.rpt \
 	    $(call pnr_command,flow/clock_figures.tcl) > $(FLOW_BUILD)/clock_cts.log
 	touch $@
+
+# Clock arrival by tree level (pin to regional gate, to leaf gate, to
+# register) at each corner, read from the tree step's database
+CLOCK_LEVEL_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-levels: cts
+	mkdir -p $(FLOW_BUILD)/reports
+	$(foreach corner,$(CLOCK_LEVEL_CORNERS),FLOW_DB=$(ORFS_RESULTS)/4_cts.odb FLOW_SDC=$(ORFS_RESULTS)/4_cts.sdc \
+	    CLOCK_CORNER=$(corner) CLOCK_OUT=$(FLOW_BUILD)/reports/clock_levels_cts_$(corner).tsv \
+	    $(call pnr_command,flow/lp/clock_levels.tcl) > $(FLOW_BUILD)/reports/clock_levels_cts_$(corner).log 2>&1 || \
+	    { tail -20 $(FLOW_BUILD)/reports/clock_levels_cts_$(corner).log; exit 1; };)
+	cat $(FLOW_BUILD)/reports/clock_levels_cts_*.tsv
 
 # ---------------------------------------------------------------------------
 # Global route, antenna repair, detailed route and filler cells
