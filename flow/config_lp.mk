@@ -74,6 +74,15 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
 # ---------------------------------------------------------------------------
 export HOLD_SLACK_MARGIN = 0.05
 
+# Placement's timing repair keeps buffers from passes at far more overflow
+# and slack than the layout ends with. After the repair on the built tree,
+# every repeater on a path with more than a tenth of the period of setup
+# slack is taken out, design and timing repair put back what slew, load and
+# timing need, and gates are sized down on paths with slack.
+export POST_CTS_TCL    = $(FLOW_DIR)/lp/post_cts.tcl
+export RECOVERY_SLACK  = 1.0
+export RECOVERY_REPORT = $(BRX_BUILD)/reports/area_recovery.rpt
+
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
