@@ -61,11 +61,16 @@ set_tie_cells -per_port
 
 # Clock gates inferred on enable registers, for the grades whose flow sets
 # BRX_CLOCK_GATE_CELL and BRX_CLOCK_GATE_BITS (fewest and most bits behind
-# one gate). Without them the netlist is that of the earlier releases.
+# one gate), and BRX_CLOCK_GATE_EXCEPT (register patterns left ungated).
+# Without them the netlist is that of the earlier releases.
 set clock_gating [expr {[info exists env(BRX_CLOCK_GATE_CELL)] && $env(BRX_CLOCK_GATE_CELL) ne ""}]
 if {$clock_gating} {
     lassign $env(BRX_CLOCK_GATE_BITS) min_bits max_bits
-    set_clock_gating -cells $env(BRX_CLOCK_GATE_CELL) -min_bits $min_bits -max_bits $max_bits
+    set except {}
+    if {[info exists env(BRX_CLOCK_GATE_EXCEPT)] && $env(BRX_CLOCK_GATE_EXCEPT) ne ""} {
+        set except [list -except $env(BRX_CLOCK_GATE_EXCEPT)]
+    }
+    set_clock_gating -cells $env(BRX_CLOCK_GATE_CELL) -min_bits $min_bits -max_bits $max_bits {*}$except
 }
 
 link_design $top
