@@ -22,8 +22,14 @@ export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 # 1.7 to 2.3 fF leave 22 fF, or about 100 um of met3, for the bank's wiring.
 # Below four bits the gate's own clock pin (4.0 fF) outweighs the pins that
 # it stops.
-export BRX_CLOCK_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
-export BRX_CLOCK_GATE_BITS = 4 10
+export BRX_CLOCK_GATE_CELL   = sky130_fd_sc_hd__sdlclkp_4
+export BRX_CLOCK_GATE_BITS   = 4 10
+# Only registers below the regional and lane gates are gated. Leaf gates on
+# the always-on branch (the register bank's event counters) took the tree
+# step's insertion delay at ss_100C_1v60 from 3.12 to 3.45 ns to 3.78 to
+# 4.01 ns, since that branch starts at the root and the whole tree is
+# balanced against it.
+export BRX_CLOCK_GATE_EXCEPT = u_register_bank.* u_clock_control.*
 
 # ---------------------------------------------------------------------------
 # Floorplan

@@ -81,7 +81,7 @@ MODE_SDC := $(FUNC_SDC) $(SHIFT_SDC) constraints/brx_common.sdc
 # the stage's own files and settings together with the key of the stage before.
 content_key = $(shell (echo '$(2)'; cat $(1)) | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(SOURCES) $(RTL_FILES) $(MODE_SDC) $(filter-out $(MODE_SDC),$(SYNTH_SDC)) $(SYNTHESIS_SCRIPT) flow/sram_views.tcl tools/tools.mk,$(SYNTH_VERSION) $(RTL_INCS)$(if $(BRX_CLOCK_GATE_CELL), $(BRX_CLOCK_GATE_CELL) $(BRX_CLOCK_GATE_BITS)))
+SYNTH_KEY     := $(call content_key,$(SOURCES) $(RTL_FILES) $(MODE_SDC) $(filter-out $(MODE_SDC),$(SYNTH_SDC)) $(SYNTHESIS_SCRIPT) flow/sram_views.tcl tools/tools.mk,$(SYNTH_VERSION) $(RTL_INCS)$(if $(BRX_CLOCK_GATE_CELL), $(BRX_CLOCK_GATE_CELL) $(BRX_CLOCK_GATE_BITS) $(BRX_CLOCK_GATE_EXCEPT)))
 FLOORPLAN_KEY := $(call content_key,flow/flow.mk $(FLOW_CONFIG_FILES) flow/flow_constraints.tcl flow/floorplan_size.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl,$(PNR_VERSION) $(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,flow/first_place.tcl flow/scan_stitch.tcl flow/io_pins.tcl flow/check_placed.tcl flow/write_def.tcl,$(FLOORPLAN_KEY))
 RESIZE_KEY    := $(call content_key,flow/clock_root.tcl flow/tie_padding.tcl,$(PLACE_KEY))

@@ -95,8 +95,19 @@ design_figures removal
 # Gates on paths with slack
 # ---------------------------------------------------------------------------
 # Every gate with slack is sized down as far as the slack allows, then hold
-# is repaired again, since faster paths may have been slowed or sped.
+# is repaired again, since faster paths may have been slowed or sped. The
+# clock gates and the tree keep their sizes, since a smaller leaf gate adds
+# to the insertion delay of its bank.
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *sdlclkp* $master] || [regexp {^(clkbuf|clkload|clock_)} [$inst getName]]} {
+        lappend clock_cells [sta::db_to_sta_inst $inst]
+    }
+}
+set_dont_touch $clock_cells
 repair_timing -recover_power 100
+unset_dont_touch $clock_cells
 estimate_parasitics -placement
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin -match_cell_footprint
 design_figures sizing
