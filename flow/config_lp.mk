@@ -78,7 +78,11 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL       = $(FLOW_DIR)/lp/clock_trunk.tcl
+# The flow's hold after the routed ECO stage came within 4 ps of sign-off's
+# (+0.086 against +0.083 ns), and that stage keeps its own margin on
+# extracted wires, so placement and tree repair pad no end that meets hold.
+export HOLD_SLACK_MARGIN = -0.001
 
 # Placement's timing repair keeps buffers from passes at far more overflow
 # and slack than the layout ends with. After the repair on the built tree,
