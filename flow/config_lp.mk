@@ -12,8 +12,34 @@ export SDC_FILE     = $(BRX_ROOT)/constraints/brx_g100_func.sdc
 export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 
 # ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# Enable registers below the regional and lane gates get leaf clock gates
+# of the strongest size, which drive their banks with no buffer behind them
+# and so take the place of the tree's last buffer level. The tree builder
+# leaves a net of ten registers or fewer unbuffered, and sdlclkp_4 reaches
+# the 150 ps clock pin slew at ss_100C_1v60 near 45 fF: ten clock pins of
+# 1.7 to 2.3 fF leave 22 fF, or about 100 um of met3, for the bank's wiring.
+# Below four bits the gate's own clock pin (4.0 fF) outweighs the pins that
+# it stops.
+export BRX_CLOCK_GATE_CELL   = sky130_fd_sc_hd__sdlclkp_4
+export BRX_CLOCK_GATE_BITS   = 4 10
+# Only registers below the regional and lane gates are gated. Leaf gates on
+# the always-on branch (the register bank's event counters) took the tree
+# step's insertion delay at ss_100C_1v60 from 3.12 to 3.45 ns to 3.78 to
+# 4.01 ns, since that branch starts at the root and the whole tree is
+# balanced against it.
+export BRX_CLOCK_GATE_EXCEPT = u_register_bank.* u_clock_control.*
+
+# ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
+# Clock gating takes the enable multiplexers out, so the netlist sizes a
+# core below the frozen outline, which stays.
+export FROZEN_LEAST_CHANGE = -0.05
+# The test enable of every leaf gate is joined to scan_en after the swap.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/lp/scan_swap.tcl
+
 # Every signal pin is copied from the layout of release 1.1, with the
 # floorplan and again before global placement, since the flow's pin
 # placement step runs in any case. Release 1.1 keeps the pins of 1.0 shape
@@ -52,7 +78,20 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN = 0.05
+export PRE_CTS_TCL       = $(FLOW_DIR)/lp/clock_trunk.tcl
+# The flow's hold after the routed ECO stage came within 4 ps of sign-off's
+# (+0.086 against +0.083 ns), and that stage keeps its own margin on
+# extracted wires, so placement and tree repair pad no end that meets hold.
+export HOLD_SLACK_MARGIN = -0.001
+
+# Placement's timing repair keeps buffers from passes at far more overflow
+# and slack than the layout ends with. After the repair on the built tree,
+# every repeater on a path with more than a tenth of the period of setup
+# slack is taken out, design and timing repair put back what slew, load and
+# timing need, and gates are sized down on paths with slack.
+export POST_CTS_TCL    = $(FLOW_DIR)/lp/post_cts.tcl
+export RECOVERY_SLACK  = 1.0
+export RECOVERY_REPORT = $(BRX_BUILD)/reports/area_recovery.rpt
 
 # ---------------------------------------------------------------------------
 # Checks
