@@ -21,7 +21,7 @@ of run 020 (SHA-256 8587b900...). On that layout the following were run:
   and the typical extraction of the hand-off views);
 - the registers' held clock edges (``make g100-register-activity``);
 - cells added after synthesis by cause (``make g100-cell-causes``);
-- core_clk latency by level of the tree (``make g100-clock-levels``).
+- core_clk latency by level of the tree (``make g100-routed-clock-levels``).
 
 2. Power at sign-off
 ====================

@@ -16,7 +16,7 @@ BENCH_FILES     ?= $(call design_list,d["bench"]["files"])
 CHECK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
-.PHONY: clock-levels register-activity checks checks-test equiv equiv-test rtl-equiv rtl-equiv-test \
+.PHONY: routed-clock-levels register-activity checks checks-test equiv equiv-test rtl-equiv rtl-equiv-test \
         scan-sim scan-sim-test scan-sim-gate-test reset-sim reset-sim-test \
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
@@ -223,7 +223,7 @@ enable-check-test:
 # ---------------------------------------------------------------------------
 # A report, not a check: arrivals at the regional gates, leaf gates, last
 # stages and flip-flops at each corner, on the hand-off extractions.
-clock-levels: handoff
+routed-clock-levels: handoff
 	@mkdir -p $(FLOW_BUILD)/reports/clock_levels
 	@for corner in $(CHECK_CORNERS); do \
 	    CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(HANDOFF_DIR)/brx_$$corner.spef CLOCK_CORNER=$$corner \
