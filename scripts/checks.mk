@@ -254,10 +254,27 @@ define clock_corners
 done
 endef
 
+# A miss listed in signoff/pending under the release's target name (such as
+# lp-clock-report) is printed as open and lets the other checks run. A row
+# under which nothing fails is an error.
+PENDING_KEY = $(GRADE)-$(1)
+listed_miss = grep -Eq '^$(call PENDING_KEY,$(1))[[:space:]]' signoff/pending 2>/dev/null
+
 clock-report:
 	$(call clock_corners,$(CLOCK_DB),$(CHECKS_DIR)/clock)
 	@set -o pipefail; python3 scripts/clock_summary.py $(foreach corner,$(CHECK_CORNERS),$(CHECKS_DIR)/clock/$(corner).tsv) \
-	    | tee $(CHECKS_DIR)/clock/clock_report.txt
+	    | tee $(CHECKS_DIR)/clock/clock_report.txt; \
+	status=$$?; \
+	if $(call listed_miss,clock-report); then \
+	    if [ $$status -eq 1 ]; then \
+	        echo "clock-report: OPEN, the miss above is listed in signoff/pending as $(call PENDING_KEY,clock-report)"; \
+	        status=0; \
+	    elif [ $$status -eq 0 ]; then \
+	        echo "clock-report: FAIL, signoff/pending lists $(call PENDING_KEY,clock-report), but every target is met"; \
+	        status=1; \
+	    fi; \
+	fi; \
+	exit $$status
 
 # $(call clock_bad_input,NAME,SCRIPT,DIR): the copy that SCRIPT writes from
 # CLOCK_DB must miss the core_clk skew target
