@@ -217,3 +217,62 @@ The crossing bound of 10.0 ns is a whole core_clk Derived again in the Specifica
 period at 100 MHz                                 are bounded at 80% of its period, 7.992 ns
 ================================================= ================================================================================
 
+
+7. Review of the power and area recovery plan
+=============================================
+
+The plan for release 2.1 (register-level clock gating and recovery of
+repair cells on the 100 MHz grade, cycle for cycle and pin for pin as 2.0)
+was reviewed against the requirements, the 2.0 RTL, clock scripts, power
+records and the kit's Liberty, by working cases against the budgets, at mode
+changes and in ordinary operation. Gating setup on the worst enable, hold on
+gate enables, the idle ratio, IR drop, the frozen pins and strap ends, and
+wake and stop through nested gates were worked through and hold. The five
+findings and the fix of each are listed below.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+P1   A leaf gate does not fit the core_clk           High     The Specification, section 14.2, budgets each    Run 023 (the first 2.1 tree, read at three
+     insertion budget: sdlclkp_4 takes about                  level of the tree; leaf gates of 4 to 10 bits    corners before any other work) and run 024;
+     0.34 ns into one buffer at ss_100C_1v60, so a            are held at sdlclkp_4 through the tree step,     the clock report on the 2.1 layout (run 025).
+     gate above a wide bank's last buffer takes               and the register bank's counters stay ungated    Not met: the routed tree reaches 3.81 ns at
+     the DBA queue's 48-bit record to about                                                                    ss, listed in signoff/pending
+     3.58 ns, over the 3.5 ns limit
+P2   The clock scripts take every leaf gate for a    High     The clock report and the enable check know the   Project Checks, section 10: the report and
+     regional gate: sinks are filed under the last            six regional and four lane gates by instance,    check on the 2.1 layout, and the bad inputs
+     gate passed, every gate is held to the 1.2 ns            file sinks under them, leave only their enable   with one late leaf bank and with a leaf
+     pin-to-gate limit, leaf gates merge into one             flip-flops out of the skew, list leaf gates      gate's test enable tied off (run 025)
+     row, and the skew leaves out flip-flops near             apart with bank size and latency, and trace
+     any gate's enable                                        every test enable to scan_en
+P3   A cap of 16,000 cells added after synthesis     Medium   No fixed cap: cells added after synthesis are    Cells by cause of 2.0 (run 022) and of the
+     rests on no measured cut                                 reported by cause for 2.0 and 2.1, every         2.1 trial and final layouts (runs 024 and
+                                                              timing-repair cell left on a path with more      025); the area goal in the sign-off
+                                                              than 1.0 ns of slack is removed or listed with   settings
+                                                              its reason, and the cell area goal (5% under
+                                                              2.0) stands
+P4   The register bank's 3.422 mW is mostly on       Medium   The baseline is corrected, and the event         Power view by unit before and after (runs
+     core_clk, in counters with no enable, so                 counters load only on a step or a clear, with    022 and 025); make rtl-equiv (Project Checks,
+     gating reg_clk saves about 0.2 mW at most                the same cycle behaviour                         section 9). Their gates stay out, see P1
+P5   Equivalence of the 2.1 netlist with its own     Medium   The 2.1 RTL is proven equal to 2.0's at every    make rtl-equiv, and its bad input with the
+     RTL does not show that an RTL change kept 2.0's          port with scan held at 0, in a job of its own    counters saturating at 16'hfffe, which fails
+     behaviour: a counter that saturates one event                                                             (Project Checks, section 9; in CI)
+     early passes every bench
+==== =============================================== ======== ================================================ =============================================
+
+The lesser points of that review are settled as listed below.
+
+================================================= ================================================================================
+Point                                             Outcome
+================================================= ================================================================================
+With inferred gates the equivalence job needs     The netlist job reads the hints folder of synthesis when it exists (Project
+synthesis's hints as well as its stages           Checks, section 9); an undecided proof fails
+A reg_clk left with ten registers or fewer on its The tree step gives reg_clk and each lane's ungated net a buffer where the
+ungated net may get no tree                       tree builder leaves none (Specification, section 14.2)
+2.0's standard-cell power at sign-off was not     Measured on the 2.0 layout: 87.416 mW (run 022), the base of the 85% goal
+recorded
+The shift simulation has no delays, so shift at   Sign-off's shift mode times shift at 25 MHz with scan_en held high, which opens
+25 MHz through the gates rests on sign-off        every gate (run 025)
+The hold margin trial is repeated on the 2.1      A margin of -0.001 ns left the flow's hold within 4 ps of sign-off's on the 2.1
+tree                                              tree (run 024)
+================================================= ================================================================================

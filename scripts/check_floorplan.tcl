@@ -55,7 +55,15 @@ if {[file exists $area_report]} {
     }
     close $channel
     set start [expr {($synth(cell_area_um2) + $synth(macro_area_um2)) / ($core_width * $core_height)}]
-    verdict start_utilization [expr {abs($start - 0.45) <= 0.005}] [format "%.4f (0.45 wanted)" $start]
+    # A release that shrinks the netlist inside a frozen outline starts
+    # below 45%, by at most the least change that its floorplan allows.
+    if {[info exists ::env(FROZEN_LEAST_CHANGE)] && $::env(FROZEN_LEAST_CHANGE) ne ""} {
+        set lowest [expr {0.45 * (1.0 + $::env(FROZEN_LEAST_CHANGE)) - 0.005}]
+        verdict start_utilization [expr {$start >= $lowest && $start <= 0.455}] \
+            [format "%.4f (0.45 wanted, down to %.4f in the frozen outline)" $start $lowest]
+    } else {
+        verdict start_utilization [expr {abs($start - 0.45) <= 0.005}] [format "%.4f (0.45 wanted)" $start]
+    }
 } else {
     verdict start_utilization 0 "no $area_report"
 }
