@@ -907,3 +907,143 @@ and heavily loaded nets (the smallest buffers and inverters, 10,088 of the
 18,295). Keeping none of them gave 3,249 fewer cells on the grade but 0.1 ns
 less setup slack and 4 edges of global-route overflow, so they stay. The
 hold buffers fell from 321 to 207 with the smaller hold margin.
+
+14. Power and area recovery (release 2.1)
+=========================================
+
+Release 2.1 is the 100 MHz grade with register-level clock gating and fewer
+repair cells. At its ports it behaves cycle for cycle as release 2.0, and it
+keeps 2.0's outline, pins, pin order, strap ends and port budgets, so that a
+chip can take it in place of 2.0. Its RTL is the mainline; 2.0's RTL and
+bench stand under release/2.0, from which make rebuilds 2.0. The settings of
+2.1 are its own (flow/config_lp.mk, flow/lp/, signoff/brx_lp.toml, build
+folder build/lp), and 2.0 reads none of them. Functional and shift
+constraints are those of 2.0.
+
+14.1 Clock gating
+-----------------
+
+Synthesis turns register enables into leaf clock gates below the six
+regional and four lane gates. Each leaf gate is an sdlclkp_4 with 4 to 10
+register bits behind it. Below 4 bits the gate's own clock pin costs more
+than it saves, and ten clock pins of about 2 fF with their wire stay well
+under the 45 fF at which sdlclkp_4 reaches the 150 ps clock slew limit at
+ss_100C_1v60. The layout flow builds no tree below a gate with ten registers
+or fewer, so the gate takes the place of the last buffer level. The
+regional enables keep their one flip-flop and at most three gates.
+
+Synthesis reads constraints of its own (constraints/brx_lp_synth.sdc), which
+time each reset port to the clock of its domain instead of bounding it as a
+crossing. Under the crossing bound every register that a reset clears counts
+as untimed, and synthesis then infers no gate behind it. Layout and sign-off
+keep the functional constraints.
+
+The register bank and the clock control stay ungated. They run on the
+ungated core_clk, and gating the event counters there took the tree's
+insertion delay up by 0.3 to 0.5 ns at ss (run 024). Each event counter now
+loads only on a step or a clear, with the same cycle behaviour, so that a
+later release can gate it.
+
+Synthesis ties each inferred gate's test enable low. After the scan swap the
+layout joins every leaf gate's test enable to scan_en and removes the tie
+cells left without loads, so that every gate is open in scan shift. The
+enable check traces each test enable to scan_en, and the shift simulation
+clocks all 16 chains through the gated flip-flops.
+
+The leaf gates of the final layout are counted below by region, with the
+registers behind them, as the clock report lists them (run 025). The lanes
+and reg_clk have none.
+
+==================== ========== =========
+Region               Leaf gates Registers
+==================== ========== =========
+DEC                  618        5,582
+PORT0 to PORT3       35 each    302 or 303
+RPT                  90         817
+All                  848        7,609
+==================== ========== =========
+
+14.2 Clock tree levels
+----------------------
+
+The core_clk insertion limit of 3.5 ns at ss is shared by the levels of the
+tree as listed below. The first level takes what 2.0 measured, within the
+1.2 ns pin-to-gate limit, which holds for the regional gates only. The last
+takes sdlclkp_4 into 40 fF, 0.45 ns, and the middle level the rest. The
+arrivals of release 2.0 (run 022) and 2.1 (run 025) on their routed layouts
+are listed beside the budgets, in ns. A leaf gate's row gives the time from
+its clock pin to the latest register of its bank.
+
+==================================== ======== ============== ==============
+Level, ss_100C_1v60                  Budget   2.0            2.1
+==================================== ======== ============== ==============
+Pin to regional gate                 0.80     0.784-0.786    0.789
+Regional gate to leaf gate clock pin 2.25     none           1.737-2.565
+Leaf gate to its bank                0.45     none           0.352-1.092
+Pin to flip-flop                     3.50     2.828-3.240    3.261-3.812
+==================================== ======== ============== ==============
+
+Release 2.1 misses the insertion limit at ss by 0.31 ns (3.812 ns). The
+tree builder drives each leaf gate from a buffer of its own and puts a
+buffer below most gates, so a leaf gate adds a level instead of replacing
+one, and it balances every ungated sink to that longer path. The leaf gates
+are held at sdlclkp_4 through the tree step, since the builder had sized
+about 700 of them down to sdlclkp_1 and sdlclkp_2. Four routed set-ups of
+the tree reached 3.64 to 3.89 ns, and four more, judged at the tree step,
+did no better (run 024). The miss is listed in signoff/pending. At tt and ff,
+and for skew (0.551 ns at ss), rx_clk and reg_clk, every clock target is
+met.
+
+reg_clk and each lane's ungated net keep a tree. Where the tree builder
+leaves such a net of ten registers or fewer without one, the tree step puts
+a clock buffer at the centre of its registers.
+
+14.3 Area recovery and hold
+---------------------------
+
+After timing repair on the built tree, a stage of the layout flow
+(flow/lp/area_recovery.tcl) sizes gates down on paths with slack and lists
+every repair cell left on a path with more than 1.0 ns of setup slack, a
+tenth of the period, with its reason (build/lp/reports/area_recovery.rpt).
+Taking those repeaters out was tried and did not pay: 12,813 went, design
+repair put back all but 3,570 for slew and load, and the cell area rose by
+8,791 um2. The hold repair margin is -0.001 ns. On the 2.1 tree the flow's
+hold after the routed ECO stage came within 4 ps of sign-off's (+0.086
+against +0.083 ns), and the hold cells fell from 841 to 443.
+
+The cells added after synthesis are listed below by cause for 2.0 (run 022)
+and 2.1 (run 025).
+
+=============================================== ========= =========
+Cause                                           2.0       2.1
+=============================================== ========= =========
+Spare cells                                     3,330     3,570
+Scan (lockup latches)                           10        10
+Clock tree                                      1,437     2,090
+Design repair (slew, load, fanout, ports)       1,198     898
+Timing repair (buffers, remapped gates)         18,295    16,322
+Hold                                            207       443
+Ties and antenna repair                         185       182
+Added in all                                    24,662    23,515
+=============================================== ========= =========
+
+14.4 Spare cells
+----------------
+
+The spare clusters keep the mix of section 9.6 and are placed by register
+density as in section 13.4. 238 clusters (3,570 cells) stand in the 2.1
+layout. The farthest register of each unit from its nearest cluster is
+listed below, with that register's own distance to an allowed place.
+
+=================================== =========== ============ ============
+Unit                                Registers   Farthest, um Floor, um
+=================================== =========== ============ ============
+Lane front ends                     400 each    80 to 129    0 to 132
+Lane FIFOs                          228 each    63 to 87     0 to 40
+Port buffers 0 to 3                 397 each    235 to 254   238 to 254
+Decoder                             6,180       126          0
+REPORT parser                       980         109          38
+Register bank                       761         256          254
+Clock control                       66          113          6
+Read capture at the SRAMs           288         148          46
+=================================== =========== ============ ============
