@@ -19,11 +19,43 @@ on the north half of the east edge and the DBA stream with mpcp_time on the
 south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
-the layout of release 2.0, the 100 MHz grade (runs 020 and 021), unless a
-section names release 1.1 (run 016), a functional ECO on the layout of
-release 1.0 (runs 014 and 015); the README names the runs and commits.
+the layout of release 2.1, the power and area recovery of the 100 MHz grade
+(runs 024 and 025), unless a section names release 2.0 (runs 020 and 021)
+or release 1.1 (run 016), a functional ECO on the layout of release 1.0
+(runs 014 and 015); the README names the runs and commits.
 
-1.1 Changes in release 2.0
+1.1 Changes in release 2.1
+--------------------------
+
+Release 2.1 takes less power and area than 2.0 and behaves cycle for cycle
+as 2.0 at every port, so a chip can take it in place of 2.0 without a
+change to its floorplan, grid, port timing or software. What it changes
+for the chip is listed below.
+
+======================= ================================================================
+Item                    Release 2.1 against 2.0
+======================= ================================================================
+Pins, outline, grid     Unchanged: the same ports, pin shapes and order, die and core
+                        (the sign-off's frozen check against the 2.0 layout), and the
+                        same met5 strap ends (the floorplan check)
+Ports and registers     Unchanged, cycle for cycle: the RTL is proven equal to 2.0's at
+                        every port with scan held at 0, and the stream latencies equal
+                        2.0's
+Timing views            New Liberty views and SPEF from the new layout, with the same
+                        constraints and port budgets; the chip must time the block with
+                        them
+Clock latency           core_clk sinks 3.261 to 3.812 ns at ss (2.828 to 3.240 ns in
+                        2.0), over the specification's 3.5 ns (section 3); pin to the
+                        regional gates 0.789 ns. The chip's tree must start the core_clk
+                        branch to each copy earlier by the difference
+Clock gates             848 leaf gates below the regional gates, each with its test
+                        enable on scan_en, so every gate is open in scan shift
+Scan                    16 chains of 775 or 776 flip-flops, ten lockup latches, as before
+Power                   Standard cells 73.2 mW at full load (99.1 mW in 2.0) and 8.6 mW
+                        idle (11.7%); SRAM power unchanged
+======================= ================================================================
+
+1.2 Changes in release 2.0
 --------------------------
 
 Release 2.0 is a speed grade of the block: core_clk runs at up to 100.1 MHz
@@ -65,7 +97,7 @@ Power                   Standard cells 99.1 mW at full load and 8.8 mW idle (8.9
                         (VSS)
 ======================= ================================================================
 
-1.2 Changes in release 1.1
+1.3 Changes in release 1.1
 --------------------------
 
 Release 1.1 fixes two faults of release 1.0 (Design Review, section 5) by a
@@ -102,10 +134,11 @@ Power                   Idle 7.488 mW, full load 92.971 mW (standard cells), wit
 2. Views
 ========
 
-``make g100-handoff`` writes the views of release 2.0 listed below into
-build/g100/handoff/, and ``make g100-final-checks`` adds the power view.
-Every view comes from the database of the routed-layout ECO stage, after
-metal fill. ``make eco1-handoff`` still writes the views of release 1.1 into
+``make lp-handoff`` writes the views of release 2.1 listed below into
+build/lp/handoff/, and ``make lp-final-checks`` adds the power view. Every
+view comes from the database of the routed-layout ECO stage, after metal
+fill. ``make g100-handoff`` still writes the views of release 2.0 into
+build/g100/handoff/, ``make eco1-handoff`` those of release 1.1 into
 build/eco1/handoff/, and ``make handoff`` those of release 1.0 into
 build/brx/handoff/.
 
@@ -137,15 +170,19 @@ The budgets of the core_clk and reg_clk interfaces count from the mean
 clock arrival at the block's registers, so the chip's core_clk tree must
 deliver the clock to the pin early by the block's insertion delay. The
 latency at the pin that the chip's tree balances against is listed below for
-each corner (run 020, extracted, no derates). The Liberty views include it in
-every arc.
+each corner (release 2.1, run 025, extracted, no derates). The Liberty views
+include it in every arc. At ss the core_clk sinks of 2.1 reach 3.812 ns,
+over the specification's insertion limit of 3.5 ns (Specification, section
+14.2), and 0.572 ns later than those of 2.0 (2.828 to 3.240 ns), so a chip
+that takes 2.1 in place of 2.0 must start each copy's core_clk earlier by
+that much.
 
 ============== ======================= ======================= =================
 Corner         core_clk sinks, ns      reg_clk sinks, ns       Pin to gates
 ============== ======================= ======================= =================
-ss_100C_1v60   2.828 to 3.240          0.559 to 0.613          0.784 to 0.786 ns
-tt_025C_1v80   1.562 to 1.754          0.322 to 0.357          0.434 to 0.435 ns
-ff_n40C_1v95   1.048 to 1.191          0.224 to 0.251          0.294 to 0.295 ns
+ss_100C_1v60   3.261 to 3.812          0.571 to 0.603          0.789 ns
+tt_025C_1v80   1.770 to 2.044          0.326 to 0.352          0.435 ns
+ff_n40C_1v95   1.177 to 1.352          0.226 to 0.248          0.295 ns
 ============== ======================= ======================= =================
 
 The lane budgets count from rx_clk{p} at the block's pin, since the SerDes
@@ -195,8 +232,8 @@ The clock figures are timed without derates.
 7. Clock report
 ===============
 
-``make g100-handoff`` writes the clock report of the 2.0 layout into
-build/g100/handoff/, as brx_clock_report.txt with a tab-separated copy in
+``make lp-handoff`` writes the clock report of the 2.1 layout into
+build/lp/handoff/, as brx_clock_report.txt with a tab-separated copy in
 brx_clock_report.tsv. The clocks are timed at ss_100C_1v60, tt_025C_1v80 and
 ff_n40C_1v95 (ss, tt and ff below) on the hand-off SPEF of each corner, with
 propagated clocks and without derates. The report comes from the same scripts
@@ -215,10 +252,11 @@ form regions. Their sinks count in the region above them and in the domain's
 skew, and the report lists each leaf gate apart with its region, its sinks,
 its pin arrival and the arrivals of its bank, which the tab-separated copy
 gives as rows of kind leaf. The pin to gate limit applies to the six regional
-gates only, because a leaf gate sits deep in its region's tree. The 2.0
-layout has no leaf gates.
+gates only, because a leaf gate sits deep in its region's tree. The 2.1
+layout has 848 leaf gates (Specification, section 14.1), and the 2.0 layout
+none.
 
-The regional gates of core_clk on the 2.0 layout (run 020) are listed
+The regional gates of core_clk on the 2.1 layout (run 025) are listed
 below. The regions have no skew limit of their own, because the core_clk
 skew limit of the next table spans all of them.
 
@@ -227,13 +265,13 @@ skew limit of the next table spans all of them.
 ---------- ----- ----------------- ----- -------------------------------------------- -----------------
 Region     Sinks ss    tt    ff    Limit ss             tt             ff             ss    tt    ff
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
-PORT0      430   0.784 0.434 0.294 1.20  2.998 to 3.165 1.602 to 1.710 1.057 to 1.136 0.167 0.107 0.079
-PORT1      431   0.785 0.434 0.294 1.20  3.072 to 3.169 1.648 to 1.695 1.091 to 1.122 0.097 0.047 0.031
-PORT2      430   0.785 0.435 0.294 1.20  3.017 to 3.086 1.641 to 1.687 1.090 to 1.124 0.069 0.046 0.035
-PORT3      430   0.785 0.435 0.295 1.20  3.041 to 3.240 1.632 to 1.736 1.085 to 1.163 0.200 0.104 0.079
-DEC        6448  0.786 0.435 0.295 1.20  2.828 to 3.176 1.562 to 1.754 1.048 to 1.191 0.348 0.192 0.144
-RPT        1014  0.786 0.435 0.295 1.20  3.045 to 3.190 1.670 to 1.736 1.118 to 1.159 0.144 0.066 0.041
-Always-on  734   -     -     -     -     3.054 to 3.136 1.681 to 1.742 1.117 to 1.176 0.082 0.061 0.059
+PORT0      430   0.789 0.435 0.295 1.20  3.457 to 3.695 1.865 to 1.986 1.232 to 1.314 0.238 0.122 0.082
+PORT1      431   0.789 0.435 0.295 1.20  3.473 to 3.812 1.888 to 2.036 1.242 to 1.335 0.339 0.149 0.094
+PORT2      430   0.789 0.435 0.295 1.20  3.261 to 3.670 1.770 to 1.966 1.177 to 1.297 0.409 0.196 0.120
+PORT3      431   0.789 0.435 0.295 1.20  3.525 to 3.710 1.855 to 1.968 1.205 to 1.283 0.185 0.113 0.078
+DEC        6447  0.789 0.435 0.295 1.20  3.343 to 3.758 1.798 to 2.044 1.191 to 1.352 0.415 0.245 0.161
+RPT        1014  0.789 0.435 0.295 1.20  3.483 to 3.732 1.880 to 2.012 1.249 to 1.329 0.249 0.132 0.079
+Always-on  734   -     -     -     -     3.391 to 3.605 1.843 to 1.984 1.216 to 1.325 0.214 0.141 0.109
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
 
 The clock domains on the same layout are listed below with the
@@ -246,16 +284,19 @@ include the enable flip-flops.
 ---------- ----- ----------------- ----- ----------------- -----
 Domain     Sinks ss    tt    ff    Limit ss    tt    ff    Limit
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-core_clk   9923  3.240 1.754 1.191 3.50  0.412 0.192 0.144 0.60
-rx_clk0    606   2.208 1.213 0.819 3.00  0.035 0.029 0.030 0.50
-rx_clk1    606   2.077 1.125 0.762 3.00  0.090 0.066 0.069 0.50
-rx_clk2    606   1.531 0.834 0.562 3.00  0.088 0.056 0.041 0.50
-rx_clk3    606   2.201 1.216 0.819 3.00  0.053 0.037 0.031 0.50
-reg_clk    88    0.613 0.357 0.251 -     0.054 0.035 0.027 0.60
+core_clk   9923  3.812 2.044 1.352 3.50  0.551 0.273 0.175 0.60
+rx_clk0    606   1.781 0.985 0.672 3.00  0.095 0.058 0.050 0.50
+rx_clk1    606   1.739 0.962 0.651 3.00  0.038 0.032 0.037 0.50
+rx_clk2    606   1.548 0.852 0.581 3.00  0.076 0.058 0.048 0.50
+rx_clk3    606   2.434 1.361 0.920 3.00  0.117 0.075 0.054 0.50
+reg_clk    88    0.603 0.352 0.248 -     0.032 0.027 0.022 0.60
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-Every limit is met at all three corners. The report also lists each lane's
-gate and its ungated sinks, and marks a missed limit with FAIL.
+Every limit is met at all three corners but the core_clk insertion at ss,
+3.812 ns against 3.5 ns, which is listed in the project's open items. In
+release 2.0 core_clk reached 3.240 ns at ss with 0.412 ns of skew. The
+report also lists each lane's gate and its ungated sinks, and marks a missed
+limit with FAIL.
 
 8. Power
 ========
@@ -279,81 +320,83 @@ The workload run is simulated on the final netlist with the kit's cell models,
 without timing, and the SRAM's behavioural model. Each window is dumped as
 SAIF by a run of its own that stops at the window's end. The activity is read
 at tt_025C_1v80 with the typical extraction of the hand-off views, and all
-292,664 pins of the block are annotated in both windows. The simulation has
+254,555 pins of the 2.1 block are annotated in both windows. The simulation has
 no cell delays, so glitches are missing and the combinational switching power
 is a lower bound.
 
-The figures below come from the layout of release 2.0 (run 020), with
-core_clk at 100.1 MHz. ``make g100-final-checks`` writes them into
-build/g100/handoff/ as brx_power.txt and brx_power.tsv, from the same run that checks the idle ratio.
-The power of each cell group is listed below in mW. A flip-flop's clock pin
-counts in the sequential group, and the clock tree group holds the buffers and
+The figures below come from the layout of release 2.1 (run 025), with
+core_clk at 100.1 MHz, beside those of release 2.0 (run 022) at full load.
+``make lp-final-checks`` writes them into build/lp/handoff/ as brx_power.txt
+and brx_power.tsv, from the same run that checks the idle ratio. The power
+of each cell group is listed below in mW. A flip-flop's clock pin counts in
+the sequential group, and the clock tree group holds the buffers and
 inverters of every clock net.
 
-================================ ========= ===========
-Group                            Idle      Full load
-================================ ========= ===========
-Sequential                       3.845     45.895
-Combinational                    1.048     24.020
-Clock gates                      0.024     0.110
-Clock tree                       3.856     29.053
-Standard cells                   8.773     99.078
-SRAMs (estimate)                 0.160     41.221
-Block (estimate)                 8.933     140.299
-================================ ========= ===========
+================================ ========= =========== ===========
+Group                            2.1 idle  2.1 full    2.0 full
+================================ ========= =========== ===========
+Sequential                       3.844     25.456      45.895
+Combinational                    0.889     21.898      24.020
+Clock gates                      0.024     3.597       0.110
+Clock tree                       3.826     22.270      29.053
+Standard cells                   8.584     73.220      99.078
+SRAMs (estimate)                 0.160     41.221      41.221
+Block (estimate)                 8.744     114.441     140.299
+================================ ========= =========== ===========
 
-The standard-cell and SRAM power is split into its components as follows, in
-mW.
+The standard-cell and SRAM power of 2.1 is split into its components as
+follows, in mW.
 
 ========== ========= =========== ========= ===========
 Component  Cells,    Cells,      SRAMs,    SRAMs,
            idle      full load   idle      full load
 ========== ========= =========== ========= ===========
-Internal   5.363     59.030      0.000     41.014
-Switching  3.410     40.048      0.0002    0.048
-Leakage    0.0004    0.0004      0.160     0.160
-Total      8.773     99.078      0.160     41.221
+Internal   5.126     39.530      0.000     41.014
+Switching  3.457     33.689      0.0002    0.048
+Leakage    0.0003    0.0003      0.160     0.160
+Total      8.584     73.220      0.160     41.221
 ========== ========= =========== ========= ===========
 
 The flat netlist keeps the instance path of each unit in the names of its
-registers, latches and clock gates, so their power is given by unit below, in
-mW. The clock tree and the logic carry no unit in their names and are listed
-apart.
+registers and latches, so their power is given by unit below, in mW. The
+leaf gates (named clockgate by synthesis), the clock tree and the logic
+carry no unit in their names and are listed apart.
 
-======================== ======================= ======= ======== ===========
-Unit                     Instance path           Cells   Idle     Full load
-======================== ======================= ======= ======== ===========
-Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.567
-Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.697
-Port buffer (4)          g_port[p].u_buffer      1,588   0.003    6.311
-SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.107
+======================== ======================= ======= ======== =========== ===========
+Unit                     Instance path           Cells   2.1 idle 2.1 full    2.0 full
+======================== ======================= ======= ======== =========== ===========
+Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.541       5.567
+Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.660       2.697
+Port buffer (4)          g_port[p].u_buffer      1,588   0.005    3.714       6.311
+SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.110       1.107
                          u_rng_ram
-Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.168
-Decoder scheduler        u_decoder.u_scheduler   1,394   0.003    4.948
-Syndrome stage           u_decoder.u_syndrome    641     0.002    2.561
-Key equation stage       u_decoder               920     0.003    3.367
+Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.065       0.168
+Decoder scheduler        u_decoder.u_scheduler   1,394   0.002    1.930       4.948
+Syndrome stage           u_decoder.u_syndrome    641     0.002    1.193       2.561
+Key equation stage       u_decoder               920     0.003    0.828       3.367
                          .u_key_equation
-Chien and Forney         u_decoder               600     0.002    2.709
+Chien and Forney         u_decoder               600     0.002    2.330       2.709
                          .u_chien_forney
-Error queue              u_decoder               1,552   0.004    5.245
+Error queue              u_decoder               1,552   0.003    0.204       5.245
                          .u_error_queue
-Output stage             u_decoder               1,033   0.002    3.931
+Output stage             u_decoder               1,034   0.002    1.209       3.931
                          .u_output_stage
-REPORT parser            u_parser                980     0.003    3.456
-Register bank            u_register_bank         762     3.422    3.422
-Clock control            u_clock_control         82      0.272    0.358
-Scan lockup latches      scan_lockup_*           10      0.003    0.024
-Clock tree               none                    1,437   3.856    29.053
-Logic                    none                    68,352  1.183    24.155
-Standard cells                                   82,236  8.773    99.078
-======================== ======================= ======= ======== ===========
+REPORT parser            u_parser                980     0.002    0.844       3.456
+Register bank            u_register_bank         762     3.422    3.422       3.422
+Clock control            u_clock_control         82      0.272    0.366       0.358
+Scan lockup latches      scan_lockup_*           10      0.001    0.022       0.024
+Clock tree               none                    2,092   3.826    22.270      29.053
+Logic and leaf gates     none                    58,395  1.027    25.514      24.155
+Standard cells                                   72,935  8.584    73.220      99.078
+======================== ======================= ======= ======== =========== ===========
 
-Idle standard-cell power is 8.9% of full load, against a limit of 15% (8.1%
-in release 1.1 at 82.5 MHz). The SRAMs are left out of this ratio. Most of
+Idle standard-cell power is 11.7% of full load, against a limit of 15% (8.9%
+in release 2.0). The SRAMs are left out of this ratio. Idle power hardly
+changes, while full load falls by a quarter, so the ratio rises. Most of
 the idle power is drawn on the ungated clocks, by the register bank's
-flip-flops (3.422 mW) and by the clock tree (3.856 mW), whose gated branches
-stand still. mpcp_time's register at the pins runs on the ungated clock too.
-The spare cells are counted in the logic group; their inputs are tied, so
-they draw leakage alone. The SRAM figures rest on
-the typical-only view of section 6 and are estimates. In the idle window they
-are almost all leakage.
+flip-flops (3.422 mW), which stay ungated in 2.1 (Specification, section
+14.1), and by the clock tree (3.826 mW), whose gated branches stand still.
+mpcp_time's register at the pins runs on the ungated clock too. The spare
+cells are counted in the logic group; their inputs are tied, so they draw
+leakage alone. The SRAM figures rest on the typical-only view of section 6
+and are estimates. In the idle window they are almost all leakage.

@@ -64,6 +64,15 @@ leaf gate, the gate, and a buffer below it. A leaf gate thus adds a level
 and the builder balances the ungated sinks to it, so no set-up met 3.5 ns.
 The miss is listed in signoff/pending as lp-clock-report.
 
+A gate can only stand in for the last buffer where its bank is compact. In
+the placement of run P the net from a leaf gate to its registers spans 98 um
+(half-perimeter) at the median, 181 um at the 90th percentile and up to
+1,461 um, since the bits of one enable stand beside the logic that they
+feed. Ten clock pins on 100 um of wire come to about 40 fF, at sdlclkp_4's
+slew point, so the builder buffers most banks. Banks kept together in
+placement, or gates that take the place of a higher buffer of the tree,
+are the ways left open.
+
 4. Area recovery and hold
 =========================
 
