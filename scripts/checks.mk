@@ -311,6 +311,10 @@ POWER_SPEF    ?=
 POWER_VIEW    ?=
 POWER_DIR     := $(CHECKS_DIR)/power
 POWER_TEST    := $(CHECKS_DIR)/power_test
+# Release 2.1 takes at most 85% of the 99.078 mW of 2.0 at full load
+POWER_FULL_LIMIT_lp := 84.22
+POWER_FULL_LIMIT_MW := $(POWER_FULL_LIMIT_$(GRADE))
+export POWER_FULL_LIMIT_MW
 
 power-ratio:
 	@SIM_BUILD="$(call sim_build_command,power_run_tb,$(POWER_DIR)/model)" \
@@ -360,7 +364,18 @@ power-ratio-test:
 	@python3 tests/cases/checks/drop_activity.py $(POWER_DIR)/idle_window.saif $(POWER_TEST)/partial/idle_window.saif u_parser.
 	@$(call power_window,$(POWER_TEST)/partial/idle_window.saif,$(POWER_TEST)/partial/idle)
 	$(call power_bad_input,partial,idle activity covers [0-9]+ pins. [1-9][0-9]* without)
-	@echo "power-ratio-test: PASS, idle equal to full load fails, and so does idle activity without the REPORT parser"
+	$(if $(POWER_FULL_LIMIT_MW),$(power_open_gates))
+	@echo "power-ratio-test: PASS, idle equal to full load fails, and so does idle activity without the REPORT parser$(if $(POWER_FULL_LIMIT_MW), and full load with every leaf gate held open)"
+
+# Third bad input where a full-load limit is set: every leaf gate held open
+# in the full-load activity must take full load over that limit.
+define power_open_gates
+@mkdir -p $(POWER_TEST)/open
+@cp $(POWER_DIR)/windows.tsv $(POWER_DIR)/idle_* $(POWER_TEST)/open/
+@python3 tests/cases/checks/open_gates.py $(POWER_NETLIST) $(POWER_DIR)/full_window.saif $(POWER_TEST)/open/full_window.saif
+@$(call power_window,$(POWER_TEST)/open/full_window.saif,$(POWER_TEST)/open/full)
+$(call power_bad_input,open,full load [0-9.]+ mW over $(POWER_FULL_LIMIT_MW) mW)
+endef
 
 # ---------------------------------------------------------------------------
 # Starting utilization and aspect ratio

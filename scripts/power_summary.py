@@ -5,6 +5,7 @@
 
 import csv
 import json
+import os
 import re
 import sys
 
@@ -272,10 +273,24 @@ def main(arguments):
         print(f"power_summary: FAIL, {'; '.join(faults)}")
         return 1
 
+    # A release with a power target of its own names it in POWER_FULL_LIMIT_MW
+    try:
+        full_limit = float(os.environ["POWER_FULL_LIMIT_MW"]) if os.environ.get("POWER_FULL_LIMIT_MW") else None
+    except ValueError:
+        print(f"power_summary: FAIL, POWER_FULL_LIMIT_MW={os.environ['POWER_FULL_LIMIT_MW']} is no number")
+        return 1
     ratio = idle["cells"]["total"] / full["cells"]["total"]
+    misses = []
+    if ratio > IDLE_LIMIT:
+        misses.append(f"idle at {100 * ratio:.1f}% of full load")
+    if full_limit is not None and full["cells"]["total"] > full_limit:
+        misses.append(f"full load {full['cells']['total']:.3f} mW over {full_limit:.2f} mW")
+    limits = f"at most {100 * IDLE_LIMIT:.0f}% allowed"
+    if full_limit is not None:
+        limits += f", full load at most {full_limit:.2f} mW"
     verdict = (f"power_summary: idle {idle['cells']['total']:.3f} mW is {100 * ratio:.1f}% of full load "
-               f"{full['cells']['total']:.3f} mW, at most {100 * IDLE_LIMIT:.0f}% allowed: "
-               + (f"FAIL, idle at {100 * ratio:.1f}% of full load" if ratio > IDLE_LIMIT else "PASS"))
+               f"{full['cells']['total']:.3f} mW, {limits}: "
+               + (f"FAIL, {'; '.join(misses)}" if misses else "PASS"))
     lines = view_lines(windows, figures, verdict)
     print("\n".join(lines))
 
@@ -284,7 +299,7 @@ def main(arguments):
             handle.write("\n".join(lines) + "\n")
         with open(f"{arguments[1]}.tsv", "w", newline="") as handle:
             csv.writer(handle, delimiter="\t", lineterminator="\n").writerows(table_rows(windows, figures))
-    return 1 if ratio > IDLE_LIMIT else 0
+    return 1 if misses else 0
 
 
 if __name__ == "__main__":
