@@ -449,3 +449,46 @@ Not yet run on 2.1: the hand-off report of its layout. The flow's own clock
 figures of the tree stage (``flow/clock_report.tcl``, which the 2.0 tree
 stage also reads) still file leaf sinks under a nameless group, and were
 left unchanged.
+
+11. Final layout of release 2.1
+===============================
+
+``make signoff`` runs every own check and its bad input on the 2.1 layout
+(``make lp-final-checks-test``), in build/lp/checks/. Four things are new
+for 2.1. The power view also holds full load to at most 84.22 mW, and its
+third bad input holds every leaf gate open in the full-load activity. The
+floorplan check lets the netlist, which shrank inside the frozen outline,
+start at down to 42.25% utilization. ``rtl-equiv`` and the tied leaf gate of
+the shift simulation join the checks of 2.1. A miss listed in
+signoff/pending under the release's target name (lp-clock-report) prints as
+open and lets the other checks run; a row under which every target is met
+fails, which a trial row g100-clock-report on the 2.0 layout showed. The
+results on the layout of run 024 (final DEF 3077c147...) are listed below.
+
+=============== ======================================================== ======
+Check           Result                                                   Status
+=============== ======================================================== ======
+equiv           final netlist equal to the RTL, with synthesis's hints   pass
+rtl-equiv       2.1 RTL equal to 2.0's at every port, scan held at 0     pass
+scan-sim        16 chains of 775 or 776 shift through the gated          pass
+                flip-flops
+reset-sim       every control output known after each reset              pass
+enable-check    10 regional and lane gates, 848 leaf gates, every test   pass
+                enable from scan_en
+clock-report    core_clk insertion 3.812 ns at ss, over 3.5 ns; every    open
+                other target met (skew 0.551 ns)
+power-ratio     idle 8.584 mW, 11.7% of full load 73.220 mW, under       pass
+                84.22 mW
+outline-check   start utilization 0.4441, 2:1, strap ends and scan       pass
+scan-hops       10 hops between clocks with their latches, hold met at   pass
+                three corners
+=============== ======================================================== ======
+
+Each bad input failed as required: the changed gate (equiv), the counters
+saturating at 16'hfffe (rtl-equiv), the cut chain and the tied leaf gate
+(scan-sim), the queue count without reset, both enable cones and the tied
+leaf test enable, the late region and the late leaf bank (clock-report),
+idle equal to full load, idle without the REPORT parser and every leaf gate
+held open (109.843 mW at full load), the flipped and moved macros, the thin
+band and the moved strap, and the blanket hold exception and the missing
+lockup latch (scan-hops).
