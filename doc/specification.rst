@@ -1047,3 +1047,9 @@ Register bank                       761         256          254
 Clock control                       66          113          6
 Read capture at the SRAMs           288         148          46
 =================================== =========== ============ ============
+
+The routed layout of release 2.1 is shown below, as ``make lp-pictures``
+draws it from the final DEF (run 024).
+
+.. image:: figures/brx_lp_routed.png
+   :width: 700
