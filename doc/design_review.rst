@@ -237,8 +237,8 @@ P1   A leaf gate does not fit the core_clk           High     The Specification,
      insertion budget: sdlclkp_4 takes about                  level of the tree; leaf gates of 4 to 10 bits    corners before any other work) and run 024;
      0.34 ns into one buffer at ss_100C_1v60, so a            are held at sdlclkp_4 through the tree step,     the clock report on the 2.1 layout (run 025).
      gate above a wide bank's last buffer takes               and the register bank's counters stay ungated    Not met: the routed tree reaches 3.81 ns at
-     the DBA queue's 48-bit record to about                                                                    ss, listed in signoff/pending
-     3.58 ns, over the 3.5 ns limit
+     the DBA queue's 48-bit record to about                                                                    ss, listed in signoff/pending; thirteen
+     3.58 ns, over the 3.5 ns limit                                                                            more tree set-ups did no better (run 026)
 P2   The clock scripts take every leaf gate for a    High     The clock report and the enable check know the   Project Checks, section 10: the report and
      regional gate: sinks are filed under the last            six regional and four lane gates by instance,    check on the 2.1 layout, and the bad inputs
      gate passed, every gate is held to the 1.2 ns            file sinks under them, leave only their enable   with one late leaf bank and with a leaf

@@ -990,7 +990,12 @@ one, and it balances every ungated sink to that longer path. The leaf gates
 are held at sdlclkp_4 through the tree step, since the builder had sized
 about 700 of them down to sdlclkp_1 and sdlclkp_2. Four routed set-ups of
 the tree reached 3.64 to 3.89 ns, and four more, judged at the tree step,
-did no better (run 024). The miss is listed in signoff/pending. At tt and ff,
+did no better (run 024). Marked as the leaves of the tree, the gates drive
+their registers with no buffer between, but a gate takes 0.43 ns into its
+bank at the median at ss, where the last buffer of 2.0 took 0.29 ns, and the
+builder balances every register to its slowest branch. Of thirteen more
+set-ups (run 026), the one with the least insertion routed to 3.652 ns with
+0.632 ns of skew. The miss is listed in signoff/pending. At tt and ff,
 and for skew (0.551 ns at ss), rx_clk and reg_clk, every clock target is
 met.
 
