@@ -26,3 +26,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 024,2026-12-21,e7572ab,final,0.307,0.000,0.081,1 track on 1 edge,,6980604,72935,layout of 2.1: 848 leaf gates on 7606 bits with the register bank and clock control ungated; test enables on scan_en; gates held at sdlclkp_4; hold margin -0.001 ns (443 hold cells); gates sized down on paths with slack; cell area 756938 um2; power view 73.220 mW full load; core_clk insertion 3.812 ns at ss over the 3.5 ns limit (listed)
 025,2026-12-21,8202572,signoff,0.307,0.000,0.081,1 track on 1 edge,0,6980604,72992,release runs of 2.1 and 2.0 in one clone: make signoff-2.0 (0316ea7) SIGNOFF PASS brx_g100 with every own check; make signoff (8202572) passed 30 checks of brx_lp.toml (goals: standard-cell power 59.326 mW of 74.30; cell area 756938 of 767253 um2) and failed record (no rows of brx_lp yet); own checks pass but the clock report (core_clk insertion 3.812 ns at ss; listed); DEFs equal to runs 015 016 020 and 024
 026,2026-12-21,1d798c7,final,,,,,,6980604,,thirteen more 2.1 tree set-ups from its placement (leaf gates marked as tree leaves; moved to their registers; leaf cluster sizes; skew limits); least insertion with leaf clusters of 32 pins and 50 um: tree step 2.945 to 3.426 ns and routed 3.652 ns with 0.632 ns skew at ss (both targets missed); the layout of run 024 stays
+027,2026-12-21,7f80423,signoff,0.307,0.000,0.081,1 track on 1 edge,0,6980604,72992,second release runs of 2.1 and 2.0 in one clone: make signoff-2.0 (3093986) SIGNOFF PASS brx_g100 with every own check; make signoff (7f80423) SIGNOFF PASS brx_lp (31 checks with frozen and goals: standard-cell power 59.326 mW of 74.30; cell area 756938 of 767253 um2; record passes) and every own check but the clock report (core_clk insertion 3.812 ns at ss; listed); DEFs equal to runs 015 016 020 and 024
