@@ -67,8 +67,15 @@ if {$spef ne ""} {
     # insertion at ss_100C_1v60 on a tree of 2.1).
     set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
         -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+    # A release with clock wire figures of its own (2.1) is read on them, as
+    # its tree was built.
+    set figures "the platform's clock wire figures"
+    if {[info exists ::env(CLOCK_WIRE_FIGURES)] && $::env(CLOCK_WIRE_FIGURES) ne ""} {
+        source $::env(CLOCK_WIRE_FIGURES)
+        set figures "clock wire figures of [file tail $::env(CLOCK_WIRE_FIGURES)]"
+    }
     estimate_parasitics -placement
-    set parasitics "estimated from placement"
+    set parasitics "estimated from placement on $figures"
 }
 
 # ---------------------------------------------------------------------------

@@ -52,6 +52,8 @@ if {$routed} {
     set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
 } else {
+    # placed wires on 2.1's clock wire figures, as the tree step built them
+    source [file join [file dirname [info script]] clock_rc.tcl]
     estimate_parasitics -placement
 }
 
