@@ -79,6 +79,39 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/g100/before_resize.tcl
 # Clock tree
 # ---------------------------------------------------------------------------
 export PRE_CTS_TCL       = $(FLOW_DIR)/lp/clock_trunk.tcl
+# The tree is built of buffers and inverters of one stage each. The
+# builder's own choice took in bufinv and bufbuf cells of two and three
+# stages, which took 0.41 to 0.54 ns a level on the decoder's and the ports'
+# long branches, where clkinv_16 and inv_16 took 0.17 to 0.27 ns over as
+# much wire (run 028).
+CLOCK_TREE_CELLS := $(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__buf_$(size)) \
+                    $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size)) \
+                    $(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__inv_$(size)) \
+                    $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkinv_$(size))
+export CTS_ARGS = -max_skew 0.3 -apply_ndr root_only -buf_list {$(CLOCK_TREE_CELLS)}
+# Clock wire figures of 2.1 (calibrated to the slow corner's extraction),
+# read by the tree step and by both readings of the tree on placed wires
+export CLOCK_WIRE_FIGURES = $(FLOW_DIR)/lp/clock_rc.tcl
+export CLOCK_TRUNK_CELL   = sky130_fd_sc_hd__buf_16
+# After the tree, a region whose earliest register lies more than this
+# before the latest of core_clk (ns, estimate) is delayed at its gate
+# (flow/lp/clock_balance.tcl).
+export CLOCK_REGION_SKEW  = 0.45
+# Leaf gates far from their banks move to them, and wide banks are split
+# between copies of their gate (flow/lp/leaf_banks.tcl), in um.
+export LEAF_BANKS         = 0
+export LEAF_MOVE_DISTANCE = 100
+export LEAF_SPLIT_SPAN    = 200
+# core_clk below the root is built by flow/lp/clock_regions.tcl: taps of
+# at most CLOCK_TAP_PINS clock pins within CLOCK_TAP_SPAN um, a feed of
+# inverters at most CLOCK_REACH um apart that drive at most CLOCK_FANOUT
+# loads, and the taps balanced to within CLOCK_BALANCE ns.
+export CLOCK_REGIONS  = 0
+export CLOCK_TAP_PINS = 16
+export CLOCK_TAP_SPAN = 150
+export CLOCK_REACH    = 600
+export CLOCK_FANOUT   = 3
+export CLOCK_BALANCE  = 0.15
 # The flow's hold after the routed ECO stage came within 4 ps of sign-off's
 # (+0.086 against +0.083 ns), and that stage keeps its own margin on
 # extracted wires, so placement and tree repair pad no end that meets hold.

@@ -6,6 +6,14 @@ set lp_dir [file dirname [info script]]
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 
+# Regions that the tree leaves far ahead of the latest register are
+# brought later (on 2.1's clock wire figures, as the tree was built).
+source $lp_dir/clock_balance.tcl
+
+# Timing repair goes on with the platform's wire figures, as before.
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement
+
 
 # ---------------------------------------------------------------------------
 # A tree on every clock port
