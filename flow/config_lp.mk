@@ -15,13 +15,12 @@ export BRX_MODE_SDC = $(SDC_FILE) $(BRX_ROOT)/constraints/brx_g100_shift.sdc
 # Synthesis
 # ---------------------------------------------------------------------------
 # Enable registers below the regional and lane gates get leaf clock gates
-# of the strongest size, which drive their banks with no buffer behind them
-# and so take the place of the tree's last buffer level. The tree builder
-# leaves a net of ten registers or fewer unbuffered, and sdlclkp_4 reaches
-# the 150 ps clock pin slew at ss_100C_1v60 near 45 fF: ten clock pins of
-# 1.7 to 2.3 fF leave 22 fF, or about 100 um of met3, for the bank's wiring.
-# Below four bits the gate's own clock pin (4.0 fF) outweighs the pins that
-# it stops.
+# of the strongest size. With a 0.22 ns edge at its clock pin, sdlclkp_4
+# drives its bank with a 150 ps edge up to 23.5 fF and within 0.45 ns up to
+# 32 fF at ss_100C_1v60 (the kit's Liberty): ten clock pins of 1.7 to 2.3 fF
+# leave about 87 um of wire under 32 fF. The tree builder puts one buffer
+# below most gates all the same (run 028). Below four bits the gate's own
+# clock pin (4.0 fF) outweighs the pins that it stops.
 export BRX_CLOCK_GATE_CELL   = sky130_fd_sc_hd__sdlclkp_4
 export BRX_CLOCK_GATE_BITS   = 4 10
 # Only registers below the regional and lane gates are gated. Leaf gates on

@@ -17,7 +17,7 @@ PLATFORM_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
 CAUSES = [
     ("spare",          r"^spare_",                                 None),
     ("scan",           r"^scan_lockup_",                           None),
-    ("clock tree",     r"^(clkbuf_|clkload|clkinv_|delaybuf|clock_(trunk_pin|root|always_on)\d*$)", None),
+    ("clock tree",     r"^(clkbuf_|clkload|clkinv_|delaybuf|clock_(trunk_pin|root|always_on)\d*$|clock_balance_\w+$)", None),
     ("hold",           r"^hold\d",                                 None),
     ("timing repair",  r"^(rebuffer|remap|split|clone|gate_clone)\d", None),
     ("design repair",  r"^(load_slew|max_cap|max_length|fanout|wire|input|output)\d", None),
