@@ -234,11 +234,11 @@ findings and the fix of each are listed below.
 No.  Failing case                                    Severity Fix                                              Covered by
 ==== =============================================== ======== ================================================ =============================================
 P1   A leaf gate does not fit the core_clk           High     The Specification, section 14.2, budgets each    Run 023 (the first 2.1 tree, read at three
-     insertion budget: sdlclkp_4 takes about                  level of the tree; leaf gates of 4 to 10 bits    corners before any other work) and run 024;
-     0.34 ns into one buffer at ss_100C_1v60, so a            are held at sdlclkp_4 through the tree step,     the clock report on the 2.1 layout (run 025).
-     gate above a wide bank's last buffer takes               and the register bank's counters stay ungated    Not met: the routed tree reaches 3.81 ns at
-     the DBA queue's 48-bit record to about                                                                    ss, listed in signoff/pending; thirteen
-     3.58 ns, over the 3.5 ns limit                                                                            more tree set-ups did no better (run 026)
+     insertion budget: sdlclkp_4 takes about                  level of the tree; leaf gates of 4 to 10 bits    corners before any other work) and runs 024
+     0.34 ns into one buffer at ss_100C_1v60, so a            are held at sdlclkp_4 through the tree step,     to 026, which missed (3.81 ns at ss); met
+     gate above a wide bank's last buffer takes               and the register bank's counters stay ungated.   on the release layout, 3.431 ns (runs 032
+     the DBA queue's 48-bit record to about                   The slew figure of this fix (150 ps near 45 fF)  and 033, clock report at three corners).
+     3.58 ns, over the 3.5 ns limit                           was wrong; see L3                                The figure is corrected in section 14.1
 P2   The clock scripts take every leaf gate for a    High     The clock report and the enable check know the   Project Checks, section 10: the report and
      regional gate: sinks are filed under the last            six regional and four lane gates by instance,    check on the 2.1 layout, and the bad inputs
      gate passed, every gate is held to the 1.2 ns            file sinks under them, leave only their enable   with one late leaf bank and with a leaf
@@ -276,3 +276,61 @@ The shift simulation has no delays, so shift at   Sign-off's shift mode times sh
 The hold margin trial is repeated on the 2.1      A margin of -0.001 ns left the flow's hold within 4 ps of sign-off's on the 2.1
 tree                                              tree (run 024)
 ================================================= ================================================================================
+
+
+8. Review of the clock insertion closure plan of release 2.1
+============================================================
+
+The plan to bring release 2.1's core_clk insertion (3.812 ns at
+ss_100C_1v60 against 3.5 ns) within the limit was reviewed against the
+requirements, the clock, routing and grid scripts, earlier runs and the
+kit's slow-corner Liberty. The eight findings, the fix of each and what
+covers it are listed below.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+L1   The routing attempt works on wires that         High     The measurement splits the routing adder by net  Run 028, section 2: upper nets route 37% on
+     already route on met3 and met4                           class and layer before any rule; long bank nets  met1 and met2, mostly short nets, and no
+                                                              are lifted or shortened only where it pays       class gains from a layer change; no rule was
+                                                                                                               added (run 029)
+L2   Moving regional gates towards their registers   High     The regional gates stay at the root; banks are   The release layout keeps the gates at the
+     has almost no room and breaks the root                   drawn to their gates instead, judged on span,    root (pin to gate 0.728 ns, run 032); the
+     requirement                                              slack and overflow                               banks attempt, routed (run 030)
+L3   The 0.45 ns bank budget is missed by compact    Medium   The Liberty figure is corrected; only banks of   Run 028, section 4 (150 ps at 23.5 fF, 0.45
+     banks too, and the slew figure behind it is              8 bits or more are split, into parts of 4 bits   ns at 32 fF); Specification, section 14.1
+     wrong                                                    or more, compared routed with and without        and the 2.1 settings corrected; split banks
+                                                              copies                                           routed with and without (run 030, R9)
+L4   An ungated fall-back made from a placement      Medium   A committed list with reasons and a check that   Not needed: no register was left ungated
+     cannot be rebuilt from a clean checkout                  fails on a missing register                      (run 030); the check was not written
+L5   The settings that the attempts would change     Medium   Every change stands in 2.1's settings and        The 1.0, 1.1 and 2.0 final DEFs built again
+     are shared with 1.0 and 2.0                              scripts; the 1.0, 1.1 and 2.0 DEF hashes are     on the attempts' commits and in the release
+                                                              compared                                         run, equal to runs 015, 016 and 020 (runs
+                                                                                                               032 and 033)
+L6   The routing adder is capacitance and            High     2.1's clock wire figures are calibrated to the   Run 028, sections 2 and 5; run 029; the
+     extraction corner, not wire resistance                   max-rule extraction                              release layout reads 3.367 ns at the tree
+                                                                                                               step and 3.329 ns routed on the same
+                                                                                                               reading (run 032)
+L7   No bank budget closes the miss alone, and the   High     The upper levels are worked on: padding,         Run 031 (one-stage cells, trunk buffers,
+     bank remedies are bounded by the goals                   out-and-back paths, depth, cells, the builder's  the builder's options, a scripted tree);
+                                                              options                                          release layout, run 032
+L8   The acceptance reading would use other wire     Medium   2.1's figures stand in one file, read by the     flow/lp/clock_rc.tcl, read by the tree
+     figures than the tree step                               tree step and by both readers                    step, flow/lp/clock_levels.tcl and the
+                                                                                                               clock report's placed case; each record
+                                                                                                               names the figures of its readings
+==== =============================================== ======== ================================================ =============================================
+
+The lesser points of that review are settled as listed below.
+
+================================================= ================================================================================
+Point                                             Outcome
+================================================= ================================================================================
+Clock crossings of the SRAM channels are counted  At most seven clock nets cross a 50 um gap on met4 (run 028, section 6); no
+before a wider rule                               wider rule was asked for
+The hold margin rests on a 4 ps match on one tree Set again on the release tree from the flow's and sign-off's hold (run 032)
+Routing raised set-up E's skew from 0.481 to      The release layout's skew is 0.496 ns at the tree step and 0.458 ns routed on
+0.632 ns                                          the 2.1 figures (run 032)
+The trunk already carries a rule of its own       The trunk keeps its rule and its route; only its three buffers change cell
+                                                  (Specification, section 14.2)
+================================================= ================================================================================
+

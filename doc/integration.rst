@@ -44,14 +44,14 @@ Ports and registers     Unchanged, cycle for cycle: the RTL is proven equal to 2
 Timing views            New Liberty views and SPEF from the new layout, with the same
                         constraints and port budgets; the chip must time the block with
                         them
-Clock latency           core_clk sinks 3.261 to 3.812 ns at ss (2.828 to 3.240 ns in
-                        2.0), over the specification's 3.5 ns (section 3); pin to the
-                        regional gates 0.789 ns. The chip's tree must start the core_clk
-                        branch to each copy earlier by the difference
+Clock latency           core_clk sinks 2.973 to 3.431 ns at ss (2.828 to 3.240 ns in
+                        2.0), within the specification's 3.5 ns (section 3); pin to
+                        the regional gates 0.729 ns. The chip's tree must start the
+                        core_clk branch to each copy earlier by the difference
 Clock gates             848 leaf gates below the regional gates, each with its test
                         enable on scan_en, so every gate is open in scan shift
 Scan                    16 chains of 775 or 776 flip-flops, ten lockup latches, as before
-Power                   Standard cells 73.2 mW at full load (99.1 mW in 2.0) and 8.6 mW
+Power                   Standard cells 72.7 mW at full load (99.1 mW in 2.0) and 8.5 mW
                         idle (11.7%); SRAM power unchanged
 ======================= ================================================================
 
@@ -170,19 +170,19 @@ The budgets of the core_clk and reg_clk interfaces count from the mean
 clock arrival at the block's registers, so the chip's core_clk tree must
 deliver the clock to the pin early by the block's insertion delay. The
 latency at the pin that the chip's tree balances against is listed below for
-each corner (release 2.1, run 025, extracted, no derates). The Liberty views
-include it in every arc. At ss the core_clk sinks of 2.1 reach 3.812 ns,
-over the specification's insertion limit of 3.5 ns (Specification, section
-14.2), and 0.572 ns later than those of 2.0 (2.828 to 3.240 ns), so a chip
+each corner (release 2.1, run 032, extracted, no derates). The Liberty views
+include it in every arc. At ss the core_clk sinks of 2.1 reach 3.431 ns,
+within the specification's insertion limit of 3.5 ns (Specification, section
+14.2), and 0.191 ns later than those of 2.0 (2.828 to 3.240 ns), so a chip
 that takes 2.1 in place of 2.0 must start each copy's core_clk earlier by
 that much.
 
 ============== ======================= ======================= =================
 Corner         core_clk sinks, ns      reg_clk sinks, ns       Pin to gates
 ============== ======================= ======================= =================
-ss_100C_1v60   3.261 to 3.812          0.571 to 0.603          0.789 ns
-tt_025C_1v80   1.770 to 2.044          0.326 to 0.352          0.435 ns
-ff_n40C_1v95   1.177 to 1.352          0.226 to 0.248          0.295 ns
+ss_100C_1v60   2.973 to 3.431          0.670 to 0.675          0.729 ns
+tt_025C_1v80   1.600 to 1.864          0.387 to 0.392          0.407 ns
+ff_n40C_1v95   1.058 to 1.231          0.268 to 0.274          0.274 ns
 ============== ======================= ======================= =================
 
 The lane budgets count from rx_clk{p} at the block's pin, since the SerDes
@@ -256,7 +256,7 @@ gates only, because a leaf gate sits deep in its region's tree. The 2.1
 layout has 848 leaf gates (Specification, section 14.1), and the 2.0 layout
 none.
 
-The regional gates of core_clk on the 2.1 layout (run 025) are listed
+The regional gates of core_clk on the 2.1 layout (run 032) are listed
 below. The regions have no skew limit of their own, because the core_clk
 skew limit of the next table spans all of them.
 
@@ -265,13 +265,13 @@ skew limit of the next table spans all of them.
 ---------- ----- ----------------- ----- -------------------------------------------- -----------------
 Region     Sinks ss    tt    ff    Limit ss             tt             ff             ss    tt    ff
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
-PORT0      430   0.789 0.435 0.295 1.20  3.457 to 3.695 1.865 to 1.986 1.232 to 1.314 0.238 0.122 0.082
-PORT1      431   0.789 0.435 0.295 1.20  3.473 to 3.812 1.888 to 2.036 1.242 to 1.335 0.339 0.149 0.094
-PORT2      430   0.789 0.435 0.295 1.20  3.261 to 3.670 1.770 to 1.966 1.177 to 1.297 0.409 0.196 0.120
-PORT3      431   0.789 0.435 0.295 1.20  3.525 to 3.710 1.855 to 1.968 1.205 to 1.283 0.185 0.113 0.078
-DEC        6447  0.789 0.435 0.295 1.20  3.343 to 3.758 1.798 to 2.044 1.191 to 1.352 0.415 0.245 0.161
-RPT        1014  0.789 0.435 0.295 1.20  3.483 to 3.732 1.880 to 2.012 1.249 to 1.329 0.249 0.132 0.079
-Always-on  734   -     -     -     -     3.391 to 3.605 1.843 to 1.984 1.216 to 1.325 0.214 0.141 0.109
+PORT0      430   0.728 0.407 0.273 1.20  2.987 to 3.417 1.600 to 1.821 1.058 to 1.197 0.429 0.221 0.140
+PORT1      431   0.728 0.406 0.273 1.20  3.154 to 3.431 1.681 to 1.825 1.099 to 1.183 0.278 0.144 0.085
+PORT2      430   0.728 0.407 0.273 1.20  2.973 to 3.402 1.621 to 1.842 1.075 to 1.222 0.429 0.221 0.148
+PORT3      431   0.728 0.407 0.273 1.20  3.166 to 3.330 1.681 to 1.766 1.091 to 1.164 0.165 0.085 0.073
+DEC        6447  0.729 0.407 0.274 1.20  3.145 to 3.430 1.705 to 1.864 1.127 to 1.231 0.285 0.159 0.104
+RPT        1014  0.729 0.407 0.274 1.20  3.119 to 3.393 1.684 to 1.839 1.121 to 1.221 0.274 0.155 0.100
+Always-on  734   -     -     -     -     3.003 to 3.244 1.662 to 1.792 1.117 to 1.204 0.241 0.130 0.086
 ========== ===== ===== ===== ===== ===== ============== ============== ============== ===== ===== =====
 
 The clock domains on the same layout are listed below with the
@@ -284,19 +284,18 @@ include the enable flip-flops.
 ---------- ----- ----------------- ----- ----------------- -----
 Domain     Sinks ss    tt    ff    Limit ss    tt    ff    Limit
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
-core_clk   9923  3.812 2.044 1.352 3.50  0.551 0.273 0.175 0.60
-rx_clk0    606   1.781 0.985 0.672 3.00  0.095 0.058 0.050 0.50
-rx_clk1    606   1.739 0.962 0.651 3.00  0.038 0.032 0.037 0.50
-rx_clk2    606   1.548 0.852 0.581 3.00  0.076 0.058 0.048 0.50
-rx_clk3    606   2.434 1.361 0.920 3.00  0.117 0.075 0.054 0.50
-reg_clk    88    0.603 0.352 0.248 -     0.032 0.027 0.022 0.60
+core_clk   9923  3.431 1.864 1.231 3.50  0.458 0.264 0.174 0.60
+rx_clk0    606   1.600 0.855 0.576 3.00  0.113 0.056 0.037 0.50
+rx_clk1    606   1.655 0.909 0.618 3.00  0.069 0.051 0.053 0.50
+rx_clk2    606   1.668 0.929 0.635 3.00  0.062 0.051 0.059 0.50
+rx_clk3    606   2.566 1.420 0.950 3.00  0.076 0.074 0.082 0.50
+reg_clk    88    0.675 0.392 0.274 -     0.006 0.005 0.006 0.60
 ========== ===== ===== ===== ===== ===== ===== ===== ===== =====
 
-Every limit is met at all three corners but the core_clk insertion at ss,
-3.812 ns against 3.5 ns, which is listed in the project's open items. In
-release 2.0 core_clk reached 3.240 ns at ss with 0.412 ns of skew. The
-report also lists each lane's gate and its ungated sinks, and marks a missed
-limit with FAIL.
+Every limit is met at all three corners. In release 2.0 core_clk reached
+3.240 ns at ss with 0.412 ns of skew; the first 2.1 layout (run 024)
+reached 3.812 ns with 0.551 ns. The report also lists each lane's gate and
+its ungated sinks, and marks a missed limit with FAIL.
 
 8. Power
 ========
@@ -320,11 +319,11 @@ The workload run is simulated on the final netlist with the kit's cell models,
 without timing, and the SRAM's behavioural model. Each window is dumped as
 SAIF by a run of its own that stops at the window's end. The activity is read
 at tt_025C_1v80 with the typical extraction of the hand-off views, and all
-254,555 pins of the 2.1 block are annotated in both windows. The simulation has
+254,125 pins of the 2.1 block are annotated in both windows. The simulation has
 no cell delays, so glitches are missing and the combinational switching power
 is a lower bound.
 
-The figures below come from the layout of release 2.1 (run 025), with
+The figures below come from the layout of release 2.1 (run 032), with
 core_clk at 100.1 MHz, beside those of release 2.0 (run 022) at full load.
 ``make lp-final-checks`` writes them into build/lp/handoff/ as brx_power.txt
 and brx_power.tsv, from the same run that checks the idle ratio. The power
@@ -335,13 +334,13 @@ inverters of every clock net.
 ================================ ========= =========== ===========
 Group                            2.1 idle  2.1 full    2.0 full
 ================================ ========= =========== ===========
-Sequential                       3.844     25.456      45.895
-Combinational                    0.889     21.898      24.020
-Clock gates                      0.024     3.597       0.110
-Clock tree                       3.826     22.270      29.053
-Standard cells                   8.584     73.220      99.078
-SRAMs (estimate)                 0.160     41.221      41.221
-Block (estimate)                 8.744     114.441     140.299
+Sequential                       3.844     25.472      45.895
+Combinational                    0.876     21.849      24.020
+Clock gates                      0.024     3.612       0.110
+Clock tree                       3.742     21.767      29.053
+Standard cells                   8.487     72.700      99.078
+SRAMs (estimate)                 0.160     41.222      41.221
+Block (estimate)                 8.647     113.921     140.299
 ================================ ========= =========== ===========
 
 The standard-cell and SRAM power of 2.1 is split into its components as
@@ -351,10 +350,10 @@ follows, in mW.
 Component  Cells,    Cells,      SRAMs,    SRAMs,
            idle      full load   idle      full load
 ========== ========= =========== ========= ===========
-Internal   5.126     39.530      0.000     41.014
-Switching  3.457     33.689      0.0002    0.048
+Internal   5.427     39.423      0.000     41.014
+Switching  3.060     33.277      0.0002    0.049
 Leakage    0.0003    0.0003      0.160     0.160
-Total      8.584     73.220      0.160     41.221
+Total      8.487     72.700      0.160     41.222
 ========== ========= =========== ========= ===========
 
 The flat netlist keeps the instance path of each unit in the names of its
@@ -365,29 +364,29 @@ carry no unit in their names and are listed apart.
 ======================== ======================= ======= ======== =========== ===========
 Unit                     Instance path           Cells   2.1 idle 2.1 full    2.0 full
 ======================== ======================= ======= ======== =========== ===========
-Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.541       5.567
+Lane front end (4)       g_port[p].u_frontend    1,600   0.015    5.550       5.567
 Lane FIFO (4)            g_port[p].u_fifo        912     0.002    2.660       2.697
-Port buffer (4)          g_port[p].u_buffer      1,588   0.005    3.714       6.311
+Port buffer (4)          g_port[p].u_buffer      1,588   0.005    3.718       6.311
 SRAM read capture (9)    u_port{p}_ram_{a,b},    333     0.001    1.110       1.107
                          u_rng_ram
 Decoder read ports (4)   u_decoder.g_read_port   40      0.000    0.065       0.168
 Decoder scheduler        u_decoder.u_scheduler   1,394   0.002    1.930       4.948
-Syndrome stage           u_decoder.u_syndrome    641     0.002    1.193       2.561
-Key equation stage       u_decoder               920     0.003    0.828       3.367
+Syndrome stage           u_decoder.u_syndrome    641     0.002    1.195       2.561
+Key equation stage       u_decoder               920     0.003    0.829       3.367
                          .u_key_equation
-Chien and Forney         u_decoder               600     0.002    2.330       2.709
+Chien and Forney         u_decoder               600     0.002    2.328       2.709
                          .u_chien_forney
 Error queue              u_decoder               1,552   0.003    0.204       5.245
                          .u_error_queue
-Output stage             u_decoder               1,034   0.002    1.209       3.931
+Output stage             u_decoder               1,034   0.002    1.210       3.931
                          .u_output_stage
-REPORT parser            u_parser                980     0.002    0.844       3.456
+REPORT parser            u_parser                980     0.002    0.846       3.456
 Register bank            u_register_bank         762     3.422    3.422       3.422
-Clock control            u_clock_control         82      0.272    0.366       0.358
-Scan lockup latches      scan_lockup_*           10      0.001    0.022       0.024
-Clock tree               none                    2,092   3.826    22.270      29.053
-Logic and leaf gates     none                    58,395  1.027    25.514      24.155
-Standard cells                                   72,935  8.584    73.220      99.078
+Clock control            u_clock_control         82      0.272    0.375       0.358
+Scan lockup latches      scan_lockup_*           10      0.001    0.021       0.024
+Clock tree               none                    2,130   3.742    21.767      29.053
+Logic and leaf gates     none                    58,169  1.014    25.472      24.155
+Standard cells                                   72,747  8.487    72.700      99.078
 ======================== ======================= ======= ======== =========== ===========
 
 Idle standard-cell power is 11.7% of full load, against a limit of 15% (8.9%
@@ -395,7 +394,7 @@ in release 2.0). The SRAMs are left out of this ratio. Idle power hardly
 changes, while full load falls by a quarter, so the ratio rises. Most of
 the idle power is drawn on the ungated clocks, by the register bank's
 flip-flops (3.422 mW), which stay ungated in 2.1 (Specification, section
-14.1), and by the clock tree (3.826 mW), whose gated branches stand still.
+14.1), and by the clock tree (3.742 mW), whose gated branches stand still.
 mpcp_time's register at the pins runs on the ungated clock too. The spare
 cells are counted in the logic group; their inputs are tied, so they draw
 leakage alone. The SRAM figures rest on the typical-only view of section 6

@@ -925,12 +925,15 @@ constraints are those of 2.0.
 
 Synthesis turns register enables into leaf clock gates below the six
 regional and four lane gates. Each leaf gate is an sdlclkp_4 with 4 to 10
-register bits behind it. Below 4 bits the gate's own clock pin costs more
-than it saves, and ten clock pins of about 2 fF with their wire stay well
-under the 45 fF at which sdlclkp_4 reaches the 150 ps clock slew limit at
-ss_100C_1v60. The layout flow builds no tree below a gate with ten registers
-or fewer, so the gate takes the place of the last buffer level. The
-regional enables keep their one flip-flop and at most three gates.
+register bits behind it. Below 4 bits the gate's own clock pin (4.0 fF)
+costs more than it saves. With a 0.22 ns edge at its clock pin, sdlclkp_4
+drives its bank at ss_100C_1v60 in 0.365, 0.407 and 0.476 ns into 10, 20
+and 40 fF; its output edge reaches 150 ps at 23.5 fF, and its delay 0.45 ns
+at 32 fF (the kit's Liberty), so ten clock pins of 1.7 to 2.3 fF leave
+about 87 um of wire within 0.45 ns. The tree builder puts one buffer below
+most leaf gates, so a gate and that buffer take 0.605 ns at the median into
+the bank (run 032). The regional enables keep their one flip-flop and at
+most three gates.
 
 Synthesis reads constraints of its own (constraints/brx_lp_synth.sdc), which
 time each reset port to the clock of its domain instead of bounding it as a
@@ -951,7 +954,7 @@ enable check traces each test enable to scan_en, and the shift simulation
 clocks all 16 chains through the gated flip-flops.
 
 The leaf gates of the final layout are counted below by region, with the
-registers behind them, as the clock report lists them (run 025). The lanes
+registers behind them, as the clock report lists them (run 032). The lanes
 and reg_clk have none.
 
 ==================== ========== =========
@@ -967,37 +970,55 @@ All                  848        7,609
 ----------------------
 
 The core_clk insertion limit of 3.5 ns at ss is shared by the levels of the
-tree as listed below. The first level takes what 2.0 measured, within the
-1.2 ns pin-to-gate limit, which holds for the regional gates only. The last
-takes sdlclkp_4 into 40 fF, 0.45 ns, and the middle level the rest. The
-arrivals of release 2.0 (run 022) and 2.1 (run 025) on their routed layouts
-are listed beside the budgets, in ns. A leaf gate's row gives the time from
-its clock pin to the latest register of its bank.
+tree as listed below, with the arrivals of release 2.0 (run 022), of the
+first 2.1 layout (run 024) and of the 2.1 release layout (run 032) on their
+routed layouts at ss_100C_1v60, extracted, without derates, in ns. A leaf
+gate's row gives the time from its clock pin to the latest register of its
+bank; a regional gate's rows count from its clock pin. The budgets of the
+two lower levels describe the median path; the binding limit is the last
+row, and the other levels have none of their own but the pin to gate.
 
-==================================== ======== ============== ==============
-Level, ss_100C_1v60                  Budget   2.0            2.1
-==================================== ======== ============== ==============
-Pin to regional gate                 0.80     0.784-0.786    0.789
-Regional gate to leaf gate clock pin 2.25     none           1.737-2.565
-Leaf gate to its bank                0.45     none           0.352-1.092
-Pin to flip-flop                     3.50     2.828-3.240    3.261-3.812
-==================================== ======== ============== ==============
+==================================== ======== ============ ============ ============
+Level, ss_100C_1v60                  Budget   2.0          2.1, run 024 2.1, run 032
+==================================== ======== ============ ============ ============
+Pin to regional gate (limit 1.2)     0.80     0.784-0.786  0.789        0.728-0.729
+Regional gate to leaf gate clock pin 2.10     none         1.737-2.565  1.406-2.282
+Leaf gate to its bank                0.60     none         0.352-1.092  0.357-1.097
+Pin to flip-flop (limit 3.5)         3.50     2.828-3.240  3.261-3.812  2.973-3.431
+==================================== ======== ============ ============ ============
 
-Release 2.1 misses the insertion limit at ss by 0.31 ns (3.812 ns). The
-tree builder drives each leaf gate from a buffer of its own and puts a
-buffer below most gates, so a leaf gate adds a level instead of replacing
-one, and it balances every ungated sink to that longer path. The leaf gates
-are held at sdlclkp_4 through the tree step, since the builder had sized
-about 700 of them down to sdlclkp_1 and sdlclkp_2. Four routed set-ups of
-the tree reached 3.64 to 3.89 ns, and four more, judged at the tree step,
-did no better (run 024). Marked as the leaves of the tree, the gates drive
-their registers with no buffer between, but a gate takes 0.43 ns into its
-bank at the median at ss, where the last buffer of 2.0 took 0.29 ns, and the
-builder balances every register to its slowest branch. Of thirteen more
-set-ups (run 026), the one with the least insertion routed to 3.652 ns with
-0.632 ns of skew. The miss is listed in signoff/pending. At tt and ff,
-and for skew (0.551 ns at ss), rx_clk and reg_clk, every clock target is
-met.
+The leaf level takes 0.535, 0.605 and 0.674 ns at the 10th percentile, the
+median and the 90th percentile of the 848 gates (run 032): the gate and
+the buffer that the builder puts below it. Its worst, 1.097 ns, belongs to
+gates that the placer left far from compact banks; the builder gives those
+gates their clock earliest, so that they are no latest registers.
+
+The tree of release 2.1 is built as follows (runs 028 to 032):
+
+* The trunk's three buffers from the core_clk pin to the root and the
+  always-on branch are buf_16, where 2.0 has clkbuf_16 (0.05 ns less each at
+  ss). The regional gates stand at the root as in 2.0.
+* The tree builder takes buffers and inverters of one stage only. Its own
+  choice took in bufinv and bufbuf cells of two and three stages, which
+  took 0.38 to 0.50 ns a level on the long branches of run 024.
+* The tree is built and read on 2.1's own clock wire figures
+  (flow/lp/clock_rc.tcl): the platform's met3 and met4 figures scaled by
+  1.11 in capacitance and 1.8 in resistance, calibrated to the max-rule
+  extraction at ss. On them the tree step foretells the routed tree: the
+  release layout read 2.871 to 3.367 ns at the tree step and 2.871 to 3.329
+  ns routed, on the same reading without the port driver.
+* A region whose earliest register lies more than 0.45 ns before the latest
+  of core_clk on the estimate gets one cell between its regional gate and
+  its tree (flow/lp/clock_balance.tcl): a clkbuf_8 for PORT0 and a clkbuf_4
+  for PORT2 in the release layout.
+
+Release 2.1 meets every clock target at all three corners: core_clk
+insertion 3.431 ns at ss (1.864 ns at tt, 1.231 ns at ff) and skew 0.458 ns
+(0.264, 0.174 ns), rx_clk insertion 2.566 ns at most with 0.113 ns of skew,
+reg_clk skew 0.006 ns. Drawing leaf gates to their banks and splitting wide
+banks (flow/lp/leaf_banks.tcl) was tried and made the trees later (run
+030); so did a tree built by script below the regional gates
+(flow/lp/clock_regions.tcl, run 031). Both stay off.
 
 reg_clk and each lane's ungated net keep a tree. Where the tree builder
 leaves such a net of ten registers or fewer without one, the tree step puts
@@ -1012,33 +1033,36 @@ every repair cell left on a path with more than 1.0 ns of setup slack, a
 tenth of the period, with its reason (build/lp/reports/area_recovery.rpt).
 Taking those repeaters out was tried and did not pay: 12,813 went, design
 repair put back all but 3,570 for slew and load, and the cell area rose by
-8,791 um2. The hold repair margin is -0.001 ns. On the 2.1 tree the flow's
-hold after the routed ECO stage came within 4 ps of sign-off's (+0.086
-against +0.083 ns), and the hold cells fell from 841 to 443.
+8,791 um2. The hold repair margin is -0.001 ns. On the first 2.1 tree the
+flow's hold after the routed ECO stage came within 4 ps of sign-off's
+(+0.086 against +0.083 ns); on the release tree it came within 4 ps again
+(+0.083 against +0.080 ns, run 032), so the margin stays. The hold cells
+fell from 841 in the first trial to 371.
 
-The cells added after synthesis are listed below by cause for 2.0 (run 022)
-and 2.1 (run 025).
+The cells added after synthesis are listed below by cause for 2.0 (run 022),
+the first 2.1 layout (run 025) and the 2.1 release layout (run 032).
 
-=============================================== ========= =========
-Cause                                           2.0       2.1
-=============================================== ========= =========
-Spare cells                                     3,330     3,570
-Scan (lockup latches)                           10        10
-Clock tree                                      1,437     2,090
-Design repair (slew, load, fanout, ports)       1,198     898
-Timing repair (buffers, remapped gates)         18,295    16,322
-Hold                                            207       443
-Ties and antenna repair                         185       182
-Added in all                                    24,662    23,515
-=============================================== ========= =========
+=============================================== ========= ========= =========
+Cause                                           2.0       2.1, 025  2.1, 032
+=============================================== ========= ========= =========
+Spare cells                                     3,330     3,570     3,570
+Scan (lockup latches)                           10        10        10
+Clock tree                                      1,437     2,090     2,130
+Design repair (slew, load, fanout, ports)       1,198     898       885
+Timing repair (buffers, remapped gates)         18,295    16,322    15,848
+Hold                                            207       443       371
+Ties and antenna repair                         185       182       165
+Added in all                                    24,662    23,515    22,979
+=============================================== ========= ========= =========
 
 14.4 Spare cells
 ----------------
 
 The spare clusters keep the mix of section 9.6 and are placed by register
 density as in section 13.4. 238 clusters (3,570 cells) stand in the 2.1
-layout. The farthest register of each unit from its nearest cluster is
-listed below, with that register's own distance to an allowed place.
+layout, the same in runs 025 and 032. The farthest register of each unit
+from its nearest cluster is listed below, with that register's own
+distance to an allowed place.
 
 =================================== =========== ============ ============
 Unit                                Registers   Farthest, um Floor, um
@@ -1054,7 +1078,7 @@ Read capture at the SRAMs           288         148          46
 =================================== =========== ============ ============
 
 The routed layout of release 2.1 is shown below, as ``make lp-pictures``
-draws it from the final DEF (run 024).
+draws it from the final DEF (run 032).
 
 .. image:: figures/brx_lp_routed.png
    :width: 700

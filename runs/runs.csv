@@ -27,3 +27,8 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 025,2026-12-21,8202572,signoff,0.307,0.000,0.081,1 track on 1 edge,0,6980604,72992,release runs of 2.1 and 2.0 in one clone: make signoff-2.0 (0316ea7) SIGNOFF PASS brx_g100 with every own check; make signoff (8202572) passed 30 checks of brx_lp.toml (goals: standard-cell power 59.326 mW of 74.30; cell area 756938 of 767253 um2) and failed record (no rows of brx_lp yet); own checks pass but the clock report (core_clk insertion 3.812 ns at ss; listed); DEFs equal to runs 015 016 020 and 024
 026,2026-12-21,1d798c7,final,,,,,,6980604,,thirteen more 2.1 tree set-ups from its placement (leaf gates marked as tree leaves; moved to their registers; leaf cluster sizes; skew limits); least insertion with leaf clusters of 32 pins and 50 um: tree step 2.945 to 3.426 ns and routed 3.652 ns with 0.632 ns skew at ss (both targets missed); the layout of run 024 stays
 027,2026-12-21,7f80423,signoff,0.307,0.000,0.081,1 track on 1 edge,0,6980604,72992,second release runs of 2.1 and 2.0 in one clone: make signoff-2.0 (3093986) SIGNOFF PASS brx_g100 with every own check; make signoff (7f80423) SIGNOFF PASS brx_lp (31 checks with frozen and goals: standard-cell power 59.326 mW of 74.30; cell area 756938 of 767253 um2; record passes) and every own check but the clock report (core_clk insertion 3.812 ns at ss; listed); DEFs equal to runs 015 016 020 and 024
+028,2026-12-21,5eec089,final,0.307,0.000,0.081,1 track on 1 edge,,6980604,72935,2.1 layout of run 024 rebuilt equal (final DEF 3077c147) and its clock read cell by cell at ss: routed tree 0.131 ns after the tree step on the mean (capacitance over the root and upper levels); latest register 3.741 ns behind 7 levels and a 1185 um walk for 404 um straight; bufinv/bufbuf levels 0.38 to 0.50 ns; slowest banks 0.90 to 1.32 ns set the common latency; at most 7 clock nets per SRAM gap
+029,2026-12-21,7a0094b,final,,,,,,6980604,,attempt one: 2.1 clock wire figures (met3 and met4 x1.11 capacitance and x1.8 resistance; mean register error -0.003 ns on the run 024 tree); routed core_clk 4.027 ns insertion and 0.512 ns skew at ss (tree built later on the heavier wire)
+030,2026-12-21,88d983a,final,,,,,,6980604,,attempt two: 44 leaf gates moved to their banks and 51 wide banks split between copies (slowest bank 0.734 ns at the tree step); routed 3.640 to 3.843 ns insertion in four set-ups and 3.712 ns on the release set-up; left off
+031,2026-12-21,b7a5900,final,,,,,,6980604,,attempt three: builder options that change nothing (sink clustering and net repair always on; max_skew 0.3 to 3); one-stage cells routed 3.541 ns with 0.670 ns skew; trunk buffers buf_16 routed 3.435 ns with 0.669 ns skew; scripted region tree 4.752 ns at the tree step (not routed)
+032,2026-12-21,b7a5900,final,0.466,0.000,0.080,none,,6980604,72747,release layout of 2.1 (final DEF c41e7086): one-stage tree cells on the 2.1 wire figures with buf_16 trunk buffers and a cell at the PORT0 and PORT2 gates; core_clk 3.431 ns insertion and 0.458 ns skew at ss (1.864 and 1.231 ns at tt and ff); own checks pass with their bad inputs; power view 72.700 mW full load and 8.487 mW idle; 1.0 1.1 and 2.0 DEFs equal to runs 015 016 020
