@@ -58,17 +58,17 @@ brx_lp,bench_full_end_ns,44635
 brx_lp,bench_full_start_ns,13843
 brx_lp,bench_idle_end_ns,11703
 brx_lp,bench_idle_start_ns,6703
-brx_lp,cell_area_um2,756938
-brx_lp,cell_power_mw,59.3259
+brx_lp,cell_area_um2,755548
+brx_lp,cell_power_mw,58.9423
 brx_lp,core_area_um2,6.9806e+06
 brx_lp,die_area_um2,7.10015e+06
-brx_lp,excepted_endpoints,753
+brx_lp,excepted_endpoints,755
 brx_lp,exceptions,12
-brx_lp,hold_slack_ns,0.080944
+brx_lp,hold_slack_ns,0.079534
 brx_lp,max_delays_ns,17.992
 brx_lp,period_ns,9.99
-brx_lp,power_mw,154.886
-brx_lp,setup_slack_ns,0.306938
+brx_lp,power_mw,154.503
+brx_lp,setup_slack_ns,0.466436
 brx_lp,synth_cells,52419
-brx_lp,timed_endpoints,57143
-brx_lp,wire_length_um,4.22604e+06
+brx_lp,timed_endpoints,57144
+brx_lp,wire_length_um,4.20784e+06
