@@ -32,8 +32,8 @@ weights, and placement regions stopped global routing before (run 011).
 Each set-up was built from the placement of commit 5eec089 in a scratch copy
 of the checkout, eight threads. Where a set-up marks the leaf gates as the
 tree's leaves (as run 026 set-up A did), the scratch copy called the layout
-tool's own command for it (set_cts_config -leaf_gates), which is not part of
-the project. Arrivals of core_clk at ss_100C_1v60 in ns: tree step on the
+tool's own command for it (named in tools/runs_log.rst, section 7), which is
+not part of the project. Arrivals of core_clk at ss_100C_1v60 in ns: tree step on the
 2.1 wire figures without derates and port driver, routed from the clock
 report.
 

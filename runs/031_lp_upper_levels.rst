@@ -20,9 +20,10 @@ judged at the tree step (the flow's tree step, read without derates and
 port driver on the platform's and on 2.1's wire figures); those that left
 room were routed to the final database and read by the clock report at
 three corners. Options were given to the tree builder through CTS_ARGS on
-make's command line. Where a set-up marks the leaf gates as leaves (E1 to
-E12), the scratch copy called the layout tool's own command for it, which
-is not part of the project.
+make's command line; those that belong to the layout tool alone are named in
+tools/runs_log.rst, section 7. Where a set-up marks the leaf gates as
+leaves (E1 to E12), the scratch copy called the layout tool's own command
+for it, which is not part of the project.
 
 2. Set-ups
 ==========
@@ -35,22 +36,24 @@ inv and clkinv of every size: "one-stage").
 Set   Change                                                       Tree step,    Tree step,    Routed        Skew
                                                                    platform      2.1 figures
 ===== ============================================================ ============= ============= ============= =====
-T0    release options with -sink_clustering_enable and             same database as run 024's tree step
-      -repair_clock_nets
-S5    R3 with -max_skew 0.5 (S6: 0.6)                              same tree as R3
+T0    release options with sink clustering and clock net repair    = run 024     = run 024
+      asked for (the tree-step database is equal byte for byte)
+S5    R3 with a skew limit of 0.5 ns (S6: 0.6 ns)                  = R3          = R3
 E1    platform figures, gates marked as leaves                     3.155-3.435   3.291-3.582
-E2    E1, -max_skew 3                                              same tree as E1
+E2    E1, a skew limit of 3 ns                                     = E1          = E1
 E5    E1, one-stage cells                                          2.662-3.378   2.782-3.515
 E6    platform figures, one-stage cells                            2.518-3.436   2.643-3.569
 E7    E5 and the clock delay cells clkdlybuf4s15 to 50             2.595-3.558   2.745-3.717
 E8    E7 on 2.1 figures                                            2.751-3.665   2.862-3.800
-E9    E5, -no_timing                                               2.896-3.477   3.023-3.618
-E10   E5, -useful_skew 0                                           same tree as E5
+E9    E5, built without regard to the data paths                   2.896-3.477   3.023-3.618
+E10   E5, no skew to spend on data paths                           = E5          = E5
 E11   E5, leaf clusters of 32 pins and 50 um                       2.746-3.375   2.879-3.537
 E12   E5 on 2.1 figures                                            2.630-3.410   2.749-3.537
 T2    E13 of run 030, the decoder's net split by x between two     2.832-3.760   2.973-3.905
-      clkbuf_16 at their halves' centres (T4: four)                (T4: 2.809-3.505)
-E14   scripted region tree (flow/lp/clock_regions.tcl)             latest 4.752 on the flow's estimate, not routed
+      clkbuf_16 at their halves' centres
+T4    T2 with four                                                 2.809-3.505   2.952-3.619
+E14   scripted region tree (flow/lp/clock_regions.tcl), read on    4.752
+      the flow's own estimate; not routed
 R5    platform figures, one-stage cells                            2.518-3.436   2.643-3.569   2.653-3.617   0.964
 R3    2.1 figures, one-stage cells                                 2.682-3.319   2.803-3.459   2.872-3.541   0.670
 R7    R3 with the trunk's buffers as buf_16                        n/a           2.685-3.367   2.766-3.435   0.669
@@ -67,10 +70,10 @@ and 1.276 / 0.331; R3 1.912 / 0.358 and 1.272 / 0.240; R7 1.853 / 0.348 and
   clusters the sinks and buffers long clock nets, whatever CTS_ARGS says; T0
   wrote a tree-step database equal byte for byte to that of run 024. The
   release tree lacked neither.
-* The skew limit: -max_skew 0.3, 0.5, 0.6 and 3 gave the same trees (E2,
+* The skew limit: limits of 0.3, 0.5, 0.6 and 3 ns gave the same trees (E2,
   S5, S6); the builder balances every register to the latest in any case.
-  -useful_skew 0 changed nothing, -no_timing took the latest register
-  later (E9).
+  No skew to spend on data paths changed nothing (E10); a tree built
+  without regard to the data paths had its latest register later (E9).
 * The cells: without the two- and three-stage cells the latest register
   came 0.12 to 0.18 ns earlier at the tree step (E5 against E1, R3 against
   A1 of run 029), and the routed insertion fell from 4.027 to 3.541 ns on

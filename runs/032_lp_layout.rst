@@ -101,6 +101,16 @@ Idle against full load                    11.7%            11.7%
 Global route overflow at the end          1 track, 1 edge  none
 ========================================= ================ ================
 
+The worst paths of the sign-off command's slack check (out folder
+build/signoff/lp_slack)::
+
+    +0.4664 setup, func, ss_100C_1v60, core_clk
+            | Startpoint: u_decoder.u_key_equation.engine_last$_DFFE_PP_
+            | Endpoint: u_decoder.u_key_equation.delta[29]$_DFFE_PP_
+    +0.0795 hold, func and shift, ff_n40C_1v95, reg_clk
+            | Startpoint: reg_addr[8] (input port clocked by reg_clk)
+            | Endpoint: u_register_bank.u_port.request_addr[8]$_DFFE_PP_
+
 The hold repair margin (-0.001 ns) stays: the flow's hold after the ECO
 stage came within 4 ps of sign-off's on the new tree, as on the old.
 Global routing ends with no edge over capacity (final congestion report,
