@@ -32,3 +32,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 030,2026-12-21,88d983a,final,,,,,,6980604,,attempt two: 44 leaf gates moved to their banks and 51 wide banks split between copies (slowest bank 0.734 ns at the tree step); routed 3.640 to 3.843 ns insertion in four set-ups and 3.712 ns on the release set-up; left off
 031,2026-12-21,b7a5900,final,,,,,,6980604,,attempt three: builder options that change nothing (sink clustering and net repair always on; max_skew 0.3 to 3); one-stage cells routed 3.541 ns with 0.670 ns skew; trunk buffers buf_16 routed 3.435 ns with 0.669 ns skew; scripted region tree 4.752 ns at the tree step (not routed)
 032,2026-12-21,b7a5900,final,0.466,0.000,0.080,none,,6980604,72747,release layout of 2.1 (final DEF c41e7086): one-stage tree cells on the 2.1 wire figures with buf_16 trunk buffers and a cell at the PORT0 and PORT2 gates; core_clk 3.431 ns insertion and 0.458 ns skew at ss (1.864 and 1.231 ns at tt and ff); own checks pass with their bad inputs; power view 72.700 mW full load and 8.487 mW idle; 1.0 1.1 and 2.0 DEFs equal to runs 015 016 020
+033,2026-12-21,0db8bc2,signoff,0.466,0.000,0.080,none,0,6980604,72747,release runs of 2.1 and 2.0 in one clone of 0db8bc2 (empty home; env -i): make signoff SIGNOFF PASS brx_lp (30 passed with frozen goals and record; lock passed on a second clone in /work) with every own check passing and failing on its bad input (core_clk 3.431 ns insertion and 0.458 ns skew at ss); make signoff-2.0 SIGNOFF PASS brx_g100 (first start beside 2.1 stopped for memory); DEFs equal to runs 015 016 020 and 032
