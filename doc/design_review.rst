@@ -304,9 +304,10 @@ L3   The 0.45 ns bank budget is missed by compact    Medium   The Liberty figure
 L4   An ungated fall-back made from a placement      Medium   A committed list with reasons and a check that   Not needed: no register was left ungated
      cannot be rebuilt from a clean checkout                  fails on a missing register                      (run 030); the check was not written
 L5   The settings that the attempts would change     Medium   Every change stands in 2.1's settings and        The 1.0, 1.1 and 2.0 final DEFs built again
-     are shared with 1.0 and 2.0                              scripts; the 1.0, 1.1 and 2.0 DEF hashes are     on the attempts' commits and in the release
-                                                              compared                                         run, equal to runs 015, 016 and 020 (runs
-                                                                                                               032 and 033)
+     are shared with 1.0 and 2.0                              scripts; the 1.0, 1.1 and 2.0 DEF hashes are     on commit b7a5900, which holds the scripts
+                                                              compared                                         of all three attempts, and in the release
+                                                                                                               run, equal to runs 015, 016 and 020 (runs
+                                                                                                               032 and 033); not after each attempt apart
 L6   The routing adder is capacitance and            High     2.1's clock wire figures are calibrated to the   Run 028, sections 2 and 5; run 029; the
      extraction corner, not wire resistance                   max-rule extraction                              release layout reads 3.367 ns at the tree
                                                                                                                step and 3.329 ns routed on the same
