@@ -70,8 +70,9 @@ set-ups routed earlier than without them (run 031, R3 against R5).
 =============
 
 A1 changed only 2.1's settings. The 1.0, 1.1 and 2.0 final DEFs were built
-again on the commit that holds the figures and its successors and compared
-in run 032.
+again once, on commit b7a5900, which holds these figures with the other
+attempts, and compared in run 032 (equal to runs 015, 016 and 020); they
+were not built on this attempt's own commit.
 
 5. Not covered
 ==============
