@@ -9,6 +9,7 @@ THREADS ?= 8
 include flow/flow.mk
 include eco/eco1.mk
 include eco/eco1_release.mk
+include eco/eco2.mk
 -include scripts/checks.mk
 
 .PHONY: all test function function-2.0 function-1.0 model-test stream-latency cases signoff signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test clean
