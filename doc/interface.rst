@@ -122,7 +122,10 @@ an FEC frame collects data. The data of an FEC frame ends directly before the
 recognised T_FEC. /S/ and /T/ are recognised only when received correctly.
 Every control code group inside a frame that is not part of a recognised
 delimiter is an errored data byte. A lone /T/ therefore does not end an FEC
-frame, and a lone /S/ inside an FEC frame is an errored data byte.
+frame, and a lone /S/ inside an FEC frame is an errored data byte. Such a
+byte counts in CODE_ERRORS like any errored code group. In a non-FEC frame it
+sets mac_err at the end of the frame. In an FEC frame it is one byte error of
+its codeword, so mac_err is set only when that codeword is uncorrectable.
 
 2.3 FEC encoding
 ----------------
@@ -175,7 +178,17 @@ frame reaches the core.
 
 A frame for which the port's codeword buffer has no room is dropped whole and
 counts in OVERFLOWS. The buffer holds 4 KB for each port (section 4.1 of the
-Specification derives the space that each frame takes).
+Specification derives the space that each frame takes). A frame that is
+dropped for want of buffer space and later aborted counts in OVERFLOWS only.
+
+An aborted frame counts its errored code groups in CODE_ERRORS as a delivered
+frame does, up to its abort. This includes the bytes that the abort
+discards: the byte that the front end still holds when the abort comes (the
+last data byte of a non-FEC frame, or the last parity byte of an FEC frame
+of odd length), and for a frame that ends with fewer than 8 data bytes the
+data bytes in the same code group pair as its end delimiter. Of a frame
+aborted for its length, only the first 1672 data bytes count. Releases 2.0
+and 2.1 leave the discarded bytes out.
 
 3. MAC stream
 =============
@@ -333,10 +346,10 @@ Address         Name          Type Reset      Function
 0x001           STATUS        RO   -          Initialisation, signal detect, regions
 0x002           RTT_MAX       RW   0x0000FFFF Largest RTT without a timestamp error, bits 15:0
 0x003           DRIFT_LIMIT   RW   0x00000008 Largest RTT change without drift, bits 15:0
-0x010 + 8p + k  Port counters RC   0          Counter k of port p (table below)
-0x030           DBA_DROPS     RC   0          DBA records dropped
-0x031           TS_ERRORS     RC   0          Accepted REPORTs with a timestamp error
-0x032           DRIFT_EVENTS  RC   0          Accepted REPORTs with drift
+0x010 + 8p + k  Port counters WC   0          Counter k of port p (table below)
+0x030           DBA_DROPS     WC   0          DBA records dropped
+0x031           TS_ERRORS     WC   0          Accepted REPORTs with a timestamp error
+0x032           DRIFT_EVENTS  WC   0          Accepted REPORTs with drift
 0x200 to 0x3FF  RANGING       RW   0          Ranging table entry (address - 0x200)
 =============== ============= ==== ========== ======================================
 
@@ -346,8 +359,8 @@ clock enables of regions PORT0 to PORT3, DEC and RPT in bits 10:5.
 
 Bits 31:16 of RTT_MAX and DRIFT_LIMIT read 0 and ignore writes. Every counter
 is 16 bits wide, reads 0 in bits 31:16, stops at 0xFFFF and is
-cleared by any write (type RC). When a write clears a counter in the same
-cycle as an event, the event is lost. The port counters are listed below.
+cleared by any write (type WC). A read never clears a counter. When a write
+clears a counter in the same cycle as an event, the event is lost. The port counters are listed below.
 
 ==== ================ =========================================================
 k    Name             Counts
@@ -390,8 +403,8 @@ RPT      DEC runs, the parser holds a frame or an update, a DBA record waits,
 ======== ======================================================================
 
 The first clock edge of PORT{p} comes at most 7 core cycles after rx{p}_sd
-rises at the pin. STATUS shows the enables. With no burst and no register
-access, every gated clock stops.
+rises at the pin. STATUS shows the enables. With no burst, no register
+access and no DBA record waiting, every gated clock stops.
 
 7. Resets
 =========
@@ -410,7 +423,9 @@ core_rst_n
   request made during the reset is completed after it (a ranging table
   access after the clearing). A request in progress when the reset starts
   may be carried out again after it, and a read may then return the value
-  from before the reset.
+  from before the reset. reg_ack is low at every reg_clk edge after the
+  first one inside the reset, until the reset ends. Releases 2.0 and 2.1 can
+  still acknowledge an answer up to two reg_clk cycles into the reset.
 
 rx{p}_rst_n
   Clears lane p's front end, so its alignment is lost, and holds the lane.
