@@ -24,9 +24,6 @@ PNR_VERSION          = $(shell $(OPENROAD_EXE) -version 2>&1 | tail -1)
 export PNR_AIM ?= -plain
 # $(call pnr_command,SCRIPT)
 pnr_command = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES) $(1)
-# The metal-only ECO's route cures antennas with metal bridges alone, since
-# it may add no diode or repeater.
-ECO2_ROUTE_ARGS ?= -bridge_antennas
 
 # ---------------------------------------------------------------------------
 # Simulation and equivalence
