@@ -18,7 +18,10 @@ ECO2_SOURCES := $(RTL_FILES) $(shell python3 -c 'import json,sys; print(" ".join
                 $(wildcard model/*.py)
 
 ECO2_SRC_KEY   := $(call content_key,$(wildcard $(ECO2_PATCH)) design.json $(ECO2_SOURCES) eco/eco2_patch.mk eco/eco1_design.py,$(ECO2_PATCH))
-ECO2_SYNTH_KEY := $(call content_key,$(MODE_SDC) $(SYNTH_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk flow/config_lp.mk,$(SYNTH_VERSION) $(ECO2_SRC_KEY))
+# Synthesis and all after it follow the RTL alone: its files and the RTL
+# hunks of the patch, so that a change of the testbench keeps the layout.
+ECO2_RTL_KEY   := $(shell (cat $(RTL_FILES); awk '/^diff /{ keep = ($$0 ~ / a\/rtl\//) } keep' $(ECO2_PATCH) 2>/dev/null) | sha256sum | cut -c1-16)
+ECO2_SYNTH_KEY := $(call content_key,$(MODE_SDC) $(SYNTH_SDC) $(SYNTHESIS_SCRIPT) tools/tools.mk flow/config_lp.mk eco/eco1_design.py,$(SYNTH_VERSION) $(ECO2_RTL_KEY))
 ECO2_MAP_KEY   := $(call content_key,eco/eco2_map.py eco/eco1_compare.py scripts/netlist.py tools/spare_map.tcl tools/eco.mk,$(ECO2_SYNTH_KEY) $(FINAL_KEY))
 
 .PHONY: eco2-src eco2-synth eco2-map eco2-estimate
@@ -32,7 +35,7 @@ eco2-src: $(ECO2_STAMPS)/src.$(ECO2_SRC_KEY)
 
 $(ECO2_STAMPS)/src.$(ECO2_SRC_KEY):
 	test -f $(ECO2_PATCH) || (echo "$(ECO2_PATCH) not found: give ECO2_PATCH=FILE"; exit 1)
-	rm -rf $(ECO2_STAMPS)/src.* $(ECO2_STAMPS)/synth.* $(ECO2_STAMPS)/map.* $(ECO2_SRC)
+	rm -rf $(ECO2_STAMPS)/src.* $(ECO2_SRC)
 	mkdir -p $(ECO2_STAMPS) $(ECO2_SRC)
 	cp -r rtl tb model $(ECO2_SRC)/
 	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO2_SRC) -i $(abspath $(ECO2_PATCH)) \
@@ -49,7 +52,7 @@ $(ECO2_STAMPS)/src.$(ECO2_SRC_KEY):
 # out as it did for 2.1. This netlist is what the sign-off compares with.
 eco2-synth: $(ECO2_STAMPS)/synth.$(ECO2_SYNTH_KEY)
 
-$(ECO2_STAMPS)/synth.$(ECO2_SYNTH_KEY): $(ECO2_STAMPS)/src.$(ECO2_SRC_KEY) $(STAMP_DIR)/synth.$(SYNTH_KEY)
+$(ECO2_STAMPS)/synth.$(ECO2_SYNTH_KEY): $(STAMP_DIR)/synth.$(SYNTH_KEY) | $(ECO2_STAMPS)/src.$(ECO2_SRC_KEY)
 	rm -rf $(ECO2_STAMPS)/synth.* $(ECO2_STAMPS)/map.* $(ECO2_SYNTH)
 	mkdir -p $(ECO2_SYNTH)
 	python3 -c 'import json,sys; d = json.load(open(sys.argv[1])); print("\n".join(["-I " + i for i in d.get("inc") or []] + d["files"]))' \
