@@ -423,9 +423,10 @@ core_rst_n
   request made during the reset is completed after it (a ranging table
   access after the clearing). A request in progress when the reset starts
   may be carried out again after it, and a read may then return the value
-  from before the reset. reg_ack is low at every reg_clk edge after the
-  first one inside the reset, until the reset ends. Releases 2.0 and 2.1 can
-  still acknowledge an answer up to two reg_clk cycles into the reset.
+  from before the reset. An acknowledge set at the reg_clk edge before the
+  reset starts stays high until the first edge inside it. reg_ack is low at
+  every later edge until the reset ends. Releases 2.0 and 2.1 can still
+  acknowledge an answer up to two reg_clk cycles into the reset.
 
 rx{p}_rst_n
   Clears lane p's front end, so its alignment is lost, and holds the lane.
@@ -448,6 +449,23 @@ then the lane side clears its pointer, then the core side clears its own.
 Both resets must therefore be released for the hold to end, and the lane
 clock must run. After the hold, the lane accepts the first frame whose start
 delimiter arrives later than 500 ns after the hold ended.
+
+A hold reaches a frame some time after its code groups arrive, because they
+pass the front end, the lane queue and the FIFO first. The windows below were
+measured at 1 ns steps (testbench run reset_lane, seed 1) and hold within
+28 ns either way, by the phases of the clocks.
+
+==================================================== ========= ==============================
+Event                                                Window    Outcome inside the window
+==================================================== ========= ==============================
+rx{p}_rst_n falls after a frame's last code group    218 ns    Frame aborted and counted
+rx{p}_rst_n falls after a frame's start delimiter    190 ns    Frame lost, counted nowhere
+Start delimiter after core_rst_n rises               5,157 ns  Frame dropped, counted nowhere
+==================================================== ========= ==============================
+
+Outside the first window the frame is delivered, and outside the second it is
+aborted and counted. A core reset clears the counters, so a frame that it
+aborts is lost without a count.
 
 A request that the host holds while reg_rst_n or core_rst_n is low, or that
 starts in the first cycle after either reset ends, is completed once both
