@@ -21,6 +21,12 @@ ECO2_SLOW    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(EC
 ECO2_FAST    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(ECO2_SRAM))_fast.lib
 ECO2_LOG      = { tail -20 $(1); exit 1; }
 
+# $(call eco2_begin,STEP) and $(call eco2_end,STEP) note the wall time of a
+# step in $(ECO2_WORK)/times.txt.
+eco2_begin = date +%s.%N > $(ECO2_WORK)/$(1).began
+eco2_end   = awk -v began=$$(cat $(ECO2_WORK)/$(1).began) -v now=$$(date +%s.%N) \
+             'BEGIN { printf "%-12s %8.1f s\n", "$(1)", now - began }' >> $(ECO2_WORK)/times.txt
+
 # Every session of the ECO runs on ECO2_THREADS threads.
 eco2: NUM_CORES = $(ECO2_THREADS)
 eco2-%: NUM_CORES = $(ECO2_THREADS)
@@ -44,22 +50,29 @@ eco2-views:
 eco2-edit: eco2-views
 	test -f $(ECO2_START) || (echo "$(ECO2_START) not found: build the 2.1 layout or give ECO2_START=DEF"; exit 1)
 	mkdir -p $(ECO2_WORK)
+	rm -f $(ECO2_WORK)/times.txt
+	$(call eco2_begin,edit)
 	python3 eco/eco2_edit.py $(ECO2_START) $(ECO2_EDITS) $(ECO2_BUILD)/patched.def $(ECO2_BUILD)/changes.json \
-	    --lef $(ECO2_SRAM).lef | tee $(ECO2_WORK)/edit.log
+	    --lef $(ECO2_SRAM).lef | tee $(ECO2_WORK)/edit.log; exit $${PIPESTATUS[0]}
+	$(call eco2_end,edit)
 
 eco2-route: eco2-edit
+	$(call eco2_begin,route)
 	ECO2_ROUTE_ARGS="$(ECO2_ROUTE_ARGS)" python3 eco/eco2_route.py $(ECO2_BUILD)/patched.def $(ECO2_BUILD)/changes.json \
 	    $(ECO2_BUILD)/final.def $(ECO2_WORK) --lef $(ECO2_SRAM).lef \
 	    --router "$(call pnr_command,eco/eco2_route.tcl)" | tee $(ECO2_WORK)/route_summary.txt; \
 	    exit $${PIPESTATUS[0]}
+	$(call eco2_end,route)
 
 # ---------------------------------------------------------------------------
 # Checks of the result
 # ---------------------------------------------------------------------------
 eco2-compare: eco2-route
+	$(call eco2_begin,compare)
 	python3 eco/eco2_compare.py $(ECO2_START) $(ECO2_BUILD)/final.def $(ECO2_BUILD)/changes.json \
 	    --lef $(ECO2_SRAM).lef --windows $(ECO2_WORK)/windows.txt --nets $(ECO2_WORK)/changed_nets.txt \
 	    | tee $(ECO2_WORK)/compare.txt; exit $${PIPESTATUS[0]}
+	$(call eco2_end,compare)
 
 # $(call eco2_check,LABEL,DEF)
 eco2_check = ECO2_LABEL=$(1) ECO2_DEF=$(abspath $(2)) ECO2_CHECK_DIR=$(ECO2_CHECK) ECO2_LEFS="$(ECO2_LEFS)" \
@@ -69,8 +82,10 @@ eco2_check = ECO2_LABEL=$(1) ECO2_DEF=$(abspath $(2)) ECO2_CHECK_DIR=$(ECO2_CHEC
 eco2-check: eco2-compare
 	rm -rf $(ECO2_CHECK)
 	mkdir -p $(ECO2_CHECK)
+	$(call eco2_begin,check)
 	$(call eco2_check,before,$(ECO2_START))
 	$(call eco2_check,after,$(ECO2_BUILD)/final.def)
+	$(call eco2_end,check)
 
 # $(call eco2_timing,LABEL,DEF,MODE)
 eco2_timing = ECO2_LABEL=$(1) ECO2_DEF=$(abspath $(2)) ECO2_MODE=$(3) ECO2_WORK=$(ECO2_TIMING) \
@@ -83,12 +98,14 @@ eco2_timing = ECO2_LABEL=$(1) ECO2_DEF=$(abspath $(2)) ECO2_MODE=$(3) ECO2_WORK=
 eco2-timing: eco2-compare
 	rm -rf $(ECO2_TIMING)
 	mkdir -p $(ECO2_TIMING)
+	$(call eco2_begin,timing)
 	$(foreach mode,func shift,$(call eco2_timing,before,$(ECO2_START),$(mode));)
 	$(foreach mode,func shift,$(call eco2_timing,after,$(ECO2_BUILD)/final.def,$(mode));)
+	$(call eco2_end,timing)
 
 eco2-report: eco2-check eco2-timing
-	python3 eco/eco2_report.py $(ECO2_WORK) $(ECO2_CHECK) $(ECO2_TIMING) | tee $(ECO2_BUILD)/eco2.rpt; \
-	    exit $${PIPESTATUS[0]}
+	python3 eco/eco2_report.py $(ECO2_WORK) $(ECO2_CHECK) $(ECO2_TIMING) --changes $(ECO2_BUILD)/changes.json \
+	    | tee $(ECO2_BUILD)/eco2.rpt; exit $${PIPESTATUS[0]}
 
 # ---------------------------------------------------------------------------
 # GDS, streamed as the released GDS is, and its layers against the start
@@ -101,11 +118,15 @@ eco2-gds: eco2-compare
 	rm -rf $(ECO2_BUILD)/orfs
 	mkdir -p $(ECO2_RESULTS) $(ECO2_BUILD)/orfs/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
 	cp $(ECO2_BUILD)/final.def $(ECO2_RESULTS)/6_final.def
+	$(call eco2_begin,stream)
 	$(ECO2_ORFS_MAKE) KLAYOUT_TECH_FILE=$(abspath $(ECO2_VIEWS)/sky130hd.lyt) do-gds \
 	    > $(ECO2_WORK)/gds.log 2>&1 || $(call ECO2_LOG,$(ECO2_WORK)/gds.log)
+	$(call eco2_end,stream)
 	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_BUILD)/final.gds
+	$(call eco2_begin,gds_compare)
 	$(PYTHON_EXE) eco/eco2_gds_compare.py $(ECO2_START_GDS) $(ECO2_BUILD)/final.gds --tech $(ECO2_VIEWS)/sky130hd.lyt \
 	    --threads $(ECO2_THREADS) | tee $(ECO2_WORK)/gds_compare.txt; exit $${PIPESTATUS[0]}
+	$(call eco2_end,gds_compare)
 
 # ---------------------------------------------------------------------------
 # Bad inputs

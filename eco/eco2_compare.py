@@ -13,7 +13,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco2_layout import (CELL_LEF, TECH_LEF, UPPER_LAYERS, Def, Geometry, Lef, LayoutError, ShapeIndex, Wiring,
-                         place_rect)
+                         distance, place_rect)
 
 
 def section_of(design, index):
@@ -25,13 +25,6 @@ def section_of(design, index):
 
 WINDOW_MARGIN = 5000
 FILL = re.compile(r"-\s+LAYER\s+(\S+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-
-
-def distance(a, b):
-    """Edge or corner distance of two rectangles, 0 where they touch."""
-    dx = max(0, a[0] - b[2], b[0] - a[2])
-    dy = max(0, a[1] - b[3], b[1] - a[3])
-    return (dx * dx + dy * dy) ** 0.5
 
 
 def merge_boxes(boxes):

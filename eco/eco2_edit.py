@@ -11,8 +11,8 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco2_layout import (CELL_LEF, TECH_LEF, UPPER_LAYERS, Def, Geometry, Lef, LayoutError, ShapeIndex, Wiring,
-                         overlaps, read_edits, render_net)
+from eco2_layout import (CELL_LEF, ROUTING_LAYERS, TECH_LEF, UPPER_LAYERS, Def, Geometry, Lef, LayoutError,
+                         ShapeIndex, Wiring, choose_tap, overlaps, read_edits, render_net)
 
 
 def fail(message):
@@ -57,9 +57,13 @@ def trim(wiring, lost, remaining):
     before = wiring.groups(everything, remaining)
     alive = everything - forced
     queue = sorted({other for number in forced for other in wiring.neighbours[number]} & alive)
+    # What lands on kept met4 wiring stays too, or its via's met3 pad would
+    # be left alone and short of the minimum area.
     while queue:
         number = queue.pop()
         if number not in alive or wiring.upper(number):
+            continue
+        if any(wiring.upper(other) for other in wiring.neighbours[number]):
             continue
         if wiring.dangling(number, alive, remaining):
             alive.discard(number)
@@ -184,7 +188,15 @@ def main():
                 for shapes in wiring.shapes:
                     if any(index.touching(layer, rect) for layer, rect, _ in shapes):
                         fail(f"net {net} already has wiring on the new pin {' '.join(terminal)}")
-            if lost:
+            if lost and gained and not entry["upper"]:
+                # A net that swaps pins is routed anew rather than trimmed and
+                # branched: what the trim leaves may be a stub at the driver.
+                entry["class"] = "reroute"
+                entry["route"] = "full" if len(pins) >= 2 else "none"
+                entry["reason"] = f"it loses {len(lost)} pins and gains {len(gained)}"
+                entry["removed"] = len(statements)
+                statements = []
+            elif lost:
                 remaining = [terminal for terminal in old_pins if terminal in pins]
                 removed, reason = trim(wiring, lost, remaining)
                 if removed is None:
@@ -239,6 +251,32 @@ def main():
         entry["class"] = "reroute"
         entry["route"] = "full" if entry["pins"] >= 2 else "none"
         entry["reason"] = f"its wiring runs over {names}"
+        entry["removed"] = len(old.statements)
+        kept[net] = []
+
+    # -----------------------------------------------------------------------
+    # Tap of each branch
+    # -----------------------------------------------------------------------
+    # A branch ends on a straight piece of the wire that its net keeps. A net
+    # with no such piece is routed anew where it has nothing on met4 or met5.
+    for net, entry in changes.items():
+        if entry["route"] != "branch":
+            continue
+        old = design.net(net)
+        taken = []
+        for terminal in entry["gained"]:
+            tap = choose_tap(geometry, kept[net], old.rule, tuple(terminal), taken)
+            if tap is None:
+                break
+            taken.append(tap)
+        else:
+            continue
+        reason = f"no straight wire on {'-'.join(ROUTING_LAYERS)} for a branch to {' '.join(terminal)}"
+        if entry.get("upper"):
+            fail(f"net {net} has {entry['upper']} statements on met4 to met5 and {reason}")
+        entry["class"] = "reroute"
+        entry["route"] = "full"
+        entry["reason"] = reason
         entry["removed"] = len(old.statements)
         kept[net] = []
 

@@ -15,6 +15,9 @@ UPPER_LAYERS = {"met4", "via4", "met5"}
 
 ROUTING_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 
+# Layers that the ECO routes on
+ROUTING_LAYERS = ["met1", "met2", "met3"]
+
 
 class LayoutError(Exception):
     pass
@@ -25,6 +28,13 @@ class LayoutError(Exception):
 # ---------------------------------------------------------------------------
 def overlaps(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def distance(a, b):
+    """Edge or corner distance of two rectangles, 0 where they touch."""
+    dx = max(0, a[0] - b[2], b[0] - a[2])
+    dy = max(0, a[1] - b[3], b[1] - a[3])
+    return (dx * dx + dy * dy) ** 0.5
 
 
 def polygon_rects(points):
@@ -685,6 +695,16 @@ class ShapeIndex:
                     found.add(owner)
         return found
 
+    def within(self, layer, rect, room):
+        """Shapes closer to rect than room, as (rect, owner)."""
+        area = (rect[0] - room, rect[1] - room, rect[2] + room, rect[3] + room)
+        found = set()
+        for key in self.keys(layer, area):
+            for other, owner in self.cells.get(key, ()):
+                if overlaps(area, other) and distance(rect, other) < room:
+                    found.add((other, owner))
+        return found
+
 
 # ---------------------------------------------------------------------------
 # Connectivity of a net's wiring
@@ -705,9 +725,11 @@ class Wiring:
         for number, shapes in enumerate(self.shapes):
             for layer, rect, _ in shapes:
                 self.neighbours[number] |= index.touching(layer, rect) - {number}
+        self.pin_shapes = {}
         for terminal in terminals:
             touched = set()
-            for layer, rect in geometry.terminal_shapes(*terminal):
+            self.pin_shapes[terminal] = geometry.terminal_shapes(*terminal)
+            for layer, rect in self.pin_shapes[terminal]:
                 touched |= index.touching(layer, rect)
             self.contacts[terminal] = touched
 
@@ -741,23 +763,27 @@ class Wiring:
 
     def dangling(self, number, alive, remaining):
         """A statement that joins nothing: a wire touched at one place only,
-        a via touched on one side only, or a patch with nothing left around it."""
-        if any(number in self.contacts[terminal] for terminal in remaining):
+        a via touched on one side only, or a patch with nothing left around it.
+        A via on a pin with nothing on its other side joins nothing either."""
+        kinds = {kind for _, _, kind in self.shapes[number]}
+        on_pins = [terminal for terminal in remaining if number in self.contacts[terminal]]
+        if on_pins and "via" not in kinds:
             return False
         around = [other for other in self.neighbours[number] if other in alive]
-        if not around:
+        if not around and not on_pins:
             return True
-        kinds = {kind for _, _, kind in self.shapes[number]}
         if "patch" in kinds and len(kinds) == 1:
             return False
         if "via" in kinds:
             metals = [(layer, rect) for layer, rect, kind in self.shapes[number] if layer.startswith("met")
                       or layer == "li1"]
             sides = set()
-            for other in around:
+            touching = [self.shapes[other] for other in around]
+            touching += [[(layer, rect, "pin") for layer, rect in self.pin_shapes[terminal]] for terminal in on_pins]
+            for shapes in touching:
                 for layer, rect in metals:
                     if any(layer == other_layer and overlaps(rect, other_rect)
-                           for other_layer, other_rect, _ in self.shapes[other]):
+                           for other_layer, other_rect, _ in shapes):
                         sides.add(layer)
             return len(sides) <= 1
         wires = [(layer, rect) for layer, rect, kind in self.shapes[number] if kind == "wire"]
@@ -775,6 +801,114 @@ class Wiring:
                     start = first if start is None else max(start, first)
                     end = last if end is None else min(end, last)
         return start is not None and start <= end
+
+
+# ---------------------------------------------------------------------------
+# Taps for branches
+# ---------------------------------------------------------------------------
+def tap_candidates(geometry, statements, rule, target, layers=ROUTING_LAYERS):
+    """Straight pieces of a net's own wire on the routing layers, clear of its
+    other shapes, that a branch to the target pin can end on, nearest first.
+    Each span of free wire gives a place a pitch apart along its length."""
+    lef = geometry.lef
+    shapes = [geometry.statement_shapes(statement, rule) for statement in statements]
+    target_shapes = geometry.terminal_shapes(*target)
+    target_x = sum((rect[0] + rect[2]) / 2 for _, rect in target_shapes) / len(target_shapes)
+    target_y = sum((rect[1] + rect[3]) / 2 for _, rect in target_shapes) / len(target_shapes)
+    found = []
+    for number, statement_shapes in enumerate(shapes):
+        for layer, rect, kind in statement_shapes:
+            if kind != "wire" or layer not in layers:
+                continue
+            layer_rule = lef.layers[layer]
+            width = min(rect[2] - rect[0], rect[3] - rect[1])
+            horizontal = rect[2] - rect[0] > rect[3] - rect[1]
+            along = (0, 2) if horizontal else (1, 3)
+            length = 3 * layer_rule.pitch
+            gap = layer_rule.spacing + layer_rule.width // 2
+            low, high = rect[along[0]] + width, rect[along[1]] - width
+            blocked = []
+            for other, other_shapes in enumerate(shapes):
+                if other == number:
+                    continue
+                for other_layer, other_rect, _ in other_shapes:
+                    if other_layer == layer and overlaps(rect, other_rect):
+                        blocked.append((other_rect[along[0]] - gap, other_rect[along[1]] + gap))
+            blocked.sort()
+            free_start = low
+            spans = []
+            for start, end in blocked + [(high, high)]:
+                if start > free_start:
+                    spans.append((free_start, min(start, high)))
+                free_start = max(free_start, end)
+            centre_line = (rect[1] + rect[3]) // 2 if horizontal else (rect[0] + rect[2]) // 2
+            wanted = target_x if horizontal else target_y
+            half_length, half_width = length // 2, width // 2
+            pin = ((-half_length, -half_width, half_length, half_width) if horizontal
+                   else (-half_width, -half_length, half_width, half_length))
+            for start, end in spans:
+                if end - start < length + 2 * gap:
+                    continue
+                first = start + gap + half_length
+                first += -first % 10
+                last = end - gap - half_length
+                if first > last:
+                    continue
+                nearest = int(min(max(wanted, first), last))
+                nearest -= (nearest - first) % 10
+                places = {nearest}
+                places.update(range(first, last + 1, layer_rule.pitch))
+                wire = {"statement": number, "layer": layer, "rect": rect, "pin": pin, "horizontal": horizontal,
+                        "gap": gap, "line": centre_line, "first": first, "last": last,
+                        "target": (target_x, target_y)}
+                found.extend(place_tap(wire, centre) for centre in places)
+    found.sort(key=lambda tap: (tap["distance"], tap["statement"], tap["x"], tap["y"]))
+    return found
+
+
+def place_tap(wire, centre):
+    """A tap at centre along a wire, with the cut that frees it from the net."""
+    tap = dict(wire)
+    rect, gap = wire["rect"], wire["gap"]
+    half_length = (wire["pin"][2] if wire["horizontal"] else wire["pin"][3])
+    if wire["horizontal"]:
+        tap["x"], tap["y"] = centre, wire["line"]
+        tap["cut"] = (centre - half_length - gap, rect[1], centre + half_length + gap, rect[3])
+    else:
+        tap["x"], tap["y"] = wire["line"], centre
+        tap["cut"] = (rect[0], centre - half_length - gap, rect[2], centre + half_length + gap)
+    tap["distance"] = abs(tap["x"] - wire["target"][0]) + abs(tap["y"] - wire["target"][1])
+    return tap
+
+
+def choose_tap(geometry, statements, rule, target, taken=(), reachable=None):
+    """The nearest tap that keeps clear of the taps already taken on the net
+    and, where a test is given, that the router can reach. A place that comes
+    too close to a taken tap slides along its span to clear it. None where
+    the net has no such piece."""
+    def clashes(tap):
+        gap = tap["gap"]
+        room = (tap["cut"][0] - gap, tap["cut"][1] - gap, tap["cut"][2] + gap, tap["cut"][3] + gap)
+        return [other for other in taken if other["layer"] == tap["layer"] and overlaps(room, other["cut"])]
+
+    for tap in tap_candidates(geometry, statements, rule, target):
+        clashing = clashes(tap)
+        if clashing:
+            low, high = (0, 2) if tap["horizontal"] else (1, 3)
+            half_length = tap["pin"][high]
+            clearance = 2 * tap["gap"] + half_length + 5
+            slid = [place_tap(tap, centre - centre % 10 + (10 if centre % 10 else 0)) for centre in
+                    (max(other["cut"][high] for other in clashing) + clearance,)] + \
+                   [place_tap(tap, centre - centre % 10) for centre in
+                    (min(other["cut"][low] for other in clashing) - clearance,)]
+            slid = [other for other in slid if tap["first"] <= (other["x"] if tap["horizontal"] else other["y"])
+                    <= tap["last"] and not clashes(other)]
+            if not slid:
+                continue
+            tap = min(slid, key=lambda other: other["distance"])
+        if reachable is None or reachable(tap):
+            return tap
+    return None
 
 
 def read_edits(path):

@@ -14,13 +14,13 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from eco2_layout import (CELL_LEF, TECH_LEF, UPPER_LAYERS, Def, Geometry, Lef, LayoutError, Statement,
-                         overlaps, wire_length)
+from eco2_layout import (CELL_LEF, ROUTING_LAYERS, TECH_LEF, UPPER_LAYERS, Def, Geometry, Lef, LayoutError,
+                         ShapeIndex, Statement, choose_tap, distance, segment_rect, wire_length)
 
-ROUTING_LAYERS = ["met1", "met2", "met3"]
 FILL_NET = "eco2_fill"
 BRANCH_NET = "eco2_branch_{}"
 TAP_PIN = "eco2_tap_{}"
+FREE_ROUNDS = 1
 GRID = 5
 
 
@@ -39,102 +39,186 @@ def even_rect(rect):
     return (x1, y1, x2, y2)
 
 
-def read_violations(path, changed):
+def read_violations(path, changed, units):
     """Violations of the router's report split into those that touch a changed
-    net and those among held shapes alone."""
+    net and those among held shapes alone, with the places of the first."""
     with open(path) as channel:
         text = channel.read()
     touched = collections.Counter()
     held = collections.Counter()
+    places = []
     for block in text.split("violation type:")[1:]:
         kind = block.splitlines()[0].strip()
         sources = re.search(r"srcs:(.*)", block)
         layer = re.search(r"on Layer (\S+)", block)
+        box = re.search(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\)", block)
         names = {source.split(":", 1)[1] for source in (sources.group(1).split() if sources else [])
                  if ":" in source}
         key = f"{kind} on {layer.group(1) if layer else '?'}"
         if names & changed:
             touched[key] += 1
+            if box:
+                places.append((names & changed, tuple(int(round(float(value) * units)) for value in box.groups())))
         else:
             held[key] += 1
-    return touched, held
+    return touched, held, places
 
 
 # ---------------------------------------------------------------------------
 # Taps for nets that gain pins
 # ---------------------------------------------------------------------------
-def choose_tap(geometry, lef, net, target):
-    """A straight piece of the net's own wire on the routing layers, clear of
-    its other shapes and nearest the new pin, that the branch can end on."""
-    shapes = [geometry.statement_shapes(statement, net.rule) for statement in net.statements]
-    target_shapes = geometry.terminal_shapes(*target)
-    target_x = sum((rect[0] + rect[2]) / 2 for _, rect in target_shapes) / len(target_shapes)
-    target_y = sum((rect[1] + rect[3]) / 2 for _, rect in target_shapes) / len(target_shapes)
-    best = None
-    for number, statement_shapes in enumerate(shapes):
-        for layer, rect, kind in statement_shapes:
-            if kind != "wire" or layer not in ROUTING_LAYERS:
-                continue
-            layer_rule = lef.layers[layer]
-            width = min(rect[2] - rect[0], rect[3] - rect[1])
-            horizontal = rect[2] - rect[0] > rect[3] - rect[1]
-            along = (0, 2) if horizontal else (1, 3)
-            length = 3 * layer_rule.pitch
-            gap = layer_rule.spacing + layer_rule.width // 2
-            low, high = rect[along[0]] + width, rect[along[1]] - width
-            blocked = []
-            for other, other_shapes in enumerate(shapes):
-                if other == number:
-                    continue
-                for other_layer, other_rect, _ in other_shapes:
-                    if other_layer == layer and overlaps(rect, other_rect):
-                        blocked.append((other_rect[along[0]] - gap, other_rect[along[1]] + gap))
-            blocked.sort()
-            free_start = low
-            spans = []
-            for start, end in blocked + [(high, high)]:
-                if start > free_start:
-                    spans.append((free_start, min(start, high)))
-                free_start = max(free_start, end)
-            centre_line = (rect[1] + rect[3]) // 2 if horizontal else (rect[0] + rect[2]) // 2
-            wanted = target_x if horizontal else target_y
-            for start, end in spans:
-                if end - start < length + 2 * gap:
-                    continue
-                first = start + gap + length // 2
-                last = end - gap - length // 2
-                centre = int(min(max(wanted, first), last))
-                centre -= centre % 10
-                if centre < first:
-                    centre += 10
-                x, y = (centre, centre_line) if horizontal else (centre_line, centre)
-                distance = abs(x - target_x) + abs(y - target_y)
-                if best is None or distance < best["distance"]:
-                    half_length, half_width = length // 2, width // 2
-                    pin = ((-half_length, -half_width, half_length, half_width) if horizontal
-                           else (-half_width, -half_length, half_width, half_length))
-                    cut = ((x - half_length - gap, rect[1], x + half_length + gap, rect[3]) if horizontal
-                           else (rect[0], y - half_length - gap, rect[2], y + half_length + gap))
-                    best = {"statement": number, "layer": layer, "x": x, "y": y, "pin": pin, "cut": cut,
-                            "distance": distance}
-    return best
-
-
-def cut_rect(rect, cut):
-    """The parts of rect outside cut, which spans rect across its width."""
+def cut_rect(rect, cut, horizontal):
+    """The parts of rect outside cut, which spans the wire across its width.
+    A piece that the cut misses stays whole, since one wire can carry two taps."""
+    low, high = (0, 2) if horizontal else (1, 3)
+    if cut[high] <= rect[low] or cut[low] >= rect[high]:
+        return [rect]
     pieces = []
-    horizontal = cut[1] <= rect[1] and cut[3] >= rect[3]
-    if horizontal:
-        if cut[0] > rect[0]:
-            pieces.append((rect[0], rect[1], cut[0], rect[3]))
-        if cut[2] < rect[2]:
-            pieces.append((cut[2], rect[1], rect[2], rect[3]))
-    else:
-        if cut[1] > rect[1]:
-            pieces.append((rect[0], rect[1], rect[2], cut[1]))
-        if cut[3] < rect[3]:
-            pieces.append((rect[0], cut[3], rect[2], rect[3]))
+    if cut[low] > rect[low]:
+        piece = list(rect)
+        piece[high] = cut[low]
+        pieces.append(tuple(piece))
+    if cut[high] < rect[high]:
+        piece = list(rect)
+        piece[low] = cut[high]
+        pieces.append(tuple(piece))
     return pieces
+
+
+# ---------------------------------------------------------------------------
+# Reach of the taps
+# ---------------------------------------------------------------------------
+PATCH = re.compile(r"RECT\s*\([^)]*\)")
+POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)")
+SPECIAL_STATEMENT = re.compile(r"(?:\+\s*ROUTED|\bNEW)\s+(\S+)\s+(\d+)\s+(.*?)(?=\+\s*ROUTED|\bNEW\b|;|$)")
+
+
+class Reach:
+    """Held shapes around the nets that take branches, so that a tap is only
+    placed where a via from the next layer can land on it."""
+
+    def __init__(self, design, geometry, boxes, margin=3000):
+        self.design = design
+        self.geometry = geometry
+        self.lef = geometry.lef
+        regions = ShapeIndex(step=20000)
+        for box in boxes:
+            regions.add("region", (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin), box)
+        self.regions = regions
+        self.index = ShapeIndex()
+        self.cuts = {name for name in self.lef.layers if self.lef.layers[name].kind == "CUT"}
+        keep = set(ROUTING_LAYERS) | self.cuts
+
+        for name in design.nets:
+            lines = design.lines[slice(*self.span(name))]
+            box = self.box(lines)
+            if box is None or not regions.touching("region", box):
+                continue
+            net = design.net(name)
+            for statement in net.statements:
+                for layer, rect, _ in geometry.statement_shapes(statement, net.rule):
+                    if layer in keep and regions.touching("region", rect):
+                        self.index.add(layer, rect, name)
+
+        start, end = design.section("SPECIALNETS")
+        text = " ".join(line.strip() for line in design.lines[start + 1:end])
+        for entry in text.split(";"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            for layer, width, rest in SPECIAL_STATEMENT.findall(entry):
+                self.add_special(words[1], layer, int(width), rest, keep)
+
+        if "FILLS" in design.sections:
+            start, end = design.section("FILLS")
+            for line in design.lines[start + 1:end]:
+                match = re.search(r"LAYER\s+(\S+).*?RECT" + r"\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)" * 2, line)
+                if match and match.group(1) in keep:
+                    rect = tuple(int(value) for value in match.groups()[1:])
+                    if regions.touching("region", rect):
+                        self.index.add(match.group(1), rect, FILL_NET)
+
+        self.tracks = collections.defaultdict(list)
+        for line in design.lines[:design.section("COMPONENTS")[0]]:
+            words = line.split()
+            if words[:1] == ["TRACKS"]:
+                self.tracks[(words[-2], words[1])].append((int(words[2]), int(words[4]), int(words[6])))
+
+    def span(self, name):
+        first, last = self.design.nets[name]
+        return first, last + 1
+
+    @staticmethod
+    def box(lines):
+        points = [(int(x), int(y)) for line in lines for x, y in POINT.findall(PATCH.sub("", line))]
+        if not points:
+            return None
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        return (min(xs), min(ys), max(xs), max(ys))
+
+    def add_special(self, name, layer, width, rest, keep):
+        tokens = rest.replace("(", " ( ").replace(")", " ) ").split()
+        current = None
+        position = 0
+        while position < len(tokens):
+            token = tokens[position]
+            if token == "+":
+                position += 3 if tokens[position + 1] in ("SHAPE", "MASK", "STYLE") else 2
+                continue
+            if token == "(":
+                close = tokens.index(")", position)
+                values = tokens[position + 1:close]
+                point = (current[0] if values[0] == "*" else int(values[0]),
+                         current[1] if values[1] == "*" else int(values[1]), None)
+                if current is not None and layer in keep:
+                    rect = segment_rect(current, point, width)
+                    if self.regions.touching("region", rect):
+                        self.index.add(layer, rect, name)
+                current = point
+                position = close + 1
+                continue
+            if token in self.geometry.vias and current is not None:
+                for via_layer, (x1, y1, x2, y2) in self.geometry.vias[token]:
+                    rect = (x1 + current[0], y1 + current[1], x2 + current[0], y2 + current[1])
+                    if via_layer in keep and self.regions.touching("region", rect):
+                        self.index.add(via_layer, rect, name)
+            position += 1
+
+    def places(self, layer, axis, low, high):
+        for start, count, step in self.tracks.get((layer, axis), ()):
+            first = max(0, -(-(low - start) // step))
+            last = min(count - 1, (high - start) // step)
+            yield from (start + number * step for number in range(first, last + 1))
+
+    def clear(self, layer, rect, skip=None):
+        room = self.lef.layers[layer].spacing
+        return not any(owner != skip for _, owner in self.index.within(layer, rect, room))
+
+    def reachable(self, tap, net):
+        """True where a via to the next routing layer fits on the tap pin."""
+        layer = tap["layer"]
+        order = ROUTING_LAYERS.index(layer)
+        others = [ROUTING_LAYERS[place] for place in (order - 1, order + 1) if 0 <= place < len(ROUTING_LAYERS)]
+        pin = (tap["x"] + tap["pin"][0], tap["y"] + tap["pin"][1], tap["x"] + tap["pin"][2], tap["y"] + tap["pin"][3])
+        along = (0, 2) if tap["horizontal"] else (1, 3)
+        slack = self.lef.layers[layer].width // 2
+        for other in others:
+            for name, shapes in self.geometry.vias.items():
+                shapes = dict(shapes)
+                if set(shapes) - self.cuts != {layer, other} or not name.endswith(("_PR", "_PR_R", "_PR_M", "_PR_MR")):
+                    continue
+                axis = "X" if tap["horizontal"] else "Y"
+                for place in self.places(other, axis, pin[along[0]], pin[along[1]]):
+                    x, y = (place, tap["y"]) if tap["horizontal"] else (tap["x"], place)
+                    moved = {key: (rect[0] + x, rect[1] + y, rect[2] + x, rect[3] + y) for key, rect in shapes.items()}
+                    pad = moved[layer]
+                    if pad[along[0]] < pin[along[0]] - slack or pad[along[1]] > pin[along[1]] + slack:
+                        continue
+                    if not self.clear(layer, pad, skip=net) or not self.clear(other, moved[other]):
+                        continue
+                    if all(self.clear(cut, moved[cut]) for cut in shapes if cut in self.cuts):
+                        return True
+        return False
 
 
 # ---------------------------------------------------------------------------
@@ -159,7 +243,8 @@ def special_net(geometry, design, net, taps):
             pieces = [rect]
             for tap in taps:
                 if tap["statement"] == number and tap["layer"] == layer and kind == "wire":
-                    pieces = [piece for whole in pieces for piece in cut_rect(whole, tap["cut"])]
+                    horizontal = tap["pin"][2] - tap["pin"][0] > tap["pin"][3] - tap["pin"][1]
+                    pieces = [piece for whole in pieces for piece in cut_rect(whole, tap["cut"], horizontal)]
             rects.extend((layer, piece) for piece in pieces)
         vias.extend(statement_vias)
     lines = []
@@ -199,25 +284,84 @@ def fill_net(design):
     return lines
 
 
-def write_scratch(design, geometry, lef, changes, path):
-    full = [name for name, entry in changes.items() if entry["route"] == "full"]
-    branches = []
-    taps_by_net = collections.defaultdict(list)
-    for name, entry in changes.items():
-        if entry["route"] != "branch":
-            continue
+def net_box(design, name):
+    first, last = design.nets[name]
+    return Reach.box(design.lines[first:last + 1])
+
+
+def walled_in(design, geometry, changes, branches, places, margin=100, reach=1500):
+    """Held nets whose met1 or met2 lies over a pin next to a violation that
+    the router left on a changed net. Only a net with nothing on met4 or met5,
+    no non-default rule and signal use can be freed, so that it is routed anew."""
+    taps = {BRANCH_NET.format(tap["index"]): tap for tap in branches}
+    taps.update({TAP_PIN.format(tap["index"]): tap for tap in branches})
+    pins = []
+    for names, box in places:
+        for name in names:
+            if name in taps:
+                terminals = [tuple(taps[name]["terminal"])]
+            elif name in design.nets:
+                terminals = design.net(name).connections
+            else:
+                continue
+            for terminal in terminals:
+                if terminal[0] == "PIN":
+                    continue
+                for layer, rect in geometry.terminal_shapes(*terminal):
+                    if layer == "li1" and distance(rect, box) < reach:
+                        pins.append((terminal, (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)))
+    if not pins:
+        return {}
+    around = Reach(design, geometry, [area for _, area in pins], margin=0)
+    walls = {}
+    for terminal, area in pins:
+        for layer in ("met1", "met2"):
+            for _, owner in around.index.within(layer, area, 1):
+                if owner in changes or owner in walls or owner not in design.nets:
+                    continue
+                net = design.net(owner)
+                if net.rule or net.use != "SIGNAL":
+                    continue
+                if any(geometry.statement_layers(statement, net.rule) & UPPER_LAYERS for statement in net.statements):
+                    continue
+                walls[owner] = f"its {layer} walls in {terminal[0]} {terminal[1]}"
+    return walls
+
+
+def write_scratch(design, geometry, lef, changes, path, reach):
+    """Scratch DEF with every held net as special wiring, and the list of
+    nets to route and branches. A net that gains a pin is routed anew where
+    no tap can be reached and it has nothing on met4 or met5."""
+    branch_nets = [name for name, entry in changes.items() if entry["route"] == "branch"]
+    taps_by_net = {}
+    for name in branch_nets:
+        entry = changes[name]
         net = design.net(name)
+        taps = []
         for terminal in entry["gained"]:
             terminal = tuple(terminal)
-            tap = choose_tap(geometry, lef, net, terminal)
+            tap = choose_tap(geometry, net.statements, net.rule, terminal, taps,
+                             lambda tap: reach.reachable(tap, name))
             if tap is None:
-                fail(f"net {name} has no straight wire on {'-'.join(ROUTING_LAYERS)} for a branch to "
-                     f"{terminal[0]} {terminal[1]}")
+                reason = (f"no tap on {'-'.join(ROUTING_LAYERS)} that a via can reach for a branch to "
+                          f"{terminal[0]} {terminal[1]}")
+                if entry.get("upper"):
+                    fail(f"net {name} has {entry['upper']} statements on met4 to met5 and {reason}")
+                # Nothing on met4 or met5, so the whole net is routed anew.
+                entry.update({"class": "reroute", "route": "full", "reason": reason,
+                              "removed": entry["removed"] + len(net.statements)})
+                print(f"eco2_route: net {name} is routed anew: {reason}")
+                taps = None
+                break
             tap["net"] = name
             tap["terminal"] = list(terminal)
-            tap["index"] = len(branches)
-            branches.append(tap)
-            taps_by_net[name].append(tap)
+            taps.append(tap)
+        if taps is not None:
+            taps_by_net[name] = taps
+    branches = [tap for taps in taps_by_net.values() for tap in taps]
+    for index, tap in enumerate(branches):
+        tap["index"] = index
+    full = [name for name, entry in changes.items() if entry["route"] == "full"]
     held = [name for name in design.nets if name not in full]
 
     with open(path + ".tmp", "w") as channel:
@@ -295,56 +439,87 @@ def main():
     began = time.time()
 
     with open(arguments.changes) as channel:
-        changes = json.load(channel)["nets"]
+        record = json.load(channel)
+    changes = record["nets"]
     try:
         design = Def(arguments.patched)
         lef = Lef([TECH_LEF, CELL_LEF] + arguments.lef, design.units)
         geometry = Geometry(lef, design)
-        scratch = os.path.join(arguments.work, "scratch.def")
-        full, branches, held = write_scratch(design, geometry, lef, changes, scratch)
+        branch_nets = [name for name, entry in changes.items() if entry["route"] == "branch"]
+        reach = Reach(design, geometry, [box for box in (net_box(design, name) for name in branch_nets) if box])
     except LayoutError as error:
         fail(str(error))
-    timings["scratch"] = time.time() - began
-    print(f"eco2_route: scratch design with {held} held nets as special wiring, {len(full)} nets to route "
-          f"and {len(branches)} branches ({timings['scratch']:.1f} s)")
-    for tap in branches:
-        print(f"eco2_route: branch {tap['index']} of {tap['net']} from {' '.join(tap['terminal'])} to "
-              f"{tap['layer']} at ( {tap['x']} {tap['y']} ), {tap['distance'] / design.units:.2f} um away")
-
-    # -----------------------------------------------------------------------
-    # Router session
-    # -----------------------------------------------------------------------
+    timings["reach"] = time.time() - began
+    scratch = os.path.join(arguments.work, "scratch.def")
     routed = os.path.join(arguments.work, "routed.def")
     drc_report = os.path.join(arguments.work, "route_drc.rpt")
-    for stale in (routed, drc_report):
-        if os.path.exists(stale):
-            os.remove(stale)
+    log_path = os.path.join(arguments.work, "route.log")
     environment = dict(os.environ, ECO2_SCRATCH_DEF=scratch, ECO2_ROUTED_DEF=routed, ECO2_DRC_REPORT=drc_report,
                        ECO2_LEFS=" ".join([TECH_LEF, CELL_LEF] + arguments.lef),
                        ECO2_LAYERS=f"{ROUTING_LAYERS[0]}-{ROUTING_LAYERS[-1]}")
-    log_path = os.path.join(arguments.work, "route.log")
-    started = time.time()
-    with open(log_path, "w") as log:
-        status = subprocess.call(shlex.split(arguments.router), stdout=log, stderr=subprocess.STDOUT, env=environment)
-    timings["router"] = time.time() - started
-    with open(log_path) as log:
-        log_text = log.read()
-    for line in log_text.splitlines():
-        if line.startswith("eco2_route:"):
-            print(line)
-    if status != 0 or not os.path.exists(routed):
-        print("\n".join(log_text.splitlines()[-20:]))
-        fail(f"the router session failed (exit {status}), see {log_path}")
-    if not os.path.exists(drc_report):
-        fail(f"the router wrote no violation report ({drc_report})")
-    changed = set(full) | {BRANCH_NET.format(tap["index"]) for tap in branches} \
-        | {TAP_PIN.format(tap["index"]) for tap in branches}
-    touched, held_faults = read_violations(drc_report, changed)
-    violations = sum(touched.values())
-    for key, count in sorted(touched.items()):
-        print(f"eco2_route: {count} {key} on changed nets")
+    timings["scratch"] = timings["router"] = 0.0
+    freed = {}
+
+    # A violation that the router leaves beside a pin of a changed net, under
+    # a held net's wire, is tried again once with that net freed and routed
+    # anew (the router's own cure for walled-in pins).
+    for attempt in range(1 + FREE_ROUNDS):
+        started = time.time()
+        try:
+            full, branches, held = write_scratch(design, geometry, lef, changes, scratch, reach)
+        except LayoutError as error:
+            fail(str(error))
+        timings["scratch"] += time.time() - started
+        print(f"eco2_route: scratch design with {held} held nets as special wiring, {len(full)} nets to route "
+              f"and {len(branches)} branches ({time.time() - started:.1f} s)")
+        if attempt == 0:
+            for tap in branches:
+                print(f"eco2_route: branch {tap['index']} of {tap['net']} from {' '.join(tap['terminal'])} to "
+                      f"{tap['layer']} at ( {tap['x']} {tap['y']} ), {tap['distance'] / design.units:.2f} um away")
+
+        for stale in (routed, drc_report):
+            if os.path.exists(stale):
+                os.remove(stale)
+        started = time.time()
+        with open(log_path, "w") as log:
+            status = subprocess.call(shlex.split(arguments.router), stdout=log, stderr=subprocess.STDOUT,
+                                     env=environment)
+        timings["router"] += time.time() - started
+        with open(log_path) as log:
+            log_text = log.read()
+        for line in log_text.splitlines():
+            if line.startswith("eco2_route:"):
+                print(line)
+        if status != 0 or not os.path.exists(routed):
+            print("\n".join(log_text.splitlines()[-20:]))
+            fail(f"the router session failed (exit {status}), see {log_path}")
+        if not os.path.exists(drc_report):
+            fail(f"the router wrote no violation report ({drc_report})")
+        changed = set(full) | {BRANCH_NET.format(tap["index"]) for tap in branches} \
+            | {TAP_PIN.format(tap["index"]) for tap in branches}
+        touched, held_faults, places = read_violations(drc_report, changed, design.units)
+        violations = sum(touched.values())
+        for key, count in sorted(touched.items()):
+            print(f"eco2_route: {count} {key} on changed nets")
+        if not violations or attempt == FREE_ROUNDS:
+            break
+        walls = walled_in(design, geometry, changes, branches, places)
+        if not walls:
+            break
+        for name, reason in sorted(walls.items()):
+            net = design.net(name)
+            changes[name] = {"gained": [], "lost": [], "class": "freed", "route": "full", "reason": reason,
+                             "removed": len(net.statements), "upper": 0, "pins": len(net.connections),
+                             "statements": 0}
+            freed[name] = reason
+            print(f"eco2_route: net {name} is freed and routed anew: {reason}")
     for key, count in sorted(held_faults.items()):
         print(f"eco2_route: {count} {key} among held shapes alone, which the scratch design splits (not counted)")
+
+    # Nets that the route took anew keep their class for the checks.
+    with open(arguments.changes + ".tmp", "w") as channel:
+        json.dump(record, channel, indent=1)
+    os.replace(arguments.changes + ".tmp", arguments.changes)
 
     # -----------------------------------------------------------------------
     # New wiring into the patched DEF
@@ -404,7 +579,8 @@ def main():
     # -----------------------------------------------------------------------
     layers = ROUTING_LAYERS
     summary = {"violations": violations, "held_faults": dict(held_faults), "routed_nets": len(full), "branches": len(branches),
-               "held_nets": held, "seconds": {key: round(value, 1) for key, value in timings.items()},
+               "held_nets": held, "rounds": attempt + 1, "freed": freed,
+               "seconds": {key: round(value, 1) for key, value in timings.items()},
                "wire_um": {name: {layer: lengths[name][layer] / design.units for layer in layers} for name in lengths},
                "taps": [{key: tap[key] for key in ("index", "net", "terminal", "layer", "x", "y")} for tap in branches]}
     with open(os.path.join(arguments.work, "route_summary.json"), "w") as channel:
@@ -416,11 +592,15 @@ def main():
         total.update(lengths[name])
         print(f"{name:44s} {kind:8s}" + "".join(f" {lengths[name][layer] / design.units:9.2f}" for layer in layers))
     print(f"{'Total, um':44s} {'':8s}" + "".join(f" {total[layer] / design.units:9.2f}" for layer in layers))
-    print(f"eco2_route: {violations} router violations, {len(full)} nets routed in full, {len(branches)} branches; "
+    print(f"eco2_route: {violations} router violations, {len(full)} nets routed in full ({len(freed)} freed), "
+          f"{len(branches)} branches in {attempt + 1} rounds; taps {timings['reach']:.1f} s, "
           f"scratch {timings['scratch']:.1f} s, router {timings['router']:.1f} s, splice {timings['splice']:.1f} s")
     if problems:
         fail("; ".join(problems))
     if violations:
+        for names, box in places:
+            print(f"eco2_route: left at ( {box[0] / design.units:.3f} {box[1] / design.units:.3f} ) "
+                  f"( {box[2] / design.units:.3f} {box[3] / design.units:.3f} ) on {', '.join(sorted(names))}")
         fail(f"{violations} violations left by the router, see {drc_report}")
 
 

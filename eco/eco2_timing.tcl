@@ -49,18 +49,60 @@ foreach corner {slow fast} {
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
+
+report_check_types -max_slew -max_capacitance -violators > $work_dir/${label}_${mode}_limits.rpt
+
+# Driver, edge, wire, load and pin span of each changed net; the edge is
+# the worst of both corners, which is the slow one's
+set names [split [string trim [read [open $::env(ECO2_NETS)]]] \n]
+set block [ord::get_db_block]
+set slow [sta::find_corner slow]
+set drives {}
+foreach name $names {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL"} {
+        continue
+    }
+    set net [sta::find_net [$db_net getName]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set length [expr {[$db_net getWire] eq "NULL" ? 0 : [[$db_net getWire] getLength] / 1000.0}]
+    set load [expr {[$net capacitance $slow max] * 1e15}]
+    set fanout [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
+    set xs {}
+    set ys {}
+    foreach iterm [$db_net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    set span 0.0
+    if {[llength $xs]} {
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / 1000.0}]
+    }
+    if {[llength $drivers] == 0} {
+        lappend drives [format "drive %s - - 0.000 %.1f %.1f %d %.1f" $name $length $load $fanout $span]
+        continue
+    }
+    set driver [lindex $drivers 0]
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    lappend drives [format "drive %s %s %s %.3f %.1f %.1f %d %.1f" $name [get_full_name $driver] $cell \
+        [get_property $driver slew_max] $length $load $fanout $span]
+}
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports {scan_en scan_mode}]
 
 set channel [open $::env(ECO2_TIMING_OUT) w]
 puts $channel [format "design %s %s setup_slow %.3f tns_slow %.3f hold_fast %.3f slew %d cap %d" $label $mode \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] $slews $loads]
+puts $channel [join $drives \n]
 
 # ---------------------------------------------------------------------------
 # Paths through each changed net
 # ---------------------------------------------------------------------------
-set names [split [string trim [read [open $::env(ECO2_NETS)]]] \n]
-set block [ord::get_db_block]
 foreach name $names {
     set db_net [$block findNet $name]
     if {$db_net eq "NULL"} {
