@@ -78,7 +78,7 @@ def cell_texts(path=compare_tools.LIBERTY):
     return texts
 
 
-def cell_reach(path=compare_tools.LIBERTY, slew=0.2236, limit=0.72):
+def cell_reach(path=compare_tools.LIBERTY, slew=0.2236, limit=0.65):
     """Load in fF at which each cell's output edge reaches the limit (ns),
     from the slowest arc of the library's transition tables, for an input
     edge of about 0.22 ns. Input capacitances in fF come along."""
@@ -500,16 +500,20 @@ def assign_spares(pieces, layout, spare_places, reach_table, input_caps, directi
                     nets.setdefault(local, []).append(index)
         fixed = {}
         budget = {}
+        driver_of = {}
         for local in nets:
             driver_cells = [(instance.cell, pin) for instance in cells for pin, net in instance.pins.items()
                             if net == local and directions[instance.cell].get(pin) == "output"]
+            for index, instance in enumerate(cells):
+                if any(net == local and directions[instance.cell].get(pin) == "output" for pin, net in instance.pins.items()):
+                    driver_of[local] = index
             if local in piece.inputs:
                 net = piece.inputs[local]
                 points = net_points(layout, net)
                 instance, pin = layout.design.drivers[net]
                 present = sum(input_caps.get((load.cell, load_pin), 2.5)
                               for load, load_pin in layout.design.loads.get(net, []) if load != "PORT")
-                present += hpwl(points) * WIRE_FF_PER_UM
+                present += 1.5 * hpwl(points) * WIRE_FF_PER_UM
                 limit = reach_table.get((instance.cell, pin), 30.0) if instance != "PORT" else 100.0
                 fixed[local] = ("tap", points)
                 budget[local] = (limit, present)
@@ -529,7 +533,7 @@ def assign_spares(pieces, layout, spare_places, reach_table, input_caps, directi
         candidates = []
         for instance in cells:
             kinds = {instance.cell}
-            if netlist.plain(instance.name).startswith("repeater_"):
+            if netlist.plain(instance.name).startswith("repeater_") and instance.cell == LIBRARY + "buf_2":
                 kinds = {LIBRARY + "buf_2", LIBRARY + "mux2_1"}
             options = [name for name, (cell, x, y) in spare_places.items()
                        if cell in kinds and distance((x, y), piece.anchor) <= reach]
@@ -545,9 +549,19 @@ def assign_spares(pieces, layout, spare_places, reach_table, input_caps, directi
                 return sum(min(distance(point, existing) for existing in points) for point in placed)
             return hpwl(placed + points)
 
+        def net_limit(local):
+            # A repeater may stand on a buffer or a mux, whose reach differ
+            limit, _ = budget[local]
+            index = driver_of.get(local)
+            if index is not None and position[index] and cells[index].cell in (LIBRARY + "buf_2", LIBRARY + "mux2_1"):
+                kind = spare_places[position[index]][0]
+                limit = reach_table.get((kind, "X"), limit)
+            return limit
+
         def net_cost(local):
             length = net_length(local)
-            limit, present = budget[local]
+            _, present = budget[local]
+            limit = net_limit(local)
             load = present + pin_load[local] + length * WIRE_FF_PER_UM
             return length + OVERLOAD_WEIGHT * max(0.0, load - limit)
 
@@ -601,7 +615,7 @@ def assign_spares(pieces, layout, spare_places, reach_table, input_caps, directi
             if not moved:
                 break
         piece.wire = sum(net_length(local) for local in nets)
-        piece.loads = {local: (budget[local][0], budget[local][1] + pin_load[local] + net_length(local) * WIRE_FF_PER_UM,
+        piece.loads = {local: (net_limit(local), budget[local][1] + pin_load[local] + net_length(local) * WIRE_FF_PER_UM,
                                net_length(local)) for local in nets}
         for index, instance in enumerate(cells):
             used[(piece.name, netlist.plain(instance.name))] = (position[index],) + spare_places[position[index]][1:]
@@ -626,6 +640,7 @@ def add_repeaters(piece, locals_over, directions):
     for local in locals_over:
         if any(netlist.plain(instance.name).startswith("repeater_") and local in (instance.pins.get("A"), instance.pins.get("A0"))
                for instance in piece.cells):
+            added += add_inverter_pair(piece, local, directions)
             continue
         driven = f"{local}_repeated"
         for instance in piece.cells:
@@ -647,6 +662,24 @@ def add_repeaters(piece, locals_over, directions):
             piece.cells.append(netlist.Instance(LIBRARY + "buf_2", f"repeater_{local}", {"A": local, "X": driven}))
         added += 1
     return added
+
+
+def add_inverter_pair(piece, local, directions):
+    """Where a net still overloads its driver behind a buffer, because no
+    buffer stands near the driver, two inverters of the clusters nearby
+    carry it: the first stands at the driver, the second at the loads."""
+    if local in piece.outputs or any(netlist.plain(instance.name).startswith("repeater_pair")
+                                     and instance.pins.get("A") == local for instance in piece.cells):
+        return 0
+    middle = f"{local}_inverted"
+    restored = f"{local}_restored"
+    for instance in piece.cells:
+        for pin, net in instance.pins.items():
+            if net == local and directions[instance.cell].get(pin) == "input":
+                instance.pins[pin] = restored
+    piece.cells.append(netlist.Instance(LIBRARY + "inv_1", f"repeater_pair_first{local}", {"A": local, "Y": middle}))
+    piece.cells.append(netlist.Instance(LIBRARY + "inv_1", f"repeater_pair_second{local}", {"A": middle, "Y": restored}))
+    return 1
 
 
 # ---------------------------------------------------------------------------
@@ -812,9 +845,9 @@ def main(arguments):
     # Nets that their drivers can't carry get a buffer, and the spares are
     # chosen again
     reach_table, input_caps = cell_reach()
-    for attempt in range(4):
+    for attempt in range(5):
         used = assign_spares(pieces, layout, spare_places, reach_table, input_caps, directions)
-        if attempt == 3:
+        if attempt == 4:
             break
         added = 0
         for piece in pieces:
