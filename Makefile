@@ -9,14 +9,17 @@ THREADS ?= 8
 include flow/flow.mk
 include eco/eco1.mk
 include eco/eco1_release.mk
+include eco/eco2_patch.mk
 include eco/eco2.mk
+include eco/eco2_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-2.0 function-1.0 model-test stream-latency cases signoff signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test clean
+.PHONY: all test function function-eco2 function-2.0 function-1.0 model-test model-test-eco2 stream-latency cases
+.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test release-defs clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
-	$(MAKE) --no-print-directory GRADE=lp handoff pictures
+	$(MAKE) --no-print-directory GRADE=lp handoff pictures eco2-handoff eco2-pictures
 
 # Any flow or check target of the 100 MHz grade (2.0) or of its power and
 # area recovery (2.1): make g100-place or make lp-handoff, say. Both take
@@ -36,6 +39,10 @@ test:
 function:
 	signoff run signoff/brx_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
+function-eco2:
+	$(MAKE) --no-print-directory GRADE=lp eco2-src
+	signoff run signoff/brx_eco2.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_eco2
+
 function-2.0:
 	signoff run signoff/brx_g100.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_2.0
 
@@ -44,6 +51,10 @@ function-1.0:
 
 model-test:
 	python3 -m unittest discover -s model -v
+
+model-test-eco2:
+	$(MAKE) --no-print-directory GRADE=lp eco2-src
+	python3 -m unittest discover -s build/eco2/src/model -v
 
 # Stream latencies of the grade and of 1.1, the DBA queue case, and the bad
 # input of each
@@ -54,10 +65,27 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # ---------------------------------------------------------------------------
-# Sign-off of the current release, power and area recovery (2.1)
+# Sign-off of the current release, 2.2: ECO 2 on the 2.1 layout
+# ---------------------------------------------------------------------------
+# The 2.1 layout is rebuilt, the patch is mapped onto its spares and routed
+# alone, and the sign-off command and every own check judge the result.
+signoff: place
+	$(MAKE) --no-print-directory GRADE=lp final eco2-handoff eco2-pictures
+	signoff run signoff/brx_eco2.toml -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=lp eco2-final-checks-test
+
+# Final DEFs of every release against those of their runs
+release-defs: place
+	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory GRADE=g100 final
+	$(MAKE) --no-print-directory GRADE=lp final eco2-layout
+	python3 scripts/release_defs.py runs/release_defs.txt
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 2.1, power and area recovery
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the 2.0 layout, which is built first.
-signoff: place
+signoff-2.1: place
 	$(MAKE) --no-print-directory GRADE=g100 final
 	$(MAKE) --no-print-directory GRADE=lp handoff pictures cell-causes spare-report
 	signoff run signoff/brx_lp.toml -j $(THREADS)

@@ -27,16 +27,18 @@ step() {
     fi
 }
 
-# The ECO's patch must apply to the released sources before its checks run
-step eco1_patch make --no-print-directory eco1-src
+# The patch of release 2.2 must apply to the sources of 2.1 before its
+# checks run
+step eco2_patch make --no-print-directory GRADE=lp eco2-src
 
-# Function checks of the grade and of both releases run beside the layout
-# flow, on their own cores. Each background step counts on top of the totals
-# at its start.
+# Function checks of release 2.2 and of 2.1 run beside the layout flow, on
+# their own cores. Each background step counts on top of the totals at its
+# start. Those of 2.0, 1.1 and 1.0 run with their sign-off (make signoff-2.0,
+# signoff-1.1 and signoff-1.0), to keep within the time of a landing.
 base_passed=$passed
 base_failed=$failed
-function_steps=(function function_1.0 function_eco1)
-function_targets=(function function-1.0 function-eco1)
+function_steps=(function_eco2 function)
+function_targets=(function-eco2 function)
 function_jobs=()
 for index in "${!function_steps[@]}"; do
     name=${function_steps[$index]}
@@ -48,6 +50,7 @@ done
 # The release's flow through global placement, with its own checks, and
 # that of release 2.0, which must still build and prove equal to its RTL
 step model make --no-print-directory model-test
+step model_eco2 make --no-print-directory model-test-eco2
 step stream_latency make --no-print-directory stream-latency
 step rtl_equivalence make --no-print-directory rtl-equiv
 step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
