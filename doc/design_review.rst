@@ -335,3 +335,84 @@ The trunk already carries a rule of its own       The trunk keeps its rule and i
                                                   (Specification, section 14.2)
 ================================================= ================================================================================
 
+9. Review of release 2.1 against the Interface Datasheet
+========================================================
+
+The released 2.1 RTL was read against the Interface Datasheet, one pass on
+the path from the lane inputs to the MAC stream and one on the REPORT
+parser, ranging table, DBA stream and register side, ordinary operation
+first, then limits, resets and clock regions, with short simulations of the
+framer, parser and register port. Two faults of the RTL and five of the
+datasheet were found. Release 2.2 mends the RTL faults as a metal-only ECO
+on the 2.1 layout and corrects the datasheet. The findings are listed
+below.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+M1   A plain runt of 7 data bytes whose last is an   Medium   The ABORT word carries the flags of the held     Testbench run errors, M1 section (runts of 1
+     errored code group gives ABORTS +1 and                   byte and of the discarded data bytes ahead of    to 7 bytes, lone /S/, S_FEC, rx_sd, parity
+     CODE_ERRORS +0: every abort drops the error              the delimiter (none past byte 1672) and the port held in carry, bytes 1672 to 1674, all
+     flags of the byte held in carry and of the pair          buffer counts them; release 2.2, metal-only      lanes): fails on 2.1 (100 cases), passes on
+     it discards                                                                                               2.2; run 035
+M2   reg_ack rises up to two reg_clk cycles into a   Medium   The synchronizer also resets with the            Testbench run reset_core, M2 section
+     core reset, because the core-ready synchronizer          synchronized core reset (one AND on spares);     (core_rst_n at 1 ns steps over a read and a
+     resets on reg_rst_n only                                 released while core_running is low               write): fails on 2.1, passes on 2.2;
+                                                                                                               assertion core_ready_release; run 035
+D1   Counters named RC (read-clear) are cleared by a Low      Datasheet: type WC, a read never clears a        Testbench run registers (each counter read
+     write                                                    counter                                          after each write), unchanged
+D2   Gated clocks said to stop with no burst and no  Low      Datasheet, section 6: no DBA record waiting as   Testbench run backpressure, D2 section
+     register access, though a waiting DBA record             well                                             (STATUS bit 10 with a record waiting)
+     keeps RPT running
+D3   The windows in which a lane reset or core hold  Low      Datasheet, section 7: the measured windows (218, Testbench run reset_lane, D3 section (1 ns
+     aborts, loses or drops a frame are not stated            190 and 5,157 ns, within 28 ns)                  sweeps); the core hold's abort is not
+                                                                                                               measurable, since the core reset clears the
+                                                                                                               counters
+D4   A valid control code group inside the data is   Low      Datasheet, section 2.2: it counts in CODE_ERRORS Testbench run errors, D4 section (K27.7 and
+     an errored data byte, but its effect on                  and sets mac_err in a non-FEC frame only (N5)    K28.5 in FEC and plain data)
+     CODE_ERRORS and mac_err is not stated
+D5   A frame dropped for overflow and then aborted:  Low      Datasheet, section 2.4: OVERFLOWS only           Testbench run backpressure, D5 section
+     its count is not stated                                                                                   (rx_sd, /S/, S_FEC and length after an
+                                                                                                               overflow)
+==== =============================================== ======== ================================================ =============================================
+
+10. Review of the metal-only ECO plan of release 2.2
+====================================================
+
+The plan to mend M1 and M2 in metal on the 2.1 layout (spare clusters only,
+base layers unchanged, met4 and met5 held) was read against the
+requirements, the RTL, the constraints, the 1.1 ECO and its records, and the
+sign-off command's notes, hunting faults in ordinary operation, at limits
+and mode changes, and against the budgets. Five faults were found and the
+plan was changed for each, as listed below. Two lesser points were also
+settled: the 2.2 sign-off settings carry a crossing entry for the core
+reset reaching the register port's synchronizer, with its reason, and CI
+keeps within its time by running the function checks of 2.0, 1.1 and 1.0
+with their sign-off targets only.
+
+==== =============================================== ======== ================================================ =============================================
+No.  Failing case                                    Severity Fix                                              Covered by
+==== =============================================== ======== ================================================ =============================================
+N1   Legs of 235 to 256 um at the port buffers and   High     A leg budget from the 2.1 netlist before mapping The leg budget table and the estimates before
+     the register bank can break the 0.75 ns edge             (driver reach from the Liberty at 0.72 ns, load, routing in run 035; sign-off electrical and
+     limit and the antenna rule, with no repair left          length, receiving gate area); spares chosen for  antenna checks on 2.2 (run 036)
+                                                              least wire with a penalty on overload; buf_2 or
+                                                              mux2_1 repeaters where a driver can't carry its
+                                                              leg
+N2   An incremental route moves neighbours and the   Medium   Special-net splice only: every held net as       Run 034 (method), run 035 (DEF compare, GDS
+     clock trunks and fails the held met4                     special wiring in a scratch design, the changed  layers, frozen figures, clock report at three
+                                                              nets routed on met1 to met3 and spliced back;    corners)
+                                                              nets_rerouted bounded by the changed nets
+N3   A list of abort branches misses reachable       Medium   The fix is stated as a rule and the tests are    Testbench run errors, M1 section: FEC runts
+     aborts (FEC runts of any length, S_FEC inside            built from it                                    of 1 to 7 bytes, S_FEC and rx_sd in odd-
+     odd-length parity)                                                                                        length parity
+N4   A mapping that agrees with the patched RTL only Medium   The spare logic is built from the patched        eco/eco2_map.py: 29,879 ends proved equal,
+     in reachable states fails the equivalence check          synthesis itself, its taps proved equal to       none differ (run 035); sign-off equiv and rtl
+                                                              layout nets, and the mapped, unrouted netlist is on 2.2 (run 036)
+                                                              proved against the patched synthesis before
+                                                              routing
+N5   Correction D4 is wrong for FEC frames, whose    Medium   D4's mac_err clause is limited to non-FEC frames Testbench run errors, D4 section (FEC
+     mac_err comes only from an uncorrectable                                                                  correctable and uncorrectable, plain)
+     codeword
+==== =============================================== ======== ================================================ =============================================
+
