@@ -20,11 +20,40 @@ south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
 the layout of release 2.1, the power and area recovery of the 100 MHz grade
-(runs 024 and 025), unless a section names release 2.0 (runs 020 and 021)
-or release 1.1 (run 016), a functional ECO on the layout of release 1.0
-(runs 014 and 015); the README names the runs and commits.
+(runs 024 and 025), unless a section names release 2.2 (a metal-only ECO on
+the 2.1 layout, runs 035 and 036), release 2.0 (runs 020 and 021) or
+release 1.1 (run 016), a functional ECO on the layout of release 1.0 (runs
+014 and 015); the README names the runs and commits.
 
-1.1 Changes in release 2.1
+1.1 Changes in release 2.2
+--------------------------
+
+Release 2.2 is a metal-only change of the 2.1 layout. It mends two faults
+that 2.0 and 2.1 keep. An aborted frame did not count in CODE_ERRORS the
+errored code groups of the bytes that the abort discards, and reg_ack could
+rise up to two reg_clk cycles into a core reset (Interface Datasheet,
+sections 2.4 and 7). What it changes for the chip is listed below.
+
+======================= ================================================================
+Item                    Release 2.2 against 2.1
+======================= ================================================================
+Pins, outline, grid     Unchanged (the sign-off's frozen check against the 2.1 layout)
+Cells                   Unchanged: every cell, fill included, stands in its 2.1 place;
+                        192 of 2.1's spare cells now carry logic
+Masks                   li1, mcon, met1, via, met2, via2 and met3 differ; via3, met4,
+                        via4, met5 and every base layer are those of 2.1 (run 035)
+Clock tree              Unchanged, its cells and wires included
+Ports and registers     CODE_ERRORS also counts the errored code groups of the bytes
+                        that an abort discards; reg_ack is low at every reg_clk edge
+                        after the first one inside a core reset. Every other port and
+                        register behaves as in 2.1
+Timing views            New SPEF and Liberty views from the 2.2 layout, with the same
+                        constraints and port budgets
+Listed misses           Three nets of the change exceed the 0.75 ns edge limit at ss
+                        (0.76 to 0.95 ns), inside the block (signoff/pending)
+======================= ================================================================
+
+1.2 Changes in release 2.1
 --------------------------
 
 Release 2.1 takes less power and area than 2.0 and behaves cycle for cycle
@@ -55,7 +84,7 @@ Power                   Standard cells 72.7 mW at full load (99.1 mW in 2.0) and
                         idle (11.7%); SRAM power unchanged
 ======================= ================================================================
 
-1.2 Changes in release 2.0
+1.3 Changes in release 2.0
 --------------------------
 
 Release 2.0 is a speed grade of the block: core_clk runs at up to 100.1 MHz
@@ -97,7 +126,7 @@ Power                   Standard cells 99.1 mW at full load and 8.8 mW idle (8.9
                         (VSS)
 ======================= ================================================================
 
-1.3 Changes in release 1.1
+1.4 Changes in release 1.1
 --------------------------
 
 Release 1.1 fixes two faults of release 1.0 (Design Review, section 5) by a

@@ -1082,3 +1082,77 @@ draws it from the final DEF (run 032).
 
 .. image:: figures/brx_lp_routed.png
    :width: 700
+
+15. Metal-only ECO (release 2.2)
+================================
+
+Release 2.2 mends two faults of 2.1 in metal alone, on the routed 2.1
+layout. Aborted frames lose the error flags of the bytes they discard
+(Interface Datasheet, section 2.4), and reg_ack can rise up to two reg_clk
+cycles into a core reset (section 7). Every cell of 2.1, fill included,
+stays where it stands. The new logic is built from the spare clusters
+(section 14.4), and only the wires and vias of the changed nets differ.
+2.1's RTL, scripts and settings are kept, so that make rebuilds the 2.1
+layout. The change is the patch eco/brx_eco2.patch, applied to a copy of
+the RTL, testbench and reference model, and the ECO stage works on the
+rebuilt 2.1 database (build folder build/eco2, sign-off configuration
+signoff/brx_eco2.toml).
+
+15.1 The change
+---------------
+
+The lane framer holds the second byte of each pair in carry, so an abort
+can discard a held byte, and an FEC runt's last pair is never written. In
+2.2 the ABORT word carries error flags as a data word does: bit 21 for the
+held byte (carry) or, in an FEC runt, the first byte of the last pair, and
+bits 20 and 16 for the second byte of the pair ahead of the delimiter. The
+terms are written so that on every other word they repeat flags that the
+word already carries, so the patch is an OR into word 0's bits 21, 20 and 16
+where they enter the lane queue. The port buffer counts the flags of ABORT
+words as of data and parity words. No flag is set past data byte 1672. The
+register port's core-ready synchronizer is also cleared by the synchronized
+core reset. It is released on core_clk while core_running, its input, is
+still low, so both stages leave reset at 0 whatever the phase of reg_clk
+(assertion core_ready_release, and a crossing entry of its own).
+
+15.2 Mapping onto spare cells
+-----------------------------
+
+Synthesis of the patched RTL with 2.1's script and settings gives the
+netlist that the sign-off compares with. Against 2.1's synthesis it changes
+58 register inputs: bits 21, 20 and 16 of the four queue entries in each
+lane, the two code-error count bits of each port buffer, and the reset pins
+of the two synchronizer stages. eco/eco2_map.py builds the new logic in nine
+pieces. A lane's piece takes the framer's terms from nets that the 2.1
+layout already holds, found by value (a term with no such net would stop
+the stage), and drives the queue entries' inputs of the three word bits. The
+other pieces copy the patched synthesis's cones down to nets that the layout
+carries. Each piece is mapped onto the spare types by synthesis, and its
+cells are given spares for the least new wire, where a net that its driver
+cannot carry within the edge limit costs far more than its length. Such a
+net gets a buf_2, or a mux2_1 with its select left tied low, behind its
+driver, and the spares are chosen again. The mapped netlist is then proved
+against the patched synthesis, register by register, before any routing.
+
+The spare clusters near the lanes hold too few buffers for every long net,
+so the spare choice ran four times before a layout was kept (run 035).
+Release 2.2 uses 192 spare cells, 30 to 51 in each lane's piece, 8 to 13 in
+each port buffer's and 2 for the register port, with 102 taps on 2.1 nets. Three nets stay
+over the 0.75 ns edge limit at ss (0.76 to 0.95 ns), each a weak 2.1 or
+spare gate driving a leg that no nearer spare could shorten. They are listed
+misses of 2.2.
+
+15.3 Routing with the upper masks held
+--------------------------------------
+
+An incremental route moves neighbouring wires and the clock trunks, so the
+changed nets are routed in a scratch design in which every other net is
+special wiring, and their wiring is spliced into a patched copy of the 2.1
+DEF (eco/eco2_route.py, run 034). New nets, and nets that lose all their
+loads, are routed in full. A net that gains a spare input keeps its wiring
+and gets a branch from the new pin to a straight piece of its own wire. The
+routes use met1 to met3 only, so via3, met4, via4 and met5 are those of 2.1,
+as are the clock tree's cells and wires. The sign-off holds these layers,
+the cells and their places, fill included, and the clock tree against the
+2.1 final DEF ([frozen]), and bounds the rerouted nets by the 345 nets that
+the patch changes.
