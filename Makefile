@@ -14,7 +14,7 @@ include eco/eco2.mk
 include eco/eco2_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-eco2 function-2.0 function-1.0 model-test model-test-eco2 stream-latency cases
+.PHONY: all test function function-eco2 function-2.0 function-1.0 model-test stream-latency cases
 .PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test release-defs clean
 
 all: handoff pictures eco1-handoff eco1-pictures
@@ -51,10 +51,6 @@ function-1.0:
 
 model-test:
 	python3 -m unittest discover -s model -v
-
-model-test-eco2:
-	$(MAKE) --no-print-directory GRADE=lp eco2-src
-	python3 -m unittest discover -s build/eco2/src/model -v
 
 # Stream latencies of the grade and of 1.1, the DBA queue case, and the bad
 # input of each

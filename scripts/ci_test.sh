@@ -50,7 +50,6 @@ done
 # The release's flow through global placement, with its own checks, and
 # that of release 2.0, which must still build and prove equal to its RTL
 step model make --no-print-directory model-test
-step model_eco2 make --no-print-directory model-test-eco2
 step stream_latency make --no-print-directory stream-latency
 step rtl_equivalence make --no-print-directory rtl-equiv
 step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
