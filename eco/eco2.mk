@@ -20,6 +20,8 @@ ECO2_LEFS    := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 ECO2_SLOW    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(ECO2_SRAM))_slow.lib
 ECO2_FAST    := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(ECO2_SRAM))_fast.lib
 ECO2_LOG      = { tail -20 $(1); exit 1; }
+# Python with the layout viewer's module, for the GDS comparison
+ECO2_PYTHON  ?= python3
 
 # $(call eco2_begin,STEP) and $(call eco2_end,STEP) note the wall time of a
 # step in $(ECO2_WORK)/times.txt.
@@ -124,7 +126,7 @@ eco2-gds: eco2-compare
 	$(call eco2_end,stream)
 	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_BUILD)/final.gds
 	$(call eco2_begin,gds_compare)
-	$(PYTHON_EXE) eco/eco2_gds_compare.py $(ECO2_START_GDS) $(ECO2_BUILD)/final.gds --tech $(ECO2_VIEWS)/sky130hd.lyt \
+	$(ECO2_PYTHON) eco/eco2_gds_compare.py $(ECO2_START_GDS) $(ECO2_BUILD)/final.gds --tech $(ECO2_VIEWS)/sky130hd.lyt \
 	    --threads $(ECO2_THREADS) | tee $(ECO2_WORK)/gds_compare.txt; exit $${PIPESTATUS[0]}
 	$(call eco2_end,gds_compare)
 
@@ -152,7 +154,7 @@ eco2-test: eco2-gds eco2-report
 	$(call eco2_check,moved,$(ECO2_BAD)/moved_held.def)
 	moved=$$(cat $(ECO2_CHECK)/drc_moved_*.rpt | grep -c 'violation type'); echo "rule check of moved_held: $$moved violations"; \
 	    [ $$moved -gt 0 ] || { echo "eco2-test: the rule check found nothing on moved_held"; exit 1; }
-	$(PYTHON_EXE) eco/eco2_bad_inputs.py gds $(ECO2_BUILD)/final.gds $(ECO2_BAD)/met4_moved.gds
-	$(call eco2_expect_fail,$(PYTHON_EXE) eco/eco2_gds_compare.py $(ECO2_START_GDS) $(ECO2_BAD)/met4_moved.gds \
+	$(ECO2_PYTHON) eco/eco2_bad_inputs.py gds $(ECO2_BUILD)/final.gds $(ECO2_BAD)/met4_moved.gds
+	$(call eco2_expect_fail,$(ECO2_PYTHON) eco/eco2_gds_compare.py $(ECO2_START_GDS) $(ECO2_BAD)/met4_moved.gds \
 	    --tech $(ECO2_VIEWS)/sky130hd.lyt --threads $(ECO2_THREADS),$(ECO2_BAD)/gds_compare.log,GDS compare of met4_moved)
 	@echo "eco2-test: every check failed on its bad input"
