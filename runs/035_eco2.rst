@@ -74,7 +74,16 @@ _029851_ (port buffer 3, tapped)      a21oi_1     75        21.8     3      0.75
 ===================================== =========== ========= ======== ====== ========
 
 They stand in signoff/pending. The remedy that the plan names for such a
-site, new cells in the base layers, was not carried out in this run.
+site, new cells in the base layers, was not carried out in this run. A fifth
+spare choice (reach at 0.72 ns with the wire capacitance that 90% of D's
+extracted nets stay under, 0.26 fF for each micron of span) asked for 81
+repeaters, still left 10 nets over budget in the estimate, and left one
+router violation on a branch, so it was dropped.
+
+The leg budget of every connection of D (driver, reach, estimated load and
+length, the spares it reaches and the smallest receiving gate area) stands in
+runs/035_legs.tsv, and the spares in use, by name, with the nets that each
+piece taps, in runs/035_spares.tsv. Both are written by eco/eco2_map.py.
 
 3. Routing and masks
 ====================
