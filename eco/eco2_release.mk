@@ -92,8 +92,10 @@ eco2-pictures: $(ECO2_STAMPS)/final.$(ECO2_FINAL_KEY)
 # ---------------------------------------------------------------------------
 # The RTL of 2.2 differs from that of 2.0 by the patch, so the check that
 # the clock-gated RTL of 2.1 equals 2.0's (rtl-equiv) does not apply; the
-# sign-off's own netlist-to-RTL check covers 2.2. The scan chains, floorplan
-# and clock tree are those of 2.1, which the [frozen] table holds.
+# sign-off's own netlist-to-RTL check covers 2.2. The bad input of the leaf
+# gates' test enables in shift rides on that setting, so it is named. The
+# scan chains, floorplan and clock tree are those of 2.1, which the [frozen]
+# table holds.
 ECO2_CHECKS := CHECK_DESIGN=$(ECO2_SRC)/design.json CHECKS_DIR=$(ECO2_BUILD)/checks CHECK_INFERRED_GATES= \
                EQUIV_NETLIST=$(ECO2_BUILD)/final.v EQUIV_STAGES=$(ECO2_SYNTH)/stages EQUIV_HINTS=$(wildcard $(ECO2_SYNTH)/hints) \
                SCAN_NETLIST=$(ECO2_BUILD)/final.v RESET_NETLIST=$(ECO2_BUILD)/final.v ENABLE_NETLIST=$(ECO2_BUILD)/final.v \
@@ -107,7 +109,7 @@ eco2-final-checks: eco2-handoff
 	$(MAKE) --no-print-directory checks $(ECO2_CHECKS) POWER_VIEW=$(ECO2_HANDOFF)/brx_power
 
 eco2-final-checks-test: eco2-final-checks
-	$(MAKE) --no-print-directory checks-test $(ECO2_CHECKS)
+	$(MAKE) --no-print-directory checks-test scan-sim-gate-test $(ECO2_CHECKS)
 	$(ECO2_REPORT) > $(ECO2_BUILD)/eco2_check.rpt; status=$$?; tail -3 $(ECO2_BUILD)/eco2_check.rpt; [ $$status -eq 0 ]
 
 endif
