@@ -42,15 +42,20 @@ Cells                   Unchanged: every cell, fill included, stands in its 2.1 
                         192 of 2.1's spare cells now carry logic
 Masks                   li1, mcon, met1, via, met2, via2 and met3 differ; via3, met4,
                         via4, met5 and every base layer are those of 2.1 (run 035)
-Clock tree              Unchanged, its cells and wires included
+Clock tree              Unchanged, its cells and wires included; core_clk sinks reach
+                        2.972 to 3.451 ns at ss (3.431 ns in 2.1), the new wires beside
+                        the clock nets adding 0.020 ns at PORT0 (run 036)
 Ports and registers     CODE_ERRORS also counts the errored code groups of the bytes
                         that an abort discards; reg_ack is low at every reg_clk edge
                         after the first one inside a core reset. Every other port and
                         register behaves as in 2.1
 Timing views            New SPEF and Liberty views from the 2.2 layout, with the same
                         constraints and port budgets
-Listed misses           Three nets of the change exceed the 0.75 ns edge limit at ss
-                        (0.76 to 0.95 ns), inside the block (signoff/pending)
+Power                   Standard cells 72.7 mW at full load and 8.5 mW idle (11.7%),
+                        as in 2.1 (run 036)
+Listed misses           Three nets of the change exceed the 0.75 ns edge limit at ss,
+                        inside the block: 5 pins, 0.862 ns worst at sign-off
+                        (signoff/pending)
 ======================= ================================================================
 
 1.2 Changes in release 2.1

@@ -1138,7 +1138,8 @@ The spare clusters near the lanes hold too few buffers for every long net,
 so the spare choice ran four times before a layout was kept (run 035).
 Release 2.2 uses 192 spare cells, 30 to 51 in each lane's piece, 8 to 13 in
 each port buffer's and 2 for the register port, with 102 taps on 2.1 nets. Three nets stay
-over the 0.75 ns edge limit at ss (0.76 to 0.95 ns), each a weak 2.1 or
+over the 0.75 ns edge limit at ss (0.76 to 0.95 ns in the flow's extraction, 5
+pins and 0.862 ns at sign-off, run 036), each a weak 2.1 or
 spare gate driving a leg that no nearer spare could shorten. They are listed
 misses of 2.2.
 
