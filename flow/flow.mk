@@ -38,7 +38,7 @@ FLOW_CONFIG    := $(abspath flow/config_lp.mk)
 FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk flow/config_lp.mk \
                      $(sort $(wildcard flow/g100/*.tcl flow/lp/*.tcl))
 FLOW_BUILD     := build/lp
-SOURCES        ?= design.json
+SOURCES        ?= release/2.1/design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
 SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_lp.toml

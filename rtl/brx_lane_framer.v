@@ -383,8 +383,20 @@ module brx_lane_framer (
     wire owed_sent = abort_owed & (queue_free != 3'd0);
     wire accepted = ~abort_owed & ({1'b0, emit_count} <= queue_free);
 
+    // Error flags of the bytes that an abort drops: the byte held in carry,
+    // then the data bytes of the pair ahead of its delimiter. On any other
+    // word the same terms repeat flags that the word already carries.
+    wire held_dropped = ((phase == PHASE_PLAIN_DATA) & ~over_one)
+                      | ((phase == PHASE_FEC_PARITY) & carry_valid);
+    wire fec_tail = (phase == PHASE_FEC_DATA) & window3_valid & (skip == 3'd0) & ~sfec_found & ~over_two;
+    wire plain_tail = (phase == PHASE_PLAIN_DATA) & window3_valid & end_second & ~end_first & ~start_found
+                    & ~sfec_found & ~over_one;
+    wire abort_first = ~abort_owed & ((held_dropped & carry[0]) | (fec_tail & byte0[0]));
+    wire abort_second = ~abort_owed & ((plain_tail & byte0[0]) | (fec_tail & ~tfec_odd & byte1[0]));
+
     always @(*) begin
-        push_word0 = owed_sent ? WORD_ABORT : emit_word0;
+        push_word0 = (owed_sent ? WORD_ABORT : emit_word0)
+                   | {abort_first, abort_second, 3'd0, abort_second, 16'd0};
         push_word1 = emit_word1;
         push_word2 = emit_word2;
         push_count = 2'd0;

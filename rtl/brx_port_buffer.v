@@ -181,7 +181,7 @@ module brx_port_buffer (
                 frame_open <= 1'b1;
             end
 
-            if (is_data || is_parity) begin
+            if (is_data || is_parity || is_abort) begin
                 count_code_errors <= error_count;
             end
 

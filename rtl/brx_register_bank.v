@@ -58,6 +58,7 @@ module brx_register_bank (
     brx_register_port u_port (
         .reg_clk       (reg_clk),
         .reg_rst_n     (reg_rst_n),
+        .core_rst_n    (core_rst_n),
         .reg_req       (reg_req),
         .reg_write     (reg_write),
         .reg_addr      (reg_addr),

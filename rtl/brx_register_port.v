@@ -5,6 +5,7 @@
 module brx_register_port (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
+    input  wire        core_rst_n,
     input  wire        reg_req,
     input  wire        reg_write,
     input  wire [11:0] reg_addr,
@@ -29,12 +30,17 @@ module brx_register_port (
     wire seen_sync;
     wire answered_sync;
 
+    // Cleared by the core reset too, so that no answer is acknowledged while
+    // the core is in reset. The release is safe: core_running is still low
+    // when the core reset ends.
+    wire core_ready_rst_n = reg_rst_n & core_rst_n;
+
     brx_sync #(
         .WIDTH       (1),
         .RESET_VALUE (1'b0)
     ) u_core_ready_sync (
         .clk   (reg_clk),
-        .rst_n (reg_rst_n),
+        .rst_n (core_ready_rst_n),
         .d     (core_running),
         .q     (core_ready)
     );
@@ -51,6 +57,11 @@ module brx_register_port (
         .d     ({core_seen, core_answered}),
         .q     ({seen_sync, answered_sync})
     );
+
+    // The core reset releases the synchronizer asynchronously to reg_clk, so
+    // its input and both stages must be low at that moment
+    core_ready_release: assert property (@(posedge core_rst_n)
+        !core_running && u_core_ready_sync.sync_stage1 == 1'b0 && core_ready == 1'b0);
 
     wire core_idle = core_ready & ~seen_sync & ~answered_sync;
     wire launch    = reg_req & ~request_level & core_idle;

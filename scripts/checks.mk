@@ -61,7 +61,7 @@ equiv-test:
 # left out. The bad input saturates the event counters at 16'hfffe, which
 # the testbench never reaches.
 RTL_EQUIV_GOLDEN    ?= release/2.0/design.json
-RTL_EQUIV_CANDIDATE ?= design.json
+RTL_EQUIV_CANDIDATE ?= release/2.1/design.json
 RTL_EQUIV_DIR       ?= build/lp/checks/rtl_equiv
 RTL_EQUIV_TEST_DIR  ?= build/lp/checks/rtl_equiv_test
 file_list = python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(1)

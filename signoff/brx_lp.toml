@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 include = ["signoff/brx.limits.toml", "signoff/brx_shared.toml"]
-design = "design.json"
+design = "release/2.1/design.json"
 
 [files]
 synth = "build/lp/synth/synth.v"

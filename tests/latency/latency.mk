@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# latency.mk  Stream latency runs of releases 2.1, 2.0 and 1.1
+# latency.mk  Stream latency runs of releases 2.3, 2.1, 2.0 and 1.1
 # ---------------------------------------------------------------------------
 # From the top of the checkout: make -f tests/latency/latency.mk latency
 
@@ -17,13 +17,16 @@ LATENCY_1_1 := CORE_PERIOD_NS=12.121 RECORD_CYCLES=8 \
                PLAIN_BEAT_MIN=41 PLAIN_BEAT_MAX=42 FEC_ARRIVAL_MIN=17 FEC_ARRIVAL_MAX=18 \
                PLAIN_ARRIVAL_MIN=18 PLAIN_ARRIVAL_MAX=19
 
-.PHONY: latency latency-2.1 latency-2.0 latency-1.1 latency-test latency-dba-test latency-sources
+.PHONY: latency latency-2.3 latency-2.1 latency-2.0 latency-1.1 latency-test latency-dba-test latency-sources
 
-latency: latency-2.1 latency-2.0 latency-1.1
+latency: latency-2.3 latency-2.1 latency-2.0 latency-1.1
 
-# Release 2.1 keeps every figure of 2.0
+# Releases 2.3 and 2.1 keep every figure of 2.0
+latency-2.3:
+	@SIM_CHECK="$(call sim_bench_command,brx_latency_tb)" bash tests/latency/run_latency.sh $(LATENCY_DIR)/2.3 design.json
+
 latency-2.1:
-	@SIM_CHECK="$(call sim_bench_command,brx_latency_tb)" bash tests/latency/run_latency.sh $(LATENCY_DIR)/2.1 design.json
+	@SIM_CHECK="$(call sim_bench_command,brx_latency_tb)" bash tests/latency/run_latency.sh $(LATENCY_DIR)/2.1 release/2.1/design.json
 
 latency-2.0:
 	@SIM_CHECK="$(call sim_bench_command,brx_latency_tb)" bash tests/latency/run_latency.sh $(LATENCY_DIR)/2.0 release/2.0/design.json
