@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# brx_r23.toml  Sign-off configuration of brx, release 2.3
+# ---------------------------------------------------------------------------
+
+include = ["signoff/brx.limits.toml", "signoff/brx_shared.toml"]
+design = "design.json"
+
+[files]
+synth = "build/r23/synth/synth.v"
+def = "build/r23/final.def"
+gds = "build/r23/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc = ["constraints/brx_g100_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/brx_g100_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Outline, pins and pin order of every release since 1.0
+# ---------------------------------------------------------------------------
+# Each release's own frozen check has held them shape for shape against the
+# release before, so they are read from the placement of 1.0, which builds in
+# minutes.
+[frozen]
+start = "build/brx/placed.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """release 2.3 drops in for 2.2 and 2.1 in a chip's floorplan, so its outline, pins and pin order stay as every release since 1.0 has kept them"""
+
+# ---------------------------------------------------------------------------
+# Goals of the release, those of 2.1
+# ---------------------------------------------------------------------------
+[[goal]]
+figure = "period_ns"
+max = 10.0
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 74.30
+
+[[goal]]
+figure = "cell_area_um2"
+max = 767253
