@@ -9,26 +9,28 @@ THREADS ?= 8
 include flow/flow.mk
 include eco/eco1.mk
 include eco/eco1_release.mk
-include eco/eco2_patch.mk
-include eco/eco2.mk
-include eco/eco2_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-eco2 function-2.0 function-1.0 model-test stream-latency cases
+.PHONY: all test function function-2.1 function-2.0 function-1.0 model-test stream-latency cases
 .PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test release-defs clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
-	$(MAKE) --no-print-directory GRADE=lp handoff pictures eco2-handoff eco2-pictures
+	$(MAKE) --no-print-directory GRADE=lp handoff pictures
+	$(MAKE) --no-print-directory GRADE=r23 handoff pictures
 
-# Any flow or check target of the 100 MHz grade (2.0) or of its power and
-# area recovery (2.1): make g100-place or make lp-handoff, say. Both take
-# their pins from the placement of 1.0, which is built first.
+# Any flow or check target of the 100 MHz grade (2.0), of its power and
+# area recovery (2.1) or of release 2.3: make g100-place or make
+# r23-handoff, say. Each takes its pins from the placement of 1.0, which is
+# built first.
 g100-%: place
 	$(MAKE) --no-print-directory GRADE=g100 $*
 
 lp-%: place
 	$(MAKE) --no-print-directory GRADE=lp $*
+
+r23-%: place
+	$(MAKE) --no-print-directory GRADE=r23 $*
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -37,11 +39,10 @@ test:
 	bash scripts/ci_test.sh
 
 function:
-	signoff run signoff/brx_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	signoff run signoff/brx_r23.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
 
-function-eco2:
-	$(MAKE) --no-print-directory GRADE=lp eco2-src
-	signoff run signoff/brx_eco2.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_eco2
+function-2.1:
+	signoff run signoff/brx_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_2.1
 
 function-2.0:
 	signoff run signoff/brx_g100.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_2.0
@@ -61,26 +62,27 @@ cases:
 	python3 tests/cases/gen_cases.py
 
 # ---------------------------------------------------------------------------
-# Sign-off of the current release, 2.2: ECO 2 on the 2.1 layout
+# Sign-off of the current release, 2.3
 # ---------------------------------------------------------------------------
-# The 2.1 layout is rebuilt, the patch is mapped onto its spares and routed
-# alone, and the sign-off command and every own check judge the result.
+# Its [frozen] start is the placement of 1.0, whose pins every release keeps.
 signoff: place
-	$(MAKE) --no-print-directory GRADE=lp final eco2-handoff eco2-pictures
-	signoff run signoff/brx_eco2.toml -j $(THREADS)
-	$(MAKE) --no-print-directory GRADE=lp eco2-final-checks-test
+	$(MAKE) --no-print-directory GRADE=r23 handoff pictures cell-causes spare-report
+	signoff run signoff/brx_r23.toml -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=r23 final-checks-test
 
 # Final DEFs of every release against those of their runs
 release-defs: place
 	$(MAKE) --no-print-directory eco1
 	$(MAKE) --no-print-directory GRADE=g100 final
-	$(MAKE) --no-print-directory GRADE=lp final eco2-layout
+	$(MAKE) --no-print-directory GRADE=lp final
+	$(MAKE) --no-print-directory GRADE=r23 final
 	python3 scripts/release_defs.py runs/release_defs.txt
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 2.1, power and area recovery
 # ---------------------------------------------------------------------------
-# Its [frozen] start is the 2.0 layout, which is built first.
+# Its [frozen] start is the 2.0 layout, which is built first, and its
+# function checks run here.
 signoff-2.1: place
 	$(MAKE) --no-print-directory GRADE=g100 final
 	$(MAKE) --no-print-directory GRADE=lp handoff pictures cell-causes spare-report
@@ -135,4 +137,4 @@ final-checks-test: final-checks
 # Housekeeping
 # ---------------------------------------------------------------------------
 clean:
-	rm -rf build/brx build/eco1 build/g100 build/lp build/signoff build/ci
+	rm -rf build/brx build/eco1 build/g100 build/lp build/r23 build/signoff build/ci

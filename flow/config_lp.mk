@@ -2,7 +2,8 @@
 # config_lp.mk  Layout flow settings of release 2.1
 # ---------------------------------------------------------------------------
 
-BRX_BUILD := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/lp
+# Release 2.3 takes these settings into a build folder of its own
+BRX_BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/lp
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # ---------------------------------------------------------------------------

@@ -6,9 +6,9 @@
 # Release
 # ---------------------------------------------------------------------------
 # GRADE selects what the stages build: 1.0, the released layout from which
-# ECO 1 makes release 1.1, g100, the 100 MHz grade (release 2.0), or lp,
-# its power and area recovery (release 2.1). Each has its own sources,
-# settings and build folder.
+# ECO 1 makes release 1.1, g100, the 100 MHz grade (release 2.0), lp, its
+# power and area recovery (release 2.1), or r23, release 2.3 on the settings
+# of 2.1. Each has its own sources and build folder.
 GRADE ?= 1.0
 
 ifeq ($(GRADE),1.0)
@@ -45,8 +45,19 @@ SIGNOFF_CONFIG := signoff/brx_lp.toml
 EQUIV_TEST_FLOP := u_register_bank.access_rdata
 # Synthesis times the reset ports, so that it can infer clock gates.
 SYNTH_SDC      := constraints/brx_lp_synth.sdc
+else ifeq ($(GRADE),r23)
+FLOW_CONFIG    := $(abspath flow/config_r23.mk)
+FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk flow/config_lp.mk flow/config_r23.mk \
+                     $(sort $(wildcard flow/g100/*.tcl flow/lp/*.tcl))
+FLOW_BUILD     := build/r23
+SOURCES        ?= design.json
+FUNC_SDC       := constraints/brx_g100_func.sdc
+SHIFT_SDC      := constraints/brx_g100_shift.sdc
+SIGNOFF_CONFIG := signoff/brx_r23.toml
+EQUIV_TEST_FLOP := u_register_bank.access_rdata
+SYNTH_SDC      := constraints/brx_lp_synth.sdc
 else
-$(error GRADE=$(GRADE) is not a release: give 1.0, g100 or lp)
+$(error GRADE=$(GRADE) is not a release: give 1.0, g100, lp or r23)
 endif
 SYNTH_SDC     ?= $(FUNC_SDC)
 export BRX_FUNC_SDC  := $(FUNC_SDC)

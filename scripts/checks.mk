@@ -21,14 +21,15 @@ ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
-# Release 2.1 has clock gates that synthesis infers, with a bad input of
-# their own, and its RTL is proven equal to that of 2.0.
-CHECK_INFERRED_GATES ?= $(filter lp,$(GRADE))
+# Releases 2.1 and 2.3 have clock gates that synthesis infers, with a bad
+# input of their own, and the RTL of 2.1 is proven equal to that of 2.0.
+CHECK_INFERRED_GATES ?= $(filter lp r23,$(GRADE))
+CHECK_RTL_EQUIV      ?= $(filter lp,$(GRADE))
 
-checks: equiv $(if $(CHECK_INFERRED_GATES),rtl-equiv) scan-sim reset-sim enable-check clock-report power-ratio \
+checks: equiv $(if $(CHECK_RTL_EQUIV),rtl-equiv) scan-sim reset-sim enable-check clock-report power-ratio \
         outline-check scan-hops
 
-checks-test: equiv-test $(if $(CHECK_INFERRED_GATES),rtl-equiv-test) scan-sim-test \
+checks-test: equiv-test $(if $(CHECK_RTL_EQUIV),rtl-equiv-test) scan-sim-test \
              $(if $(CHECK_INFERRED_GATES),scan-sim-gate-test) reset-sim-test \
              enable-check-test clock-report-test power-ratio-test outline-check-test scan-hops-test
 
@@ -311,8 +312,10 @@ POWER_SPEF    ?=
 POWER_VIEW    ?=
 POWER_DIR     := $(CHECKS_DIR)/power
 POWER_TEST    := $(CHECKS_DIR)/power_test
-# Release 2.1 takes at most 85% of the 99.078 mW of 2.0 at full load
-POWER_FULL_LIMIT_lp := 84.22
+# Release 2.1 takes at most 85% of the 99.078 mW of 2.0 at full load, and
+# 2.3 keeps that limit
+POWER_FULL_LIMIT_lp  := 84.22
+POWER_FULL_LIMIT_r23 := 84.22
 POWER_FULL_LIMIT_MW := $(POWER_FULL_LIMIT_$(GRADE))
 export POWER_FULL_LIMIT_MW
 

@@ -27,18 +27,14 @@ step() {
     fi
 }
 
-# The patch of release 2.2 must apply to the sources of 2.1 before its
-# checks run
-step eco2_patch make --no-print-directory GRADE=lp eco2-src
-
-# Function checks of release 2.2 and of 2.1 run beside the layout flow, on
+# Function checks of release 2.3 and of 2.1 run beside the layout flow, on
 # their own cores. Each background step counts on top of the totals at its
 # start. Those of 2.0, 1.1 and 1.0 run with their sign-off (make signoff-2.0,
 # signoff-1.1 and signoff-1.0), to keep within the time of a landing.
 base_passed=$passed
 base_failed=$failed
-function_steps=(function_eco2 function)
-function_targets=(function-eco2 function)
+function_steps=(function function_2.1)
+function_targets=(function function-2.1)
 function_jobs=()
 for index in "${!function_steps[@]}"; do
     name=${function_steps[$index]}
@@ -48,18 +44,21 @@ for index in "${!function_steps[@]}"; do
 done
 
 # The release's flow through global placement, with its own checks, and
-# that of release 2.0, which must still build and prove equal to its RTL
+# those of releases 2.1 and 2.0, which must still build and prove equal to
+# their RTL
 step model make --no-print-directory model-test
 step stream_latency make --no-print-directory stream-latency
 step rtl_equivalence make --no-print-directory rtl-equiv
 step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
-step place make --no-print-directory lp-place
-step equivalence make --no-print-directory lp-equiv
-step early make --no-print-directory lp-early
-step floorplan make --no-print-directory lp-check_floorplan
-step floorplan_bad_input make --no-print-directory lp-check_floorplan_test
-step enables make --no-print-directory lp-enable-check
-step enables_bad_input make --no-print-directory lp-enable-check-test
+step place make --no-print-directory r23-place
+step equivalence make --no-print-directory r23-equiv
+step early make --no-print-directory r23-early
+step floorplan make --no-print-directory r23-check_floorplan
+step floorplan_bad_input make --no-print-directory r23-check_floorplan_test
+step enables make --no-print-directory r23-enable-check
+step enables_bad_input make --no-print-directory r23-enable-check-test
+step place_2.1 make --no-print-directory lp-place
+step equivalence_2.1 make --no-print-directory lp-equiv
 step place_2.0 make --no-print-directory g100-place
 step equivalence_2.0 make --no-print-directory g100-equiv
 
