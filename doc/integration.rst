@@ -342,8 +342,9 @@ both windows.
 Window     Start, ns End, ns   Traffic
 ========== ========= ========= ===================================================
 Idle       7,883     12,883    No burst on any lane (rx{p}_sd low) and no register
-                               access, from 1 us after the ranging table is
-                               initialised
+                               access, with every lane out of reset and its
+                               clock running, from 1 us after the ranging table
+                               is initialised
 Full load  15,043    45,835    All four lanes burst FEC frames at line rate, with
                                8 byte errors in every codeword and a REPORT in
                                every sixth frame

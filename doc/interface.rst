@@ -69,7 +69,9 @@ may straddle two words, since the lane is not word aligned.
 
 The front end searches for the comma of K28.5 (0011111 or 1100000 in bits a
 to g) at every bit offset. While no frame is open, each comma found sets the
-alignment so that the K28.5 becomes the first code group of an aligned pair.
+alignment so that the K28.5 becomes the first code group of an aligned pair,
+except that a comma in the same two words as a /S/ that is first in its pair
+keeps the alignment.
 Alignment and running disparity are lost when rx{p}_sd is low. A code group
 is errored when it is not in the 8b/10b table for the current running
 disparity, and the value of its byte is not defined. The running disparity
@@ -216,8 +218,8 @@ different ports leave in the order in which their last code group reached the
 core, and frames of several ports completed in the same core cycle leave in
 ascending port order. Since the lanes are asynchronous to the core, the order
 of two frames of different ports that end within 200 ns of each other is
-free. When more than 168 complete frames wait in the four buffers, which only
-frames of fewer than 71 data bytes allow, a frame that completes meanwhile
+free. When more than 168 complete frames wait in the four buffers, which FEC
+frames of up to 64 data bytes and non-FEC frames of up to 80 allow, a frame that completes meanwhile
 keeps its place within its port but may leave after later frames of
 lower-numbered ports.
 
@@ -404,7 +406,9 @@ RPT      DEC runs, the parser holds a frame or an update, a DBA record waits,
 
 The first clock edge of PORT{p} comes at most 7 core cycles after rx{p}_sd
 rises at the pin. STATUS shows the enables. With no burst, no register
-access and no DBA record waiting, every gated clock stops.
+access and no DBA record waiting, every gated clock stops once every lane is
+out of reset with its clock running. A held lane keeps PORT{p}, DEC and RPT
+running.
 
 7. Resets
 =========

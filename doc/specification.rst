@@ -130,7 +130,7 @@ data beats, the last holding 7 bytes, and its 16 parity bytes follow in the
 next 2 beats. The last codeword's parity follows its last data beat. A frame
 of d data bytes in c codewords therefore takes 1 + 32 (c - 1) + ceil(m / 8) +
 2 beats, and a non-FEC frame 1 + ceil(d / 8). The next frame starts directly
-after. The minimum FEC frame (d = 71) takes 12 beats, and the maximum
+after. The FEC frame of a minimum Ethernet frame (d = 71) takes 12 beats, and the maximum
 (d = 1673, seven codewords with m = 239) takes 1 + 32 x 6 + 30 + 2 = 225.
 
 The header's ram_a word holds the data length d in bits 10:0, the FEC flag in
@@ -199,7 +199,7 @@ Output              Second read, correction        ceil(m / 8), 1 more a frame
 =================== ============================== ==============================
 
 The scheduler keeps the completion order in a queue of 168 port numbers,
-enough for 42 minimum frames in each buffer, and fills it from one count of
+enough for 42 minimum FEC frames in each buffer, and fills it from one count of
 completed frames for each port. It reads each frame's header beat at the
 port's next-frame pointer, which is beat 0 after reset and moves on by the
 frame's size, and passes the frame's description to the output stage through
