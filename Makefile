@@ -29,7 +29,10 @@ g100-%: place
 lp-%: place
 	$(MAKE) --no-print-directory GRADE=lp $*
 
+# Release 2.3 also starts its clock sinks from 2.1's placement
+# (flow/r23/seed_sinks.tcl), which follows from 2.1's committed sources.
 r23-%: place
+	$(MAKE) --no-print-directory GRADE=lp place
 	$(MAKE) --no-print-directory GRADE=r23 $*
 
 # ---------------------------------------------------------------------------
@@ -66,6 +69,7 @@ cases:
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the placement of 1.0, whose pins every release keeps.
 signoff: place
+	$(MAKE) --no-print-directory GRADE=lp place
 	$(MAKE) --no-print-directory GRADE=r23 handoff pictures cell-causes spare-report
 	signoff run signoff/brx_r23.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=r23 final-checks-test

@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # Release 2.3 takes these settings into a build folder of its own
-BRX_BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/lp
+ifndef BRX_BUILD
+BRX_BUILD := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/lp
+endif
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # ---------------------------------------------------------------------------

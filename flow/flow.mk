@@ -48,7 +48,7 @@ SYNTH_SDC      := constraints/brx_lp_synth.sdc
 else ifeq ($(GRADE),r23)
 FLOW_CONFIG    := $(abspath flow/config_r23.mk)
 FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk flow/config_lp.mk flow/config_r23.mk \
-                     $(sort $(wildcard flow/g100/*.tcl flow/lp/*.tcl))
+                     $(sort $(wildcard flow/g100/*.tcl flow/lp/*.tcl flow/r23/*.tcl))
 FLOW_BUILD     := build/r23
 SOURCES        ?= design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
