@@ -15,7 +15,6 @@ module brx_lane_framer (
     output reg  [1:0]  push_count,
     output reg  [21:0] push_word0,
     output reg  [21:0] push_word1,
-    output reg  [21:0] push_word2,
     output wire        hold_alignment,
     output wire        busy
 );
@@ -185,7 +184,6 @@ module brx_lane_framer (
     reg [1:0]  emit_count;
     reg [21:0] emit_word0;
     reg [21:0] emit_word1;
-    reg [21:0] emit_word2;
     reg [1:0]  next_phase;
     reg [2:0]  next_skip;
     reg [10:0] next_count;
@@ -193,11 +191,14 @@ module brx_lane_framer (
     reg        next_carry_valid;
     reg [8:0]  next_carry;
 
+    // A start delimiter inside a frame emits its START alone, because the port
+    // buffer aborts the open frame on it. An ABORT ahead of it would be a
+    // second word in the cycle, and the queue, which passes one a cycle,
+    // would fill on a chain of aborts.
     always @(*) begin
         emit_count = 2'd0;
         emit_word0 = WORD_ABORT;
         emit_word1 = WORD_ABORT;
-        emit_word2 = WORD_ABORT;
         next_phase = phase;
         next_skip = (skip > 3'd2) ? (skip - 3'd2) : 3'd0;
         next_count = data_count;
@@ -242,8 +243,8 @@ module brx_lane_framer (
 
                 PHASE_FEC_DATA: begin
                     if (skip == 3'd0 && sfec_found) begin
-                        emit_count = 2'd2;
-                        emit_word1 = WORD_START_FEC;
+                        emit_count = 2'd1;
+                        emit_word0 = WORD_START_FEC;
                         next_skip = 3'd2;
                         next_count = 11'd0;
                     end else if (skip == 3'd0 && tfec_odd) begin
@@ -289,8 +290,8 @@ module brx_lane_framer (
 
                 PHASE_FEC_PARITY: begin
                     if (skip == 3'd0 && sfec_found) begin
-                        emit_count = 2'd2;
-                        emit_word1 = WORD_START_FEC;
+                        emit_count = 2'd1;
+                        emit_word0 = WORD_START_FEC;
                         next_phase = PHASE_FEC_DATA;
                         next_skip = 3'd2;
                         next_count = 11'd0;
@@ -325,21 +326,21 @@ module brx_lane_framer (
 
                 default: begin
                     if (sfec_found) begin
-                        emit_count = 2'd2;
-                        emit_word1 = WORD_START_FEC;
+                        emit_count = 2'd1;
+                        emit_word0 = WORD_START_FEC;
                         next_phase = PHASE_FEC_DATA;
                         next_skip = 3'd2;
                         next_count = 11'd0;
                         next_carry_valid = 1'b0;
                     end else if (start_found && end_second) begin
                         // A frame of no bytes opens and ends inside the pair
-                        emit_count = 2'd3;
-                        emit_word1 = WORD_START_PLAIN;
+                        emit_count = 2'd2;
+                        emit_word0 = WORD_START_PLAIN;
                         next_phase = PHASE_IDLE;
                         next_carry_valid = 1'b0;
                     end else if (start_found) begin
-                        emit_count = 2'd2;
-                        emit_word1 = WORD_START_PLAIN;
+                        emit_count = 2'd1;
+                        emit_word0 = WORD_START_PLAIN;
                         next_count = 11'd1;
                         next_carry = byte1;
                     end else if (end_first) begin
@@ -384,7 +385,8 @@ module brx_lane_framer (
     wire accepted = ~abort_owed & ({1'b0, emit_count} <= queue_free);
 
     // Error flags of the bytes that an abort drops: the byte held in carry,
-    // then the data bytes of the pair ahead of its delimiter. On any other
+    // then the data bytes of the pair ahead of its delimiter. They ride on
+    // the ABORT, or on the START that aborts the open frame. On any other
     // word the same terms repeat flags that the word already carries.
     wire held_dropped = ((phase == PHASE_PLAIN_DATA) & ~over_one)
                       | ((phase == PHASE_FEC_PARITY) & carry_valid);
@@ -398,7 +400,6 @@ module brx_lane_framer (
         push_word0 = (owed_sent ? WORD_ABORT : emit_word0)
                    | {abort_first, abort_second, 3'd0, abort_second, 16'd0};
         push_word1 = emit_word1;
-        push_word2 = emit_word2;
         push_count = 2'd0;
         if (owed_sent) begin
             push_count = 2'd1;

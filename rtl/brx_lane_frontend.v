@@ -168,7 +168,6 @@ module brx_lane_frontend (
     wire [1:0]  push_count;
     wire [21:0] push_word0;
     wire [21:0] push_word1;
-    wire [21:0] push_word2;
     wire        framer_busy;
 
     brx_lane_framer u_framer (
@@ -184,11 +183,11 @@ module brx_lane_frontend (
         .push_count     (push_count),
         .push_word0     (push_word0),
         .push_word1     (push_word1),
-        .push_word2     (push_word2),
         .hold_alignment (hold_alignment),
         .busy           (framer_busy)
     );
 
+    // The framer pushes two words a cycle at most
     brx_lane_queue u_queue (
         .clk        (clk),
         .rst_n      (rst_n),
@@ -196,7 +195,7 @@ module brx_lane_frontend (
         .push_count (push_count),
         .push_word0 (push_word0),
         .push_word1 (push_word1),
-        .push_word2 (push_word2),
+        .push_word2 (22'd0),
         .full       (fifo_full),
         .free_slots (queue_free),
         .out_valid  (fifo_valid),

@@ -175,10 +175,15 @@ module brx_port_buffer (
                 frame_open <= 1'b0;
             end
 
+            // A START inside a frame aborts it and carries the error flags
+            // of the bytes that the abort drops
             if (is_start && !start_wait) begin
                 op_start <= 1'b1;
                 op_abort <= frame_open;
                 frame_open <= 1'b1;
+                if (frame_open) begin
+                    count_code_errors <= error_count;
+                end
             end
 
             if (is_data || is_parity || is_abort) begin
