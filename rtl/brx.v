@@ -70,6 +70,7 @@ module brx (
     wire [3:0]  rx_sd_sync;
     wire [3:0]  rx_gclk;
     wire        rst_reg_n;
+    wire        rst_handshake_n;
     wire [3:0]  clk_port;
     wire        clk_dec;
     wire        clk_rpt;
@@ -86,31 +87,32 @@ module brx (
     wire        init_busy;
 
     brx_clock_control u_clock_control (
-        .core_clk       (core_clk),
-        .core_rst_pin_n (core_rst_n),
-        .scan_mode      (scan_mode),
-        .scan_en        (scan_en),
-        .core_rst_n     (rst_core_n),
-        .rx_clk         ({rx_clk3, rx_clk2, rx_clk1, rx_clk0}),
-        .rx_rst_pin_n   ({rx3_rst_n, rx2_rst_n, rx1_rst_n, rx0_rst_n}),
-        .rx_sd_pin      ({rx3_sd, rx2_sd, rx1_sd, rx0_sd}),
-        .rx_rst_n       (rx_rst_n),
-        .rx_sd_sync     (rx_sd_sync),
-        .rx_gclk        (rx_gclk),
-        .reg_clk        (reg_clk),
-        .reg_rst_pin_n  (reg_rst_n),
-        .reg_rst_n      (rst_reg_n),
-        .clk_port       (clk_port),
-        .clk_dec        (clk_dec),
-        .clk_rpt        (clk_rpt),
-        .lane_busy      (frontend_busy | fifo_wr_busy),
-        .lane_flush_req (lane_flush_req),
-        .port_busy      (port_busy),
-        .dec_busy       (dec_busy),
-        .rpt_busy       (rpt_busy),
-        .table_pending  (table_pending),
-        .sd_core        (sd_core),
-        .region_enable  (region_enable)
+        .core_clk        (core_clk),
+        .core_rst_pin_n  (core_rst_n),
+        .scan_mode       (scan_mode),
+        .scan_en         (scan_en),
+        .core_rst_n      (rst_core_n),
+        .rx_clk          ({rx_clk3, rx_clk2, rx_clk1, rx_clk0}),
+        .rx_rst_pin_n    ({rx3_rst_n, rx2_rst_n, rx1_rst_n, rx0_rst_n}),
+        .rx_sd_pin       ({rx3_sd, rx2_sd, rx1_sd, rx0_sd}),
+        .rx_rst_n        (rx_rst_n),
+        .rx_sd_sync      (rx_sd_sync),
+        .rx_gclk         (rx_gclk),
+        .reg_clk         (reg_clk),
+        .reg_rst_pin_n   (reg_rst_n),
+        .reg_rst_n       (rst_reg_n),
+        .handshake_rst_n (rst_handshake_n),
+        .clk_port        (clk_port),
+        .clk_dec         (clk_dec),
+        .clk_rpt         (clk_rpt),
+        .lane_busy       (frontend_busy | fifo_wr_busy),
+        .lane_flush_req  (lane_flush_req),
+        .port_busy       (port_busy),
+        .dec_busy        (dec_busy),
+        .rpt_busy        (rpt_busy),
+        .table_pending   (table_pending),
+        .sd_core         (sd_core),
+        .region_enable   (region_enable)
     );
 
     // -----------------------------------------------------------------------
@@ -419,6 +421,7 @@ module brx (
     brx_register_bank u_register_bank (
         .reg_clk                (reg_clk),
         .reg_rst_n              (rst_reg_n),
+        .handshake_rst_n        (rst_handshake_n),
         .reg_req                (reg_req),
         .reg_write              (reg_write),
         .reg_addr               (reg_addr),

@@ -17,6 +17,7 @@ module brx_clock_control (
     input  wire       reg_clk,
     input  wire       reg_rst_pin_n,
     output wire       reg_rst_n,
+    output wire       handshake_rst_n,
     output wire [3:0] clk_port,
     output wire       clk_dec,
     output wire       clk_rpt,
@@ -47,6 +48,21 @@ module brx_clock_control (
         .scan_mode (scan_mode),
         .rst_n     (reg_rst_n)
     );
+
+    // The register port's handshake is cleared by either reset. The core
+    // reset reaches it only through this synchronizer, so that its assertion
+    // clears the handshake at once and its release comes on a reg_clk edge.
+    wire handshake_rst_pin_n = reg_rst_n & core_rst_n;
+
+    brx_reset_sync u_handshake_reset_sync (
+        .clk       (reg_clk),
+        .rst_pin_n (handshake_rst_pin_n),
+        .scan_mode (scan_mode),
+        .rst_n     (handshake_rst_n)
+    );
+
+    handshake_release: assert property (@(posedge reg_clk) disable iff (scan_mode)
+        $rose(handshake_rst_n) |-> $past(reg_rst_n && core_rst_n));
 
     // -----------------------------------------------------------------------
     // Core regional enables

@@ -5,6 +5,7 @@
 module brx_register_bank (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
+    input  wire        handshake_rst_n,
     input  wire        reg_req,
     input  wire        reg_write,
     input  wire [11:0] reg_addr,
@@ -56,23 +57,23 @@ module brx_register_bank (
     reg         core_running;
 
     brx_register_port u_port (
-        .reg_clk       (reg_clk),
-        .reg_rst_n     (reg_rst_n),
-        .core_rst_n    (core_rst_n),
-        .reg_req       (reg_req),
-        .reg_write     (reg_write),
-        .reg_addr      (reg_addr),
-        .reg_wdata     (reg_wdata),
-        .reg_ack       (reg_ack),
-        .reg_rdata     (reg_rdata),
-        .core_running  (core_running),
-        .request_level (request_level),
-        .request_write (request_write),
-        .request_addr  (request_addr),
-        .request_wdata (request_wdata),
-        .core_seen     (seen_q),
-        .core_answered (answered_q),
-        .core_rdata    (access_rdata)
+        .reg_clk         (reg_clk),
+        .reg_rst_n       (reg_rst_n),
+        .handshake_rst_n (handshake_rst_n),
+        .reg_req         (reg_req),
+        .reg_write       (reg_write),
+        .reg_addr        (reg_addr),
+        .reg_wdata       (reg_wdata),
+        .reg_ack         (reg_ack),
+        .reg_rdata       (reg_rdata),
+        .core_running    (core_running),
+        .request_level   (request_level),
+        .request_write   (request_write),
+        .request_addr    (request_addr),
+        .request_wdata   (request_wdata),
+        .core_seen       (seen_q),
+        .core_answered   (answered_q),
+        .core_rdata      (access_rdata)
     );
 
     // -----------------------------------------------------------------------

@@ -5,7 +5,7 @@
 module brx_register_port (
     input  wire        reg_clk,
     input  wire        reg_rst_n,
-    input  wire        core_rst_n,
+    input  wire        handshake_rst_n,
     input  wire        reg_req,
     input  wire        reg_write,
     input  wire [11:0] reg_addr,
@@ -31,16 +31,13 @@ module brx_register_port (
     wire answered_sync;
 
     // Cleared by the core reset too, so that no answer is acknowledged while
-    // the core is in reset. The release is safe: core_running is still low
-    // when the core reset ends.
-    wire core_ready_rst_n = reg_rst_n & core_rst_n;
-
+    // the core is in reset
     brx_sync #(
         .WIDTH       (1),
         .RESET_VALUE (1'b0)
     ) u_core_ready_sync (
         .clk   (reg_clk),
-        .rst_n (core_ready_rst_n),
+        .rst_n (handshake_rst_n),
         .d     (core_running),
         .q     (core_ready)
     );
@@ -58,11 +55,6 @@ module brx_register_port (
         .q     ({seen_sync, answered_sync})
     );
 
-    // The core reset releases the synchronizer asynchronously to reg_clk, so
-    // its input and both stages must be low at that moment
-    core_ready_release: assert property (@(posedge core_rst_n)
-        !core_running && u_core_ready_sync.sync_stage1 == 1'b0 && core_ready == 1'b0);
-
     wire core_idle = core_ready & ~seen_sync & ~answered_sync;
     wire launch    = reg_req & ~request_level & core_idle;
     wire complete  = request_level & answered_sync & core_ready;
@@ -71,8 +63,8 @@ module brx_register_port (
     // Request and acknowledge
     // -----------------------------------------------------------------------
 
-    always @(posedge reg_clk or negedge reg_rst_n) begin
-        if (!reg_rst_n) begin
+    always @(posedge reg_clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
             request_level <= 1'b0;
             reg_ack       <= 1'b0;
             reg_rdata     <= 32'h0000_0000;
@@ -87,7 +79,10 @@ module brx_register_port (
         end
     end
 
-    // Held for the core while the request is outstanding
+    // Held for the core while the request is outstanding. No reset: a reset
+    // that cuts a load short holds request_level low, the core takes these
+    // fields only after it has seen request_level high, and the launch that
+    // sets it loads them in the same edge.
     always @(posedge reg_clk) begin
         if (launch) begin
             request_write <= reg_write;
