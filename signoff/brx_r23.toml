@@ -22,6 +22,16 @@ name = "shift"
 sdc = ["constraints/brx_g100_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Core reset into the register port
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.u_core_reset_sync.sync_stage2"]
+to = ["u_clock_control.u_handshake_reset_sync.sync_stage1", "u_clock_control.u_handshake_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = """the synchronized core reset, ANDed with the synchronized register reset, reaches the reg_clk side only through the register port's own reset synchronizer, whose output clears the core-ready synchronizer, request_level, reg_ack and reg_rdata: at the assertion these registers are cleared directly, so no register of the port samples a changing input (the port's launch fields have no reset and are loaded again by the launch that sets request_level), and the release comes two reg_clk edges after both resets have risen (assertion handshake_release in the testbench runs)"""
+
+# ---------------------------------------------------------------------------
 # Outline, pins and pin order of every release since 1.0
 # ---------------------------------------------------------------------------
 # Each release's own frozen check has held them shape for shape against the
