@@ -321,7 +321,8 @@ held for the DBA stream.
 The register port works on reg_clk. The host raises reg_req with reg_write,
 reg_addr and reg_wdata, and holds all four until the cycle in which reg_ack is
 high. That cycle completes the access, and for a read reg_rdata holds the
-data (it is 0 for a write). reg_ack is high for one cycle for each request.
+data (it is 0 for a write). reg_ack is high for one cycle for each request,
+unless a core reset cuts it short (section 7).
 A new request may start in the next cycle. Outside the ranging table, every
 request completes within 16 reg_clk cycles. An access to the ranging table can take longer: it
 waits for the table's initialisation (section 7) and for a REPORT update in
@@ -425,12 +426,14 @@ core_rst_n
   cleared. After the reset ends, all 512 table entries are written to 0,
   which takes 512 core cycles, and STATUS bit 0 is 1 meanwhile. A register
   request made during the reset is completed after it (a ranging table
-  access after the clearing). A request in progress when the reset starts
-  may be carried out again after it, and a read may then return the value
-  from before the reset. An acknowledge set at the reg_clk edge before the
-  reset starts stays high until the first edge inside it. reg_ack is low at
-  every later edge until the reset ends. Releases 2.0 and 2.1 can still
-  acknowledge an answer up to two reg_clk cycles into the reset.
+  access after the clearing). The register port's handshake is cleared with
+  the reset: reg_ack falls as soon as core_rst_n falls, asynchronously to
+  reg_clk, and is low at every reg_clk edge until the reset ends, so an
+  acknowledge that is high when the reset starts is cut short. A request in
+  progress when the reset starts, or whose acknowledge the reset cuts short,
+  is carried out again after the reset, so a write can take effect twice.
+  Releases 2.0 and 2.1 can still acknowledge an answer up to two reg_clk
+  cycles into the reset, and release 2.2 at the first edge inside it.
 
 rx{p}_rst_n
   Clears lane p's front end, so its alignment is lost, and holds the lane.

@@ -72,7 +72,7 @@ nothing sent while rx{p}_sd was low is taken.
 
 Each FIFO word carries up to two bytes. The word kinds
 are listed below. A frame is always a START, its DATA and PARITY words, and
-one END or ABORT.
+one END or ABORT, or else the next frame's START, which aborts it.
 
 ===== ========= ===============================================================
 Code  Kind      Contents
@@ -101,9 +101,14 @@ Bits     Field
 
 The FIFO holds 8 words. The front end writes at most one word a cycle (2
 bytes in 16 ns) and the port buffer reads up to one a core cycle, so the FIFO
-never fills while the core side runs. While the FIFO is full, the front end
-holds up to four words of its own. When these overflow, the frame is lost
-and its ABORT is written once there is room.
+never fills while the core side runs. The framer passes its words to the FIFO
+through a queue of four. It emits one word a cycle while a frame is open, and
+two only in the cycle that ends a frame or holds a frame of no bytes, which
+the inter-frame gap then drains. A start delimiter that aborts an open frame
+is written as the new frame's START alone, and the port buffer aborts the
+open frame when that START arrives. Beyond such a cycle, the queue holds
+words only while the FIFO is full. When the queue overflows, the frame is
+lost and its ABORT is written once there is room.
 
 4. Port buffer
 ==============
