@@ -32,6 +32,12 @@ sim_build_command = $(SIM_TOOL) verilate --binary --timing --trace-saif --trace-
                     -DFUNCTIONAL -DUNIT_DELAY= --timescale 1ns/1ps --x-initial unique --x-assign unique \
                     -j $(CHECK_THREADS) --top-module $(1) -Mdir $(2)
 
+# $(call sim_probe_build_command,TOP,DIR): two states, compiled, no
+# trace; the defines follow
+sim_probe_build_command = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -DFUNCTIONAL -DUNIT_DELAY= \
+                          --timescale 1ns/1ps --x-initial unique --x-assign unique \
+                          -j $(CHECK_THREADS) --top-module $(1) -Mdir $(2)
+
 # $(call sim_binary,TOP,DIR)
 sim_binary    = $(2)/V$(1)
 SIM_RUN_FLAGS = +verilator+rand+reset+2
