@@ -73,6 +73,7 @@ signoff: place
 	$(MAKE) --no-print-directory GRADE=r23 handoff pictures cell-causes spare-report
 	signoff run signoff/brx_r23.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=r23 final-checks-test
+	$(MAKE) --no-print-directory bench-probes bench-probes-test
 
 # Final DEFs of every release against those of their runs
 release-defs: place

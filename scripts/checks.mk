@@ -387,3 +387,36 @@ endef
 outline-check: check_floorplan
 
 outline-check-test: check_floorplan_test
+
+# ---------------------------------------------------------------------------
+# Testbench runs with the register port's RTL probes
+# ---------------------------------------------------------------------------
+# reset_core with the check of the handshake registers at each core reset
+# fall, and the start delimiter chains, on the mainline RTL. The bad input
+# is release 2.2's RTL (2.1's with eco/brx_eco2.patch), on which both fail.
+PROBE_DIR := build/probes
+
+define bench_probes
+SIM_BUILD="$(call sim_probe_build_command,brx_tb,$(1)/obj)" SIM_BINARY=$(call sim_binary,brx_tb,$(1)/obj) \
+SIM_RUN_FLAGS=$(SIM_RUN_FLAGS) bash scripts/bench_probes.sh $(1) $(2)
+endef
+
+.PHONY: bench-probes bench-probes-test
+
+bench-probes:
+	@$(call bench_probes,$(PROBE_DIR)/work,design.json)
+
+bench-probes-test:
+	@rm -rf $(PROBE_DIR)/bad_rtl && mkdir -p $(PROBE_DIR)/bad_rtl
+	@cp -r release/2.1/rtl $(PROBE_DIR)/bad_rtl/
+	@awk '/^diff /{ keep = ($$0 ~ / a\/rtl\//) } keep' eco/brx_eco2.patch > $(PROBE_DIR)/bad_rtl/rtl.patch
+	@patch -p1 --batch --forward --fuzz=0 -s -d $(PROBE_DIR)/bad_rtl -i $(abspath $(PROBE_DIR)/bad_rtl/rtl.patch) \
+	    || { echo "bench-probes-test: FAIL, the 2.2 patch does not apply to 2.1's RTL"; exit 1; }
+	@python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"] = [f.replace("rtl/", sys.argv[1] + "/rtl/", 1) for f in d["files"]]; json.dump(d, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(PROBE_DIR)/bad_rtl
+	@$(call bench_probes,$(PROBE_DIR)/bad,$(PROBE_DIR)/bad_rtl/design.json) > $(PROBE_DIR)/bad.log 2>&1; \
+	status=$$?; cat $(PROBE_DIR)/bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^bench_probes: reset_core FAIL' $(PROBE_DIR)/bad.log \
+	   || ! grep -q '^bench_probes: abort_chain FAIL' $(PROBE_DIR)/bad.log \
+	   || ! grep -q 'u_register_bank.u_port.complete went from' $(PROBE_DIR)/bad/reset_core.log; then \
+	    echo "bench-probes-test: FAIL, release 2.2's RTL passed a run with the probes"; exit 1; fi
+	@echo "bench-probes-test: PASS, release 2.2's RTL fails reset_core's handshake check and the delimiter chains"

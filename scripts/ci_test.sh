@@ -48,6 +48,8 @@ done
 # their RTL
 step model make --no-print-directory model-test
 step stream_latency make --no-print-directory stream-latency
+step bench_probes make --no-print-directory bench-probes
+step bench_probes_bad_input make --no-print-directory bench-probes-test
 step rtl_equivalence make --no-print-directory rtl-equiv
 step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
 step place make --no-print-directory r23-place
