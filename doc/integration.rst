@@ -108,9 +108,8 @@ Pins, outline, grid     Unchanged: the same ports, pin shapes and order, die and
                         core are new
 MAC stream              Every mac_* output leaves a register. At the same period and
                         lane phase a beat of an FEC frame leaves 2 core cycles later
-                        and a beat of a plain frame 1 later; at 100.1 MHz the first
-                        beat of a 71-byte FEC frame still leaves 712 to 721 ns after
-                        its last code group (798 to 810 ns in 1.1 at 82.5 MHz)
+                        and a beat of a plain frame 1 later (Interface Datasheet,
+                        section 3, gives the times from a frame's last code group)
 DBA stream              Every dba_* output leaves a register. A REPORT's record comes
                         10 core cycles after the REPORT's last MAC beat (8 in 1.1),
                         and still after it

@@ -178,6 +178,23 @@ A frame whose start delimiter arrives while that queue is full is lost whole
 and counted nowhere, because the counters run on core_clk and no word of the
 frame reaches the core.
 
+When core_clk stops, the front end still holds the last code groups received,
+so a frame whose last code group arrived shortly before the stop is delivered
+once core_clk runs again. The leads below are measured from the rx_clk{p}
+edge that samples the word holding the frame's last code group to the last
+core_clk edge before the stop, at 1 ns steps on every lane (run 037). A frame
+whose last code group leads by more than the first figure is delivered, and
+one that leads by less than the second loses words. Between the two, the
+outcome depends on the phases of the clocks. A negative lead means that the
+last code group arrives after the last core_clk edge.
+
+================================ ====================== ======================
+Last code group                  core_clk 12.121 ns     core_clk 9.99 ns
+================================ ====================== ======================
+/T/ of a non-FEC frame           49 ns, 34 ns           36 ns, 28 ns
+Last parity byte of an FEC frame 1 ns, -14 ns           -4 ns, -20 ns
+================================ ====================== ======================
+
 A frame for which the port's codeword buffer has no room is dropped whole and
 counts in OVERFLOWS. The buffer holds 4 KB for each port (section 4.1 of the
 Specification derives the space that each frame takes). A frame that is
@@ -221,7 +238,26 @@ of two frames of different ports that end within 200 ns of each other is
 free. When more than 168 complete frames wait in the four buffers, which FEC
 frames of up to 64 data bytes and non-FEC frames of up to 80 allow, a frame that completes meanwhile
 keeps its place within its port but may leave after later frames of
-lower-numbered ports.
+lower-numbered ports. The block passes at most one frame in 8 core cycles on
+average, and frames that waited behind a long frame can leave 2 cycles apart.
+While more frames complete than that, a port's frames can wait for as long as
+lower-numbered ports keep completing frames, and those that find its buffer
+full are dropped (section 2.4).
+
+The first beat of a frame leaves within the times below, counted from the
+rx_clk{p} edge that samples the word holding the frame's last code group (its
+/T/ or last parity byte) to the core_clk edge that transfers the beat, with
+mac_ready high and no other frame waiting. They hold over every bit offset
+and lane phase (all 20 offsets, both running disparities and all four lanes,
+run 037).
+
+=========================================== =================== ===================
+Frame of 71 data bytes                      core_clk 12.121 ns  core_clk 9.99 ns
+=========================================== =================== ===================
+FEC, no byte corrected                      818 to 847 ns       705 to 732 ns
+FEC, 8 bytes corrected in its codeword      1,218 to 1,267 ns   1,035 to 1,080 ns
+Non-FEC                                     503 to 532 ns       446 to 472 ns
+=========================================== =================== ===================
 
 mac_ready may stay low for any time. Frames then wait in the codeword buffers,
 and a frame that finds its buffer full is dropped (section 2.4). No frame is
@@ -326,7 +362,9 @@ unless a core reset cuts it short (section 7).
 A new request may start in the next cycle. Outside the ranging table, every
 request completes within 16 reg_clk cycles. An access to the ranging table can take longer: it
 waits for the table's initialisation (section 7) and for a REPORT update in
-progress.
+progress. Outside the clearing, an access to the ranging table completes
+within 14 reg_clk cycles (11 at a core_clk period of 9.99 ns), the most seen
+in 40,000 accesses with REPORTs at line rate on every port (run 037).
 
 Accesses and REPORT updates of the ranging table are carried out one at a
 time, each read and write of an update together. A register access and a
@@ -454,21 +492,24 @@ and the core side of its FIFO takes nothing. Both sides of the lane FIFO are
 cleared by a handshake: the core side first stops and aborts the open frame,
 then the lane side clears its pointer, then the core side clears its own.
 Both resets must therefore be released for the hold to end, and the lane
-clock must run. After the hold, the lane accepts the first frame whose start
-delimiter arrives later than 500 ns after the hold ended.
+clock must run. After rx{p}_rst_n rises, the lane accepts the first frame
+whose start delimiter arrives more than 178 ns later (162 ns at a core_clk
+period of 9.99 ns, run 037), and a frame that arrives earlier is lost and
+counted nowhere.
 
 A hold reaches a frame some time after its code groups arrive, because they
 pass the front end, the lane queue and the FIFO first. The windows below were
-measured at 1 ns steps (testbench run reset_lane, seed 1) and hold within
-28 ns either way, by the phases of the clocks.
+measured at 1 ns steps (testbench run windows, seed 1, run 037) and hold
+within 28 ns either way, by the phases of the clocks. The last one scales with
+the core_clk period, since the table's clearing takes 512 core cycles.
 
-==================================================== ========= ==============================
-Event                                                Window    Outcome inside the window
-==================================================== ========= ==============================
-rx{p}_rst_n falls after a frame's last code group    218 ns    Frame aborted and counted
-rx{p}_rst_n falls after a frame's start delimiter    190 ns    Frame lost, counted nowhere
-Start delimiter after core_rst_n rises               5,157 ns  Frame dropped, counted nowhere
-==================================================== ========= ==============================
+==================================================== ========= ========= ==============================
+Event                                                12.121 ns 9.99 ns   Outcome inside the window
+==================================================== ========= ========= ==============================
+rx{p}_rst_n falls after a frame's last code group    226 ns    217 ns    Frame aborted and counted
+rx{p}_rst_n falls after a frame's start delimiter    191 ns    187 ns    Frame lost, counted nowhere
+Start delimiter after core_rst_n rises               6,251 ns  5,155 ns  Frame dropped, counted nowhere
+==================================================== ========= ========= ==============================
 
 Outside the first window the frame is delivered, and outside the second it is
 aborted and counted. A core reset clears the counters, so a frame that it

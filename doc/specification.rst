@@ -806,7 +806,9 @@ The RTL changes of the grade are stated in sections 4.2 (mpcp_time register
 at the pins), 4.3 (buffer release), 5 (syndrome step stage and basis), 5.1
 (MAC output registers) and 6 (the parser's transfer register, its split
 sums and the DBA output register). The changes at the ports, measured by
-the project's latency bench (tests/latency/, run 019), are listed below.
+the project's latency bench (tests/latency/, run 019) at one bit offset of
+lane 0, are listed below. The Interface Datasheet, section 3, gives the times
+over every bit offset and lane.
 
 =========================================== ============ ============
 Figure, core cycles                         Release 1.1  Release 2.0
