@@ -1090,77 +1090,69 @@ draws it from the final DEF (run 032).
 .. image:: figures/brx_lp_routed.png
    :width: 700
 
-15. Metal-only ECO (release 2.2)
-================================
+15. Release 2.3
+===============
 
-Release 2.2 mends two faults of 2.1 in metal alone, on the routed 2.1
-layout. Aborted frames lose the error flags of the bytes they discard
-(Interface Datasheet, section 2.4), and reg_ack can rise up to two reg_clk
-cycles into a core reset (section 7). Every cell of 2.1, fill included,
-stays where it stands. The new logic is built from the spare clusters
-(section 14.4), and only the wires and vias of the changed nets differ.
-2.1's RTL, scripts and settings are kept, so that make rebuilds the 2.1
-layout. The change is the patch eco/brx_eco2.patch, applied to a copy of
-the RTL, testbench and reference model, and the ECO stage works on the
-rebuilt 2.1 database (build folder build/eco2, sign-off configuration
-signoff/brx_eco2.toml).
+Release 2.3 mends three faults of the 2.1 RTL, two of which release 2.2
+carried, and is laid out afresh on the settings of 2.1 with 2.1's outline,
+pins and pin order. Release 2.2 mended the first two in metal alone on the
+2.1 layout and was not signed off (three nets of that change broke the edge
+limit). Its ECO scripts stay in eco/ and run at commit b8306e6.
 
-15.1 The change
----------------
+15.1 Discarded bytes of an aborted frame
+----------------------------------------
 
 The lane framer holds the second byte of each pair in carry, so an abort
-can discard a held byte, and an FEC runt's last pair is never written. In
-2.2 the ABORT word carries error flags as a data word does: bit 21 for the
-held byte (carry) or, in an FEC runt, the first byte of the last pair, and
-bits 20 and 16 for the second byte of the pair ahead of the delimiter. The
-terms are written so that on every other word they repeat flags that the
-word already carries, so the patch is an OR into word 0's bits 21, 20 and 16
-where they enter the lane queue. The port buffer counts the flags of ABORT
-words as of data and parity words. No flag is set past data byte 1672. The
-register port's core-ready synchronizer is also cleared by the synchronized
-core reset. It is released on core_clk while core_running, its input, is
-still low, so both stages leave reset at 0 whatever the phase of reg_clk
-(assertion core_ready_release, and a crossing entry of its own).
+can discard a held byte, and an FEC runt's last pair is never written. The
+word that ends such a frame carries error flags as a data word does: bit 21
+for the held byte (carry) or, in an FEC runt, the first byte of the last
+pair, and bits 20 and 16 for the second byte of the pair ahead of the
+delimiter. No flag is set past data byte 1672. The port buffer counts the
+flags of ABORT words, and of a START that aborts an open frame, as of data
+and parity words.
 
-15.2 Mapping onto spare cells
------------------------------
+15.2 Start delimiter chains
+---------------------------
 
-Synthesis of the patched RTL with 2.1's script and settings gives the
-netlist that the sign-off compares with. Against 2.1's synthesis it changes
-58 register inputs: bits 21, 20 and 16 of the four queue entries in each
-lane, the two code-error count bits of each port buffer, and the reset pins
-of the two synchronizer stages. eco/eco2_map.py builds the new logic in nine
-pieces. A lane's piece takes the framer's terms from nets that the 2.1
-layout already holds, found by value (a term with no such net would stop
-the stage), and drives the queue entries' inputs of the three word bits. The
-other pieces copy the patched synthesis's cones down to nets that the layout
-carries. Each piece is mapped onto the spare types by synthesis, and its
-cells are given spares for the least new wire, where a net that its driver
-cannot carry within the edge limit costs far more than its length. Such a
-net gets a buf_2, or a mux2_1 with its select left tied low, behind its
-driver, and the spares are chosen again. The mapped netlist is then proved
-against the patched synthesis, register by register, before any routing.
+Inside a non-FEC frame the framer used to write two words in the lane cycle
+of a /S/ abort (ABORT, then the new frame's START), while the lane queue
+passes one word a cycle into the FIFO. Each abort left a word more in the
+queue, which drained only in cycles in which the framer wrote nothing, so
+after three aborts in a row the two words of the next frame's end found one
+free slot, and the frame was dropped as if the FIFO were full. A start
+delimiter that aborts an open frame, /S/ or S_FEC in any phase, is now
+written as the new frame's START alone. The port buffer, which already
+aborted an open frame on a START, counts the abort and the START's flags
+(section 3).
 
-The spare clusters near the lanes hold too few buffers for every long net,
-so the spare choice ran four times before a layout was kept (run 035).
-Release 2.2 uses 192 spare cells, 30 to 51 in each lane's piece, 8 to 13 in
-each port buffer's and 2 for the register port, with 102 taps on 2.1 nets. Three nets stay
-over the 0.75 ns edge limit at ss (0.76 to 0.95 ns in the flow's extraction, 5
-pins and 0.862 ns at sign-off, run 036), each a weak 2.1 or
-spare gate driving a leg that no nearer spare could shorten. They are listed
-misses of 2.2.
+15.3 Core reset at the register port
+------------------------------------
 
-15.3 Routing with the upper masks held
---------------------------------------
+The register port's handshake registers (the core-ready synchronizer,
+request_level, reg_ack and reg_rdata) are reset by u_handshake_reset_sync, a
+reset synchronizer on reg_clk whose input is the AND of the synchronized
+register and core resets. The core reset's assertion therefore clears them
+at once and reaches no input of a register that it does not hold in reset,
+and the release comes two reg_clk edges after both resets have ended
+(assertion handshake_release, and a crossing entry of its own). The launch
+fields (request_write, request_addr and request_wdata) have no reset. A load
+that a reset cuts short leaves request_level low, and the launch that sets
+it loads them again in the same edge. In 2.2 the synchronized core reset
+cleared the core-ready synchronizer directly, so its assertion changed
+complete between reg_clk edges while the 34 registers that sample it were
+out of reset.
 
-An incremental route moves neighbouring wires and the clock trunks, so the
-changed nets are routed in a scratch design in which every other net is
-special wiring, and their wiring is spliced into a patched copy of the 2.1
-DEF (eco/eco2_route.py, run 034). New nets, and nets that lose all their
-loads, are routed in full. A net that gains a spare input keeps its wiring
-and gets a branch from the new pin to a straight piece of its own wire. The
-routes use met1 to met3 only, so via3, met4, via4 and met5 are those of 2.1,
-as are the clock tree's cells and wires. The sign-off holds these layers,
-the cells and their places, fill included, and the clock tree against the
-2.1 final DEF ([frozen]), and bounds the rerouted nets by the 345 nets that
-the patch changes.
+15.4 Layout
+-----------
+
+The RTL of 2.3 is synthesized and laid out with 2.1's scripts and settings
+in a build folder of its own (flow/config_r23.mk, GRADE r23). A first run of
+those settings on nearly the same netlist built a core_clk tree whose latest
+register arrived at 3.756 ns at ss_100C_1v60 with 0.747 ns of skew, against
+the 3.431 ns and 0.458 ns of 2.1, because the tree builder's result depends
+on where the registers and leaf gates stand. Every flip-flop and clock gate
+that 2.1 also has therefore starts where 2.1's global placement put it, held
+through both global placements and freed before placement repair
+(flow/r23/seed_sinks.tcl). Leaf gates are matched by the registers they
+clock, since synthesis numbers them. The logic and the new cells are placed
+around them. The tree is then built on 2.1's sinks (run 038).
