@@ -216,7 +216,7 @@ stages in one cycle each. Non-FEC frames are not read for syndromes at all,
 and the output stage passes them straight through. The syndrome read has
 priority on port 1. The error queue holds the correction of each codeword
 (up to 8 byte positions and values) until the output stage reads that
-codeword again, and holds at least ten codewords, which is one maximum frame
+codeword again, and holds ten codewords, which is one maximum frame
 plus the codewords in flight.
 
 The Chien and Forney stage evaluates the error locator and evaluator at 8
