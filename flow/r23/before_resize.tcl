@@ -5,7 +5,7 @@
 set r23_dir [file dirname [info script]]
 set freed 0
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
         $inst setPlacementStatus PLACED
         incr freed
     }
