@@ -54,7 +54,9 @@ SOURCES        ?= design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
 SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_r23.toml
-EQUIV_TEST_FLOP := u_register_bank.access_rdata
+# No NAND2 drives the read data register in this netlist: an event counter
+# of the register bank takes the bad input's gate instead.
+EQUIV_TEST_FLOP := u_register_bank.u_counters
 SYNTH_SDC      := constraints/brx_lp_synth.sdc
 else
 $(error GRADE=$(GRADE) is not a release: give 1.0, g100, lp or r23)
