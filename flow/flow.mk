@@ -54,9 +54,10 @@ SOURCES        ?= design.json
 FUNC_SDC       := constraints/brx_g100_func.sdc
 SHIFT_SDC      := constraints/brx_g100_shift.sdc
 SIGNOFF_CONFIG := signoff/brx_r23.toml
-# No NAND2 drives the read data register in this netlist: an event counter
-# of the register bank takes the bad input's gate instead.
-EQUIV_TEST_FLOP := u_register_bank.u_counters
+# No NAND2 drives the read data register in this netlist, and the search
+# for a differing run did not reach an event counter's upper bits, so the
+# bad input's gate is the one in front of the register port's request_level.
+EQUIV_TEST_FLOP := u_register_bank.u_port.request_level
 SYNTH_SDC      := constraints/brx_lp_synth.sdc
 else
 $(error GRADE=$(GRADE) is not a release: give 1.0, g100, lp or r23)
