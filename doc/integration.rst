@@ -20,42 +20,43 @@ south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
 the layout of release 2.1, the power and area recovery of the 100 MHz grade
-(runs 024 and 025), unless a section names release 2.2 (a metal-only ECO on
-the 2.1 layout, runs 035 and 036), release 2.0 (runs 020 and 021) or
-release 1.1 (run 016), a functional ECO on the layout of release 1.0 (runs
-014 and 015); the README names the runs and commits.
+(runs 024 and 025), unless a section names release 2.3 (runs 038 and 039),
+release 2.0 (runs 020 and 021) or release 1.1 (run 016), a functional ECO on
+the layout of release 1.0 (runs 014 and 015); the README names the runs and
+commits.
 
-1.1 Changes in release 2.2
+1.1 Changes in release 2.3
 --------------------------
 
-Release 2.2 is a metal-only change of the 2.1 layout. It mends two faults
-that 2.0 and 2.1 keep. An aborted frame did not count in CODE_ERRORS the
-errored code groups of the bytes that the abort discards, and reg_ack could
-rise up to two reg_clk cycles into a core reset (Interface Datasheet,
-sections 2.4 and 7). What it changes for the chip is listed below.
+Release 2.3 mends two faults of 2.2 and is laid out afresh on the settings
+of 2.1, so it replaces 2.2 and 2.1 in a chip without a change to its
+floorplan or grid. Three frames cut by /S/ in a row lost the next frame and
+miscounted ABORTS, and the core reset's assertion reached the register
+port's acknowledge, request and read data registers between reg_clk edges
+(Interface Datasheet, sections 2.4 and 7). 2.3 keeps 2.2's count of the
+bytes that an abort discards. What it changes for the chip is listed below.
 
 ======================= ================================================================
-Item                    Release 2.2 against 2.1
+Item                    Release 2.3 against 2.2 and 2.1
 ======================= ================================================================
-Pins, outline, grid     Unchanged (the sign-off's frozen check against the 2.1 layout)
-Cells                   Unchanged: every cell, fill included, stands in its 2.1 place;
-                        192 of 2.1's spare cells now carry logic
-Masks                   li1, mcon, met1, via, met2, via2 and met3 differ; via3, met4,
-                        via4, met5 and every base layer are those of 2.1 (run 035)
-Clock tree              Unchanged, its cells and wires included; core_clk sinks reach
-                        2.972 to 3.451 ns at ss (3.431 ns in 2.1), the new wires beside
-                        the clock nets adding 0.020 ns at PORT0 (run 036)
-Ports and registers     CODE_ERRORS also counts the errored code groups of the bytes
-                        that an abort discards; reg_ack is low at every reg_clk edge
-                        after the first one inside a core reset. Every other port and
-                        register behaves as in 2.1
-Timing views            New SPEF and Liberty views from the 2.2 layout, with the same
-                        constraints and port budgets
-Power                   Standard cells 72.7 mW at full load and 8.5 mW idle (11.7%),
-                        as in 2.1 (run 036)
-Listed misses           Three nets of the change exceed the 0.75 ns edge limit at ss,
-                        inside the block: 5 pins, 0.862 ns worst at sign-off
-                        (signoff/pending)
+Pins, outline, grid     Unchanged: the same ports, pin shapes and order, die and core
+                        (the sign-off's frozen check against the placement of 1.0,
+                        whose pins every release keeps), and the same met5 strap ends
+Cells and masks         New placement, clock trees and routing; flip-flops and clock
+                        gates start where 2.1 placed them (run 038)
+Ports and registers     reg_ack falls as soon as core_rst_n falls, and a request whose
+                        acknowledge the reset cuts short is carried out again after it;
+                        chains of /S/ aborts are received as the datasheet states.
+                        Every other port and register behaves as in 2.2
+Clock latency           core_clk sinks 2.929 to 3.478 ns at ss (2.973 to 3.431 ns in
+                        2.1), pin to the regional gates 0.725 ns
+Timing views            New Liberty views and SPEF from the new layout, with the same
+                        constraints and port budgets; the chip must time the block with
+                        them
+Power                   Standard cells 73.2 mW at full load and 8.5 mW idle (11.6%),
+                        SRAM power unchanged
+Listed misses           Cell area 767,660 um2, over 2.1's goal of 767,253 um2
+                        (signoff/pending); no effect at the chip
 ======================= ================================================================
 
 1.2 Changes in release 2.1

@@ -72,3 +72,22 @@ brx_lp,setup_slack_ns,0.466436
 brx_lp,synth_cells,52419
 brx_lp,timed_endpoints,57144
 brx_lp,wire_length_um,4.20784e+06
+brx_r23,bench_decoder_mbps,510
+brx_r23,bench_full_end_ns,44675
+brx_r23,bench_full_start_ns,13883
+brx_r23,bench_idle_end_ns,11743
+brx_r23,bench_idle_start_ns,6743
+brx_r23,cell_area_um2,767659
+brx_r23,cell_power_mw,57.6604
+brx_r23,core_area_um2,6.9806e+06
+brx_r23,die_area_um2,7.10015e+06
+brx_r23,excepted_endpoints,757
+brx_r23,exceptions,12
+brx_r23,hold_slack_ns,0.078097
+brx_r23,max_delays_ns,17.992
+brx_r23,period_ns,9.99
+brx_r23,power_mw,151.159
+brx_r23,setup_slack_ns,0.428728
+brx_r23,synth_cells,52647
+brx_r23,timed_endpoints,57153
+brx_r23,wire_length_um,4.39815e+06
