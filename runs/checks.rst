@@ -62,6 +62,10 @@ Target              Reads                                                     Pa
                                                                               capturing scan input is timed and met
                                                                               at ss_100C_1v60, tt_025C_1v80 and
                                                                               ff_n40C_1v95
+``bench-probes``    design.json's RTL and bench, built with the register      reset_core and abort_chain end in
+                    port's RTL probes (BRX_TB_RTL_PROBES)                     BENCH PASS, and reset_core judged the
+                                                                              handshake registers at its core reset
+                                                                              falls
 =================== ========================================================= ======================================
 
 2. Results
@@ -492,3 +496,39 @@ idle equal to full load, idle without the REPORT parser and every leaf gate
 held open (109.843 mW at full load), the flipped and moved macros, the thin
 band and the moved strap, and the blanket hold exception and the missing
 lockup latch (scan-hops).
+
+Release 2.3
+===========
+
+``make r23-final-checks-test`` ran on the 2.3 layout of run 038 (final DEF
+c12f56065400108c), and ``make bench-probes bench-probes-test`` on its RTL.
+The results are listed below.
+
+=============== ======================================================== ======
+Check           Result                                                   Status
+=============== ======================================================== ======
+equiv           final netlist equal to the RTL, with synthesis's hints   pass
+scan-sim        16 chains shift through the gated flip-flops             pass
+reset-sim       every control output known within 200 ns of each release pass
+enable-check    10 regional and lane gates, 848 leaf gates, every test   pass
+                enable from scan_en
+clock-report    17 targets met at three corners, core_clk 3.478 ns and   pass
+                0.549 ns skew at ss
+power-ratio     idle 8.463 mW, 11.6% of full load 73.201 mW, under       pass
+                84.22 mW
+outline-check   start utilization 0.4443, aspect ratio 1.999             pass
+scan-hops       10 hops between clocks with their latches, hold met at   pass
+                three corners
+bench-probes    reset_core (322 falls judged, 160 with request_level or  pass
+                complete high) and abort_chain pass on the 2.3 RTL
+=============== ======================================================== ======
+
+Each bad input failed as required: the NAND2 in front of request_level
+turned into a NOR2 (equiv, NOT-EQUIVALENT at reg_ack), the cut chain and the
+tied leaf gate (scan-sim), the queue count without reset, both enable cones
+and the tied leaf test enable, the late region and the late leaf bank,
+idle equal to full load, idle without the REPORT parser and every leaf gate
+held open (109.680 mW at full load), the flipped and moved macros, the thin
+band and the moved strap, the blanket hold exception and the missing lockup
+latch, and release 2.2's RTL under the probes (reset_core's handshake check
+and the start delimiter chains both fail).
