@@ -432,7 +432,7 @@ No.  Failing case                                    Severity Fix               
 F1   Three non-FEC frames cut by /S/ with no gap,    High     A start delimiter that aborts an open frame is   Testbench run errors, chain section (1 to 8
      then a good frame: ABORTS +4, FRAMES +0; an              written as the new frame's START alone; the port cuts of 1 to 301 bytes, S_FEC after three,
      endless chain of /S/ and one data byte counts            buffer aborts the open frame on it and counts    spoiled /T/, 65,600 one-pair aborts with
-     half its aborts. Each abort left one word more          its flags                                        ABORTS stopping at 0xFFFF, all lanes); fails
+     half its aborts. Each abort left one word more           its flags                                        ABORTS stopping at 0xFFFF, all lanes); fails
      in the four-word lane queue                                                                               on 2.2; make bench-probes and its bad input
 F2   The core reset's assertion changes complete     Medium   The handshake registers are reset through a      Testbench run reset_core, core reset sweep
      between reg_clk edges while reg_ack,                     reg_clk reset synchronizer fed by both resets,   (reg_ack low at every edge of the reset, each
@@ -440,9 +440,9 @@ F2   The core reset's assertion changes complete     Medium   The handshake regi
      alone, sample it: an acknowledge with the                release comes on a reg_clk edge                  check at each core reset fall with the RTL
      request still set, or half-loaded read data                                                               probes (make bench-probes), which fails on
                                                                                                                2.2; crossing entry; sign-off crossings
-F3   A non-FEC frame of exactly 1673 data bytes whose Low     Not mended in 2.3, whose change is bounded to F1 A directed run of the review (all ports; fails
-     errored last byte is held when a /S/, an S_FEC           and F2: the held byte's flag should be dropped   on 2.2 and 2.3); not in the testbench
-     or rx_sd falling aborts it: CODE_ERRORS +0,              only for an abort for length
-     since the held byte's flag is dropped for
+F3   A non-FEC frame of exactly 1673 data bytes      Low      Not mended in 2.3, whose change is bounded to F1 A directed run of the review (all ports;
+     whose errored last byte is held when a /S/, an           and F2: the held byte's flag should be dropped   fails on 2.2 and 2.3); not in the testbench
+     S_FEC or rx_sd falling aborts it: CODE_ERRORS            only for an abort for length
+     +0, since the held byte's flag is dropped for
      every frame at that count
 ==== =============================================== ======== ================================================ =============================================

@@ -36,3 +36,5 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 034,2026-12-21,d785d25,eco2,0.196,0.000,0.083,,0,6980604,,metal-only ECO by special-net splice on a copy of the 2.1 DEF (c41e7086): synthetic edit of 10 spares in 3 clusters (21 nets changed: 7 new 9 branches 2 trimmed 3 tie nets rerouted); router 0 violations on changed nets in 20 s (scratch 19 s); wire met1 80 met2 144 met3 232 um; DEF compare and GDS layers pass (met4 via4 met5 and base layers equal); rule check 0 in 3 areas; worst antenna 0.19 of limit; timing unchanged; every check fails on its bad input
 035,2026-12-22,045ddd3,eco2,0.196,0.000,0.083,none,0,6980604,,ECO 2 (release 2.2) on the 2.1 layout: 58 changed register inputs mapped onto 192 spare cells with 102 taps and proved against the patched synthesis before routing (29879 ends equal); 345 changed nets routed alone on met1 to met3 (242 in full and 94 branches; 0 router violations; 1682/10914/11919 um on met1/met2/met3); DEF compare and GDS layers pass (7 masks differ; via3 met4 via4 met5 and base layers equal); four spare choices left 29 10 18 and 9 pins over 0.75 ns (worst 1.20 1.02 0.81 0.95 ns); final DEF 991ffa3a
 036,2026-12-22,045ddd3,signoff,0.466,0.000,0.079,none,0,6980604,72797,release runs of 2.2 and 2.1 in one fresh clone of 045ddd3 (empty home; env -i): make signoff SIGNOFF OPEN brx_eco2 (29 passed incl. frozen and goals; electrical open with 5 slew pins at 0.862 ns worst; record open) with every own check passing and failing on its bad input and the ECO report failing on the slew misses (exit 2 after 5709 s); make signoff-2.1 SIGNOFF PASS brx_lp (31 passed); make release-defs: 1.0 1.1 2.0 2.1 DEFs equal to runs 015 016 020 032; 2.2 DEF 991ffa3a equal to run 035
+037,2026-12-22,5e21257,rtl,,,,,,,,Interface Datasheet figures on the 2.3 RTL at 9.99 and 12.121 ns: frame rate one in 8 core cycles on average; first-beat times of 71-byte frames over 20 bit offsets and 4 lanes; lane reset release 162/178 ns; ranging table access 11/14 reg_clk cycles; reset windows at 12.121 ns 226/191/6251 ns; core_clk stop leads; the bench's reset_lane fails at 12.121 ns
+038,2026-12-22,8721197,signoff,0.429,0.000,0.078,2 tracks on 2 edges,0,6980604,74138,release 2.3 laid out on 2.1's settings with flip-flops and clock gates seeded from 2.1's placement (final DEF c12f5606): core_clk 3.478 ns insertion and 0.549 ns skew at ss (a fresh placement: 3.756 and 0.747 ns); full sign-off with --record: every check passed but the cell area goal (767660 against 767253 um2; listed); own checks pass with their bad inputs; seeds freed before the second placement gave setup -0.790 ns (dropped); area recovery at 0.8 ns left the DEF unchanged
