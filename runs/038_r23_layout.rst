@@ -98,3 +98,36 @@ reg_clk    0.626                                     0.043 (0.60)
 
 Pin to each regional gate 0.724 to 0.726 ns at ss (limit 1.2 ns). The power
 view gives 73.201 mW at full load and 8.463 mW idle (11.6%, limit 15%).
+
+5. Faults and their tests
+=========================
+
+The RTL mends and the new tests were run on the 2.2 RTL (the mainline at
+commit 0b9b457) and on the 2.3 RTL before the layout. A directed run on lane
+0 (not kept) gave:
+
+=============================================== ====================== ======================
+Input                                           2.2                    2.3
+=============================================== ====================== ======================
+Three /S/ + 21 bytes, then an 80-byte frame     FRAMES +0, ABORTS +4   FRAMES +1, ABORTS +3
+300 x (/S/ + 1 byte), then a good frame         FRAMES +0, ABORTS +152 FRAMES +1, ABORTS +300
+=============================================== ====================== ======================
+
+The testbench's errors run (chains on all four lanes) fails on 2.2 with
+lost frames and wrong counts, for instance::
+
+    port 0, 3 plain frames of k = 22, 301, 1 cut by /S/, then a plain frame of d = 80: the frame after the chain never arrived
+    port 0, chain of 65534 /S/ with one data byte each after ABORTS was cleared, then a plain frame of d = 80: FRAMES 186, ABORTS 32768 and CODE_ERRORS 444
+
+and reset_core's sweep fails there at the port (reg_ack high at an edge
+inside the reset, 20 times) and, with the RTL probes, at the handshake
+registers (40 falls at which complete changed while request_level, reg_ack
+and reg_rdata were out of reset)::
+
+    core_rst_n fell at 149341.8 ns, 80.5 ns after the edge before a register read of DRIFT_LIMIT, acknowledged 100 ns after that edge when undisturbed: u_register_bank.u_port.complete went from 1 to 0 between reg_clk edges while request_level 1, reg_ack 0 and reg_rdata 00000000 were kept
+
+On the 2.3 RTL every run passes (sign-off bench 20 of 20, the probe runs
+with 322 falls judged), and so does the bench on 2.3's synthesized and
+routed netlists (gatesim 24 of 24, run 039). The assertion
+handshake_release was seen to fail on a copy whose handshake reset skipped
+the synchronizer.
