@@ -183,16 +183,15 @@ so a frame whose last code group arrived shortly before the stop is delivered
 once core_clk runs again. The leads below are measured from the rx_clk{p}
 edge that samples the word holding the frame's last code group to the last
 core_clk edge before the stop, at 1 ns steps on every lane (run 037). A frame
-whose last code group leads by more than the first figure is delivered, and
-one that leads by less than the second loses words. Between the two, the
-outcome depends on the phases of the clocks. A negative lead means that the
-last code group arrives after the last core_clk edge.
+whose last code group leads by more than the figure below is delivered. With
+a smaller lead it may lose words, and is then aborted (see above). A negative
+lead means that the last code group arrives after the last core_clk edge.
 
 ================================ ====================== ======================
 Last code group                  core_clk 12.121 ns     core_clk 9.99 ns
 ================================ ====================== ======================
-/T/ of a non-FEC frame           49 ns, 34 ns           36 ns, 28 ns
-Last parity byte of an FEC frame 1 ns, -14 ns           -4 ns, -20 ns
+/T/ of a non-FEC frame           49 ns                  36 ns
+Last parity byte of an FEC frame 1 ns                   -4 ns
 ================================ ====================== ======================
 
 A frame for which the port's codeword buffer has no room is dropped whole and
@@ -247,16 +246,17 @@ full are dropped (section 2.4).
 The first beat of a frame leaves within the times below, counted from the
 rx_clk{p} edge that samples the word holding the frame's last code group (its
 /T/ or last parity byte) to the core_clk edge that transfers the beat, with
-mac_ready high and no other frame waiting. They hold over every bit offset
-and lane phase (all 20 offsets, both running disparities and all four lanes,
-run 037).
+mac_ready high and no other frame waiting. They hold over every bit offset,
+lane phase and lane (all 20 offsets, both running disparities, 40 phases and
+all four lanes, run 041), and for corrected bytes at any position. Corrected
+bytes at the end of the data take longest.
 
 =========================================== =================== ===================
 Frame of 71 data bytes                      core_clk 12.121 ns  core_clk 9.99 ns
 =========================================== =================== ===================
 FEC, no byte corrected                      818 to 847 ns       705 to 732 ns
-FEC, 8 bytes corrected in its codeword      1,218 to 1,267 ns   1,035 to 1,080 ns
-Non-FEC                                     503 to 532 ns       446 to 472 ns
+FEC, 8 bytes corrected in its codeword      1,218 to 1,308 ns   1,035 to 1,111 ns
+Non-FEC                                     503 to 532 ns       445 to 472 ns
 =========================================== =================== ===================
 
 mac_ready may stay low for any time. Frames then wait in the codeword buffers,
@@ -492,9 +492,9 @@ and the core side of its FIFO takes nothing. Both sides of the lane FIFO are
 cleared by a handshake: the core side first stops and aborts the open frame,
 then the lane side clears its pointer, then the core side clears its own.
 Both resets must therefore be released for the hold to end, and the lane
-clock must run. After rx{p}_rst_n rises, the lane accepts the first frame
-whose start delimiter arrives more than 178 ns later (162 ns at a core_clk
-period of 9.99 ns, run 037), and a frame that arrives earlier is lost and
+clock must run. After rx{p}_rst_n rises, the lane accepts every frame whose
+start delimiter arrives more than 178 ns later (162 ns at a core_clk period
+of 9.99 ns, run 037). A frame that arrives earlier may be lost, and is then
 counted nowhere.
 
 A hold reaches a frame some time after its code groups arrive, because they

@@ -40,3 +40,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 038,2026-12-22,8721197,signoff,0.429,0.000,0.078,2 tracks on 2 edges,0,6980604,74138,release 2.3 laid out on 2.1's settings with flip-flops and clock gates seeded from 2.1's placement (final DEF c12f5606): core_clk 3.478 ns insertion and 0.549 ns skew at ss (a fresh placement: 3.756 and 0.747 ns); full sign-off with --record: every check passed but the cell area goal (767660 against 767253 um2; listed); own checks pass with their bad inputs; seeds freed before the second placement gave setup -0.790 ns (dropped); area recovery at 0.8 ns left the DEF unchanged
 039,2026-12-22,8721197,signoff,0.429,0.000,0.078,2 tracks on 2 edges,0,6980604,74138,release runs of 2.3 and 2.1 in two fresh clones of 8721197 (empty home; env -i): make signoff SIGNOFF OPEN brx_r23 (30 passed incl. drc lvs gatesim mutants coverage crossings frozen record; the cell area goal open and listed) with every own check passing and failing on its bad input (its first start was killed for memory beside the 2.1 run and started again); make signoff-2.1 SIGNOFF PASS brx_lp (31 passed); make release-defs: 1.0 1.1 2.0 2.1 DEFs equal to runs 015 016 020 032; 2.3 DEF c12f5606 equal to run 038
 040,2026-12-22,34abe21,rtl,,,,,,,,decoder throughput of the workload run timed on a batch into an empty decoder: 510 MB/s at 82.5 MHz (a slowed Chien and Forney stage: 439 MB/s and fails; the old window on a held backlog gave 695 and 611 MB/s); probes inside the decoder read 657 MB/s but are barred from the bench
+041,2026-12-23,8cc61c9,rtl,,,,,,,,first-beat times of 71-byte frames over 4 lanes 20 bit offsets both disparities and 40 phases with 8 corrected bytes at random positions and in the last data bytes the first bytes and parity (latency bench copy): corrected 1035.2-1110.9 ns at 9.99 ns and 1218.6-1307.0 ns at 12.121 ns (last data bytes slowest); non-FEC 445.75-471.49 ns
