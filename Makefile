@@ -11,18 +11,19 @@ include eco/eco1.mk
 include eco/eco1_release.mk
 -include scripts/checks.mk
 
-.PHONY: all test function function-2.1 function-2.0 function-1.0 model-test stream-latency cases
-.PHONY: signoff signoff-2.1 signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test release-defs clean
+.PHONY: all test eco3-synth-equiv function function-2.3 function-2.1 function-2.0 function-1.0 model-test stream-latency cases
+.PHONY: signoff signoff-2.3 signoff-2.1 signoff-2.0 signoff-1.1 eco1-reports signoff-1.0 final-checks final-checks-test release-defs clean
 
 all: handoff pictures eco1-handoff eco1-pictures
 	$(MAKE) --no-print-directory GRADE=g100 handoff pictures
 	$(MAKE) --no-print-directory GRADE=lp handoff pictures
 	$(MAKE) --no-print-directory GRADE=r23 handoff pictures
+	$(MAKE) --no-print-directory r24-handoff r24-pictures
 
 # Any flow or check target of the 100 MHz grade (2.0), of its power and
-# area recovery (2.1) or of release 2.3: make g100-place or make
-# r23-handoff, say. Each takes its pins from the placement of 1.0, which is
-# built first.
+# area recovery (2.1), of release 2.3 or of release 2.4: make g100-place or
+# make r24-handoff, say. Each takes its pins from the placement of 1.0, which
+# is built first.
 g100-%: place
 	$(MAKE) --no-print-directory GRADE=g100 $*
 
@@ -35,14 +36,26 @@ r23-%: place
 	$(MAKE) --no-print-directory GRADE=lp place
 	$(MAKE) --no-print-directory GRADE=r23 $*
 
+# Release 2.4 is ECO 3 on the routed database of 2.3, which is built first
+r24-%: place
+	$(MAKE) --no-print-directory GRADE=lp place
+	$(MAKE) --no-print-directory GRADE=r23 final
+	$(MAKE) --no-print-directory GRADE=r24 eco3-src
+	$(MAKE) --no-print-directory GRADE=r24 $*
+
 # ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 test:
 	bash scripts/ci_test.sh
 
+# Release 2.4's sources are 2.3's with eco/brx_eco3.patch applied
 function:
-	signoff run signoff/brx_r23.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+	$(MAKE) --no-print-directory GRADE=r24 eco3-src
+	signoff run signoff/brx_r24.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function
+
+function-2.3:
+	signoff run signoff/brx_r23.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_2.3
 
 function-2.1:
 	signoff run signoff/brx_lp.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/function_2.1
@@ -64,16 +77,33 @@ stream-latency:
 cases:
 	python3 tests/cases/gen_cases.py
 
+# Synthesis of 2.4's sources, from which ECO 3 copies its cones, proved equal
+# to their RTL
+eco3-synth-equiv:
+	$(MAKE) --no-print-directory GRADE=r24 eco3-src
+	$(MAKE) --no-print-directory GRADE=r24 synth
+	$(MAKE) --no-print-directory GRADE=r24 equiv CHECK_NETLIST=build/r24/synth/synth.v
+
 # ---------------------------------------------------------------------------
-# Sign-off of the current release, 2.3
+# Sign-off of the current release, 2.4
+# ---------------------------------------------------------------------------
+# ECO 3 on the routed database of 2.3, which is also its [frozen] start.
+signoff: place
+	$(MAKE) --no-print-directory r24-handoff r24-pictures r24-cell-causes r24-spare-report
+	signoff run signoff/brx_r24.toml -j $(THREADS)
+	$(MAKE) --no-print-directory GRADE=r24 final-checks-test
+	$(MAKE) --no-print-directory bench-probes bench-probes-test
+
+# ---------------------------------------------------------------------------
+# Sign-off of release 2.3
 # ---------------------------------------------------------------------------
 # Its [frozen] start is the placement of 1.0, whose pins every release keeps.
-signoff: place
+signoff-2.3: place
 	$(MAKE) --no-print-directory GRADE=lp place
 	$(MAKE) --no-print-directory GRADE=r23 handoff pictures cell-causes spare-report
 	signoff run signoff/brx_r23.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=r23 final-checks-test
-	$(MAKE) --no-print-directory bench-probes bench-probes-test
+	$(MAKE) --no-print-directory PROBE_DESIGN=design.json bench-probes
 
 # Final DEFs of every release against those of their runs
 release-defs: place
@@ -81,6 +111,7 @@ release-defs: place
 	$(MAKE) --no-print-directory GRADE=g100 final
 	$(MAKE) --no-print-directory GRADE=lp final
 	$(MAKE) --no-print-directory GRADE=r23 final
+	$(MAKE) --no-print-directory r24-final
 	python3 scripts/release_defs.py runs/release_defs.txt
 
 # ---------------------------------------------------------------------------
@@ -142,4 +173,4 @@ final-checks-test: final-checks
 # Housekeeping
 # ---------------------------------------------------------------------------
 clean:
-	rm -rf build/brx build/eco1 build/g100 build/lp build/r23 build/signoff build/ci
+	rm -rf build/brx build/eco1 build/g100 build/lp build/r23 build/r24 build/signoff build/ci

@@ -3,7 +3,9 @@
 # ---------------------------------------------------------------------------
 
 # Release 2.3 is laid out afresh from its RTL on the settings of 2.1
+ifndef BRX_BUILD
 BRX_BUILD := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)/build/r23
+endif
 include $(dir $(lastword $(MAKEFILE_LIST)))config_lp.mk
 
 # ---------------------------------------------------------------------------

@@ -7,8 +7,9 @@
 # ---------------------------------------------------------------------------
 # GRADE selects what the stages build: 1.0, the released layout from which
 # ECO 1 makes release 1.1, g100, the 100 MHz grade (release 2.0), lp, its
-# power and area recovery (release 2.1), or r23, release 2.3 on the settings
-# of 2.1. Each has its own sources and build folder.
+# power and area recovery (release 2.1), r23, release 2.3 on the settings of
+# 2.1, or r24, release 2.4, which ECO 3 makes from the routed database of 2.3.
+# Each has its own sources and build folder.
 GRADE ?= 1.0
 
 ifeq ($(GRADE),1.0)
@@ -59,8 +60,19 @@ SIGNOFF_CONFIG := signoff/brx_r23.toml
 # bad input's gate is the one in front of the register port's request_level.
 EQUIV_TEST_FLOP := u_register_bank.u_port.request_level
 SYNTH_SDC      := constraints/brx_lp_synth.sdc
+else ifeq ($(GRADE),r24)
+FLOW_CONFIG    := $(abspath flow/config_r24.mk)
+FLOW_CONFIG_FILES := flow/config.mk flow/config_g100.mk flow/config_lp.mk flow/config_r23.mk flow/config_r24.mk \
+                     $(sort $(wildcard flow/g100/*.tcl flow/lp/*.tcl flow/r23/*.tcl))
+FLOW_BUILD     := build/r24
+SOURCES        ?= build/r24/src/design.json
+FUNC_SDC       := constraints/brx_g100_func.sdc
+SHIFT_SDC      := constraints/brx_g100_shift.sdc
+SIGNOFF_CONFIG := signoff/brx_r24.toml
+EQUIV_TEST_FLOP := u_register_bank.u_port.request_level
+SYNTH_SDC      := constraints/brx_lp_synth.sdc
 else
-$(error GRADE=$(GRADE) is not a release: give 1.0, g100, lp or r23)
+$(error GRADE=$(GRADE) is not a release: give 1.0, g100, lp, r23 or r24)
 endif
 SYNTH_SDC     ?= $(FUNC_SDC)
 export BRX_FUNC_SDC  := $(FUNC_SDC)
@@ -101,7 +113,12 @@ PLACE_KEY     := $(call content_key,flow/first_place.tcl flow/scan_stitch.tcl fl
 RESIZE_KEY    := $(call content_key,flow/clock_root.tcl flow/tie_padding.tcl,$(PLACE_KEY))
 CTS_KEY       := $(call content_key,flow/clock_trunk.tcl flow/post_cts.tcl flow/flow_constraints.tcl flow/clock_figures.tcl flow/clock_report.tcl,$(RESIZE_KEY))
 ROUTE_KEY     := $(call content_key,flow/route_setup.tcl flow/antenna_repair.tcl,$(CTS_KEY))
+ifeq ($(GRADE),r24)
+ECO_RESULTS   := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
+include eco/eco3.mk
+else
 ECO_KEY       := $(call content_key,eco/eco_timing.tcl $(MODE_SDC),$(ROUTE_KEY))
+endif
 FINAL_KEY     := $(call content_key,flow/stream_tech.tcl,$(ECO_KEY))
 HANDOFF_KEY   := $(call content_key,flow/handoff_views.tcl flow/handoff_corner.tcl $(MODE_SDC) \
                    scripts/clock_report.tcl scripts/clock_summary.py,$(FINAL_KEY))
@@ -229,6 +246,7 @@ ECO_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco
 
 eco: $(STAMP_DIR)/eco.$(ECO_KEY)
 
+ifneq ($(GRADE),r24)
 $(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
 	rm -f $(STAMP_DIR)/eco.* $(FLOW_BUILD)/reports/eco.rpt
 	mkdir -p $(ECO_RESULTS) $(FLOW_BUILD)/reports
@@ -240,6 +258,7 @@ $(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
 	    $(call pnr_command,eco/eco_timing.tcl) > $(FLOW_BUILD)/eco_shift.log 2>&1 || (tail -20 $(FLOW_BUILD)/eco_shift.log; exit 1)
 	cp $(ORFS_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	touch $@
+endif
 
 # ---------------------------------------------------------------------------
 # Metal fill, final database, GDS and the sign-off DEF

@@ -23,7 +23,7 @@ ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 # Releases 2.1 and 2.3 have clock gates that synthesis infers, with a bad
 # input of their own, and the RTL of 2.1 is proven equal to that of 2.0.
-CHECK_INFERRED_GATES ?= $(filter lp r23,$(GRADE))
+CHECK_INFERRED_GATES ?= $(filter lp r23 r24,$(GRADE))
 CHECK_RTL_EQUIV      ?= $(filter lp,$(GRADE))
 
 checks: equiv $(if $(CHECK_RTL_EQUIV),rtl-equiv) scan-sim reset-sim enable-check clock-report power-ratio \
@@ -313,9 +313,10 @@ POWER_VIEW    ?=
 POWER_DIR     := $(CHECKS_DIR)/power
 POWER_TEST    := $(CHECKS_DIR)/power_test
 # Release 2.1 takes at most 85% of the 99.078 mW of 2.0 at full load, and
-# 2.3 keeps that limit
+# 2.3 and 2.4 keep that limit
 POWER_FULL_LIMIT_lp  := 84.22
 POWER_FULL_LIMIT_r23 := 84.22
+POWER_FULL_LIMIT_r24 := 84.22
 POWER_FULL_LIMIT_MW := $(POWER_FULL_LIMIT_$(GRADE))
 export POWER_FULL_LIMIT_MW
 
@@ -392,9 +393,11 @@ outline-check-test: check_floorplan_test
 # Testbench runs with the register port's RTL probes
 # ---------------------------------------------------------------------------
 # reset_core with the check of the handshake registers at each core reset
-# fall, and the start delimiter chains, on the mainline RTL. The bad input
-# is release 2.2's RTL (2.1's with eco/brx_eco2.patch), on which both fail.
-PROBE_DIR := build/probes
+# fall, and the start delimiter chains, on the current release's sources
+# (2.4: 2.3's with eco/brx_eco3.patch). The bad input is release 2.2's RTL
+# (2.1's with eco/brx_eco2.patch), on which both fail.
+PROBE_DIR    := build/probes
+PROBE_DESIGN ?= build/r24/src/design.json
 
 define bench_probes
 SIM_BUILD="$(call sim_probe_build_command,brx_tb,$(1)/obj)" SIM_BINARY=$(call sim_binary,brx_tb,$(1)/obj) \
@@ -404,7 +407,8 @@ endef
 .PHONY: bench-probes bench-probes-test
 
 bench-probes:
-	@$(call bench_probes,$(PROBE_DIR)/work,design.json)
+	@$(if $(filter build/r24/%,$(PROBE_DESIGN)),$(MAKE) --no-print-directory GRADE=r24 eco3-src > /dev/null)
+	@$(call bench_probes,$(PROBE_DIR)/work,$(PROBE_DESIGN))
 
 bench-probes-test:
 	@rm -rf $(PROBE_DIR)/bad_rtl && mkdir -p $(PROBE_DIR)/bad_rtl

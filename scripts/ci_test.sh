@@ -27,7 +27,7 @@ step() {
     fi
 }
 
-# Function checks of release 2.3 and of 2.1 run beside the layout flow, on
+# Function checks of release 2.4 and of 2.1 run beside the layout flow, on
 # their own cores. Each background step counts on top of the totals at its
 # start. Those of 2.0, 1.1 and 1.0 run with their sign-off (make signoff-2.0,
 # signoff-1.1 and signoff-1.0), to keep within the time of a landing.
@@ -43,9 +43,10 @@ for index in "${!function_steps[@]}"; do
     function_jobs+=($!)
 done
 
-# The release's flow through global placement, with its own checks, and
-# those of releases 2.1 and 2.0, which must still build and prove equal to
-# their RTL
+# The flow through global placement of 2.3, whose routed database ECO 3
+# turns into 2.4, with its own checks; the synthesis of 2.4's sources, from
+# which the ECO's cones come, proved equal to their RTL; and the flows of
+# releases 2.1 and 2.0, which must still build and prove equal to their RTL
 step model make --no-print-directory model-test
 step stream_latency make --no-print-directory stream-latency
 step bench_probes make --no-print-directory bench-probes
@@ -59,6 +60,7 @@ step floorplan make --no-print-directory r23-check_floorplan
 step floorplan_bad_input make --no-print-directory r23-check_floorplan_test
 step enables make --no-print-directory r23-enable-check
 step enables_bad_input make --no-print-directory r23-enable-check-test
+step eco3_synthesis_equivalence make --no-print-directory eco3-synth-equiv
 step place_2.1 make --no-print-directory lp-place
 step equivalence_2.1 make --no-print-directory lp-equiv
 step place_2.0 make --no-print-directory g100-place
