@@ -92,7 +92,7 @@ signoff: place
 	$(MAKE) --no-print-directory r24-handoff r24-pictures r24-cell-causes r24-spare-report
 	signoff run signoff/brx_r24.toml -j $(THREADS)
 	$(MAKE) --no-print-directory GRADE=r24 final-checks-test
-	$(MAKE) --no-print-directory bench-probes bench-probes-test
+	$(MAKE) --no-print-directory bench-probes bench-probes-test eco3-bench-test
 
 # ---------------------------------------------------------------------------
 # Sign-off of release 2.3

@@ -67,6 +67,13 @@ $(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/synth.$(SYNTH_KEY)
 	touch $@
 
 # ---------------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------------
+# The ECO leaves the scan chains of 2.3 as they are, so the scan shift
+# simulation of 2.4's netlist takes their lengths from 2.3's stitch report.
+SCAN_REPORT := $(ECO3_BASE)/orfs/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/scan_chains.rpt
+
+# ---------------------------------------------------------------------------
 # Placement picture
 # ---------------------------------------------------------------------------
 # The cells of 2.4 stand where 2.3 placed them, so its placement picture is

@@ -5,12 +5,15 @@
 # scripts/bench_probes.sh WORK_DIR DESIGN_JSON
 # SIM_BUILD builds a compiled bench with defines (sources appended),
 # SIM_BINARY is the binary it writes, SIM_RUN_FLAGS its run options.
+# BENCH_RUNS names other runs, and BENCH_PROBES=0 builds without the probes.
 set -u
 
 work=$1
 design=$2
 kit=$PDK_ROOT/sky130A/libs.ref
-runs=(reset_core abort_chain)
+read -r -a runs <<< "${BENCH_RUNS:-reset_core abort_chain}"
+probes=-DBRX_TB_RTL_PROBES
+[ "${BENCH_PROBES:-1}" = 0 ] && probes=
 
 if [ ! -f "$design" ]; then
     echo "bench_probes: FAIL, $design not found"
@@ -29,7 +32,7 @@ sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
     "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v" > "$work/sram_model.v"
 
 # Build with the probes, RTL only
-$SIM_BUILD -DBRX_TB_RTL_PROBES "${sources[@]}" "$work/sram_model.v" \
+$SIM_BUILD $probes "${sources[@]}" "$work/sram_model.v" \
     "$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v" \
     > "$work/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$SIM_BINARY" ]; then
@@ -51,7 +54,8 @@ for run in "${runs[@]}"; do
         status=1
     fi
 done
-if ! grep -q '^register port at the core reset falls' "$work/reset_core.log"; then
+if [ -n "$probes" ] && [[ " ${runs[*]} " == *" reset_core "* ]] \
+   && ! grep -q '^register port at the core reset falls' "$work/reset_core.log"; then
     echo "bench_probes: FAIL, reset_core did not judge the register port's handshake"
     status=1
 fi

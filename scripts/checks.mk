@@ -424,3 +424,30 @@ bench-probes-test:
 	   || ! grep -q 'u_register_bank.u_port.complete went from' $(PROBE_DIR)/bad/reset_core.log; then \
 	    echo "bench-probes-test: FAIL, release 2.2's RTL passed a run with the probes"; exit 1; fi
 	@echo "bench-probes-test: PASS, release 2.2's RTL fails reset_core's handshake check and the delimiter chains"
+
+# ---------------------------------------------------------------------------
+# Testbench cases of ECO 3 on the RTL of 2.3
+# ---------------------------------------------------------------------------
+# The aborts run of 2.4's bench cuts frames of 1673 and 1671 data bytes
+# right after their errored last byte on every lane. It passes on 2.4's
+# sources and must fail on 2.3's RTL with the same bench, where each of the
+# 12 cuts after a frame of 1673 bytes counts one code error short.
+ECO3_BENCH_DIR := $(PROBE_DIR)/eco3
+
+.PHONY: eco3-bench-test
+
+eco3-bench-test:
+	@$(MAKE) --no-print-directory GRADE=r24 eco3-src > /dev/null
+	@rm -rf $(ECO3_BENCH_DIR) && mkdir -p $(ECO3_BENCH_DIR)
+	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["files"] = json.load(open("design.json"))["files"]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
+	    build/r24/src/design.json $(ECO3_BENCH_DIR)/design_2.3.json
+	@BENCH_RUNS=aborts BENCH_PROBES=0 $(call bench_probes,$(ECO3_BENCH_DIR)/good,build/r24/src/design.json)
+	@BENCH_RUNS=aborts BENCH_PROBES=0 $(call bench_probes,$(ECO3_BENCH_DIR)/bad,$(ECO3_BENCH_DIR)/design_2.3.json) \
+	    > $(ECO3_BENCH_DIR)/bad.log 2>&1; status=$$?; cat $(ECO3_BENCH_DIR)/bad.log; \
+	cuts=$$(grep -c '^ERROR .* d = 1673 .*CODE_ERRORS' $(ECO3_BENCH_DIR)/bad/aborts.log); \
+	shorter=$$(grep -c '^ERROR .* d = 1671 ' $(ECO3_BENCH_DIR)/bad/aborts.log); \
+	echo "eco3-bench-test: 2.3's RTL gives $$cuts failing cuts after d = 1673 and $$shorter after d = 1671"; \
+	if [ $$status -eq 0 ] || [ $$cuts -ne 12 ] || [ $$shorter -ne 0 ]; then \
+	    echo "eco3-bench-test: FAIL, 2.3's RTL does not fail exactly the 12 cuts after d = 1673"; exit 1; fi
+	@echo "eco3-bench-test: PASS, the cases pass on 2.4 and fail on 2.3's RTL at each cut after d = 1673"
+

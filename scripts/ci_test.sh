@@ -51,6 +51,7 @@ step model make --no-print-directory model-test
 step stream_latency make --no-print-directory stream-latency
 step bench_probes make --no-print-directory bench-probes
 step bench_probes_bad_input make --no-print-directory bench-probes-test
+step eco3_bench_cases make --no-print-directory eco3-bench-test
 step rtl_equivalence make --no-print-directory rtl-equiv
 step rtl_equivalence_bad_input make --no-print-directory rtl-equiv-test
 step place make --no-print-directory r23-place
