@@ -423,8 +423,8 @@ N5   Correction D4 is wrong for FEC frames, whose    Medium   D4's mac_err claus
 Two faults of the 2.2 RTL were found after its release. Release 2.3 mends
 them in the RTL and is laid out afresh (Specification, section 15). A review
 of that change, with directed runs of every branch that it touches, found no
-fault in it and a third, older one, which stays open. The findings are
-listed below.
+fault in it and a third, older one, which release 2.4 mends by ECO 3 on the
+2.3 layout (Specification, section 15.5). The findings are listed below.
 
 ==== =============================================== ======== ================================================ =============================================
 No.  Failing case                                    Severity Fix                                              Covered by
@@ -440,9 +440,10 @@ F2   The core reset's assertion changes complete     Medium   The handshake regi
      alone, sample it: an acknowledge with the                release comes on a reg_clk edge                  check at each core reset fall with the RTL
      request still set, or half-loaded read data                                                               probes (make bench-probes), which fails on
                                                                                                                2.2; crossing entry; sign-off crossings
-F3   A non-FEC frame of exactly 1673 data bytes      Low      Not mended in 2.3, whose change is bounded to F1 A directed run of the review (all ports;
-     whose errored last byte is held when a /S/, an           and F2: the held byte's flag should be dropped   fails on 2.2 and 2.3); not in the testbench
-     S_FEC or rx_sd falling aborts it: CODE_ERRORS            only for an abort for length
-     +0, since the held byte's flag is dropped for
-     every frame at that count
+F3   A non-FEC frame of exactly 1673 data bytes      Low      Release 2.4 (ECO 3): the held byte's flag is     Testbench runs errors and aborts: d = 1673 and
+     whose errored last byte is held when a /S/, an           dropped only by the abort for length. The terms  1671 with an errored last byte cut by /S/,
+     S_FEC or rx_sd falling aborts it: CODE_ERRORS            that carry the flags of a cut pair's data bytes  S_FEC and the fall of rx_sd, and over-length
+     +0, since the held byte's flag is dropped for            already drop them only at length aborts          frames of d = 1674 to 1701, on all lanes;
+     every frame at that count                                                                                 fails on 2.3, passes on 2.4's RTL and routed
+                                                                                                               netlist (run 042)
 ==== =============================================== ======== ================================================ =============================================

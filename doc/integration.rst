@@ -20,12 +20,41 @@ south half, the register port at the east end of the south edge, core_clk
 and core_rst_n in the middle of the south edge and the scan pins on the
 north edge. The LEF view gives every pin's position. Figures below come from
 the layout of release 2.1, the power and area recovery of the 100 MHz grade
-(runs 024 and 025), unless a section names release 2.3 (runs 038 and 039),
+(runs 024 and 025), unless a section names release 2.4 (run 042), release
+2.3 (runs 038 and 039),
 release 2.0 (runs 020 and 021) or release 1.1 (run 016), a functional ECO on
 the layout of release 1.0 (runs 014 and 015); the README names the runs and
 commits.
 
-1.1 Changes in release 2.3
+1.1 Changes in release 2.4
+--------------------------
+
+Release 2.4 is release 2.3 with one more fault of the lane framer mended by
+an ECO on 2.3's routed database, so it replaces 2.3 in a chip without a
+change to its floorplan, grid or clock tree. A non-FEC frame of 1673 data
+bytes cut by a start delimiter or by rx{p}_sd right after its errored last
+byte now counts that byte in CODE_ERRORS (Interface Datasheet, section 2.4).
+What it changes for the chip is listed below.
+
+======================= ================================================================
+Item                    Release 2.4 against 2.3
+======================= ================================================================
+Pins, outline, grid     Unchanged (the sign-off's frozen check against the 2.3 layout)
+Cells and masks         73 cells added beside the lane framers and queues and 38
+                        removed, 360 nets routed again; every other cell, the clock
+                        tree and the other wires are those of 2.3 (run 042)
+Ports and registers     CODE_ERRORS as above; every other port and register behaves as
+                        in 2.3
+Clock latency           Unchanged: core_clk sinks 2.929 to 3.478 ns at ss
+Timing views            New Liberty views and SPEF from the ECO's layout; the worst
+                        slacks equal 2.3's within 1 ps
+Power                   Standard cells 73.2 mW at full load and 8.5 mW idle (11.6%),
+                        SRAM power unchanged
+Listed misses           Cell area 767,830 um2, over 2.1's goal of 767,253 um2
+                        (signoff/pending); no effect at the chip
+======================= ================================================================
+
+1.2 Changes in release 2.3
 --------------------------
 
 Release 2.3 mends two faults of 2.2 and is laid out afresh on the settings
@@ -59,7 +88,7 @@ Listed misses           Cell area 767,660 um2, over 2.1's goal of 767,253 um2
                         (signoff/pending); no effect at the chip
 ======================= ================================================================
 
-1.2 Changes in release 2.1
+1.3 Changes in release 2.1
 --------------------------
 
 Release 2.1 takes less power and area than 2.0 and behaves cycle for cycle
@@ -90,7 +119,7 @@ Power                   Standard cells 72.7 mW at full load (99.1 mW in 2.0) and
                         idle (11.7%); SRAM power unchanged
 ======================= ================================================================
 
-1.3 Changes in release 2.0
+1.4 Changes in release 2.0
 --------------------------
 
 Release 2.0 is a speed grade of the block: core_clk runs at up to 100.1 MHz
@@ -131,7 +160,7 @@ Power                   Standard cells 99.1 mW at full load and 8.8 mW idle (8.9
                         (VSS)
 ======================= ================================================================
 
-1.4 Changes in release 1.1
+1.5 Changes in release 1.1
 --------------------------
 
 Release 1.1 fixes two faults of release 1.0 (Design Review, section 5) by a

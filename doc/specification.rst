@@ -1090,14 +1090,16 @@ draws it from the final DEF (run 032).
 .. image:: figures/brx_lp_routed.png
    :width: 700
 
-15. Release 2.3
+15. Release 2.4
 ===============
 
-Release 2.3 mends three faults of the 2.1 RTL, two of which release 2.2
-carried, and is laid out afresh on the settings of 2.1 with 2.1's outline,
-pins and pin order. Release 2.2 mended the first two in metal alone on the
-2.1 layout and was not signed off (three nets of that change broke the edge
-limit). Its ECO scripts stay in eco/ and run at commit b8306e6.
+Release 2.4 is release 2.3 with one more fault of the lane framer mended by
+ECO 3 on the routed database of 2.3 (section 15.5). Release 2.3 mends three
+faults of the 2.1 RTL, two of which release 2.2 carried, and is laid out
+afresh on the settings of 2.1 with 2.1's outline, pins and pin order.
+Release 2.2 mended the first two in metal alone on the 2.1 layout and was
+not signed off (three nets of that change broke the edge limit). Its ECO
+scripts stay in eco/ and run at commit b8306e6.
 
 15.1 Discarded bytes of an aborted frame
 ----------------------------------------
@@ -1107,9 +1109,12 @@ can discard a held byte, and an FEC runt's last pair is never written. The
 word that ends such a frame carries error flags as a data word does: bit 21
 for the held byte (carry) or, in an FEC runt, the first byte of the last
 pair, and bits 20 and 16 for the second byte of the pair ahead of the
-delimiter. No flag is set past data byte 1672. The port buffer counts the
-flags of ABORT words, and of a START that aborts an open frame, as of data
-and parity words.
+delimiter. Only the abort for length (a /T/ or no delimiter after data byte
+1673) leaves out bytes, those past data byte 1672. Every other abort counts
+the held byte, data byte 1673 of a frame of the largest length included,
+which 2.3 left out when a start delimiter or the fall of rx{p}_sd aborted
+such a frame. The port buffer counts the flags of ABORT words, and of a
+START that aborts an open frame, as of data and parity words.
 
 15.2 Start delimiter chains
 ---------------------------
@@ -1156,3 +1161,25 @@ through both global placements and freed before placement repair
 (flow/r23/seed_sinks.tcl). Leaf gates are matched by the registers they
 clock, since synthesis numbers them. The logic and the new cells are placed
 around them. The tree is then built on 2.1's sinks (run 038).
+
+15.5 ECO 3
+----------
+
+The mend of release 2.4 is eco/brx_eco3.patch, a change of the framer's
+held-byte term and the testbench cases that check it. The RTL, scripts and
+layout of 2.3 stay as they are, and make applies the patch to a copy and
+lays the change out as a stage on the routed database of 2.3
+(eco/eco3.mk, GRADE r24). The patched RTL is synthesized with 2.3's script
+and settings. Every register, clock gate and macro input cone of that
+netlist is compared with 2.3's synthesis by simulation on random words, and
+each pair found alike is proved equal by ABC, which leaves the 16 register
+inputs that the patch changes: bit 21 of the four lane queue entries of each
+lane, which holds the flag of the held byte. Their new cones are copied into
+the routed database, and wherever a net of the routed design carries a
+value of a new cone, proved equal, that net is used instead of a copy. The
+new cells are placed next to the cells they connect to and legalized with
+every other cell held in place, the cells of the old cones that nothing
+else loads are removed, and only the touched nets are routed again. The
+timing ECO of each mode follows, and the finishing steps of 2.3 write the
+final database, the GDS and the views. The clock tree, outline and pins
+stay those of 2.3, which the sign-off's frozen check holds (run 042).

@@ -532,3 +532,45 @@ held open (109.680 mW at full load), the flipped and moved macros, the thin
 band and the moved strap, the blanket hold exception and the missing lockup
 latch, and release 2.2's RTL under the probes (reset_core's handshake check
 and the start delimiter chains both fail).
+
+Release 2.4
+===========
+
+``make r24-final-checks-test`` ran on the 2.4 layout of run 042 (ECO 3 on
+the 2.3 layout, final DEF 9635c3fd131f9c5f), ``make bench-probes`` on 2.4's
+sources and ``make eco3-bench-test`` on 2.4's sources and 2.3's RTL. The
+results are listed below.
+
+=============== ======================================================== ======
+Check           Result                                                   Status
+=============== ======================================================== ======
+equiv           final netlist equal to the patched RTL, with synthesis's pass
+                hints
+scan-sim        16 chains (lengths from 2.3's stitch report) shift       pass
+                through the gated flip-flops
+reset-sim       every control output known within 200 ns of each release pass
+enable-check    10 regional and lane gates, 848 leaf gates, every test   pass
+                enable from scan_en
+clock-report    17 targets met at three corners, core_clk 3.478 ns and   pass
+                0.549 ns skew at ss
+power-ratio     idle 8.464 mW, 11.6% of full load 73.211 mW, under       pass
+                84.22 mW
+outline-check   on 2.3's placed layout, which the ECO keeps: start        pass
+                utilization 0.4443, aspect ratio 1.999
+scan-hops       10 hops between clocks with their latches, hold met at   pass
+                three corners
+bench-probes    reset_core (322 falls judged, 160 with request_level or  pass
+                complete high) and abort_chain pass on 2.4's sources
+eco3-bench      the aborts run passes on 2.4's sources                   pass
+=============== ======================================================== ======
+
+Each bad input failed as required: the NAND2 in front of request_level
+turned into a NOR2 (equiv, NOT-EQUIVALENT at reg_ack), the cut chain and the
+tied leaf gate (scan-sim), the queue count without reset, both enable cones
+and the tied leaf test enable, the late region and the late leaf bank,
+idle equal to full load, idle without the REPORT parser and every leaf gate
+held open (109.691 mW at full load), the flipped and moved macros, the thin
+band and the moved strap on 2.3's placement, the blanket hold exception and
+the missing lockup latch, and 2.3's RTL under 2.4's bench, on which the aborts
+run fails at exactly the 12 cuts after a frame of 1673 data bytes (CODE_ERRORS
+one short each) and at none after 1671 bytes.

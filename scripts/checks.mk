@@ -385,9 +385,19 @@ endef
 # Starting utilization and aspect ratio
 # ---------------------------------------------------------------------------
 # The floorplan check already holds both targets, with its own bad input.
+# ECO 3 keeps the floorplan and placement of 2.3, so 2.4's outline check is
+# that of 2.3's placed layout
+ifeq ($(GRADE),r24)
+outline-check:
+	$(MAKE) --no-print-directory GRADE=r23 check_floorplan
+
+outline-check-test:
+	$(MAKE) --no-print-directory GRADE=r23 check_floorplan_test
+else
 outline-check: check_floorplan
 
 outline-check-test: check_floorplan_test
+endif
 
 # ---------------------------------------------------------------------------
 # Testbench runs with the register port's RTL probes
