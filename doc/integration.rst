@@ -50,7 +50,7 @@ Timing views            New Liberty views and SPEF from the ECO's layout; the wo
                         slacks equal 2.3's within 1 ps
 Power                   Standard cells 73.2 mW at full load and 8.5 mW idle (11.6%),
                         SRAM power unchanged
-Listed misses           Cell area 767,830 um2, over 2.1's goal of 767,253 um2
+Listed misses           Cell area 767,825 um2, over 2.1's goal of 767,253 um2
                         (signoff/pending); no effect at the chip
 ======================= ================================================================
 

@@ -106,12 +106,12 @@ Figure                                 2.3 (039)    2.4 (042)
 ====================================== ============ ============
 Setup slack, ns                        +0.429       +0.429
 Hold slack, ns                         +0.078       +0.079
-Cell area, um2 (goal 767,253)          767,660      767,830
+Cell area, um2 (goal 767,253)          767,660      767,825
 Standard-cell power at sign-off, mW    57.660       57.667
 Power view, full load / idle, mW       73.201 / 8.5 73.211 / 8.5
 core_clk insertion / skew, ns          3.478/0.549  3.478/0.549
 Static IR drop, worst rail             0.53%        0.53%
 ====================================== ============ ============
 
-The area goal stays missed, by 577 um2 now (signoff/pending). The own
+The area goal stays missed, by 572 um2 now (signoff/pending). The own
 checks of 2.4 are listed in runs/checks.rst.

@@ -91,3 +91,22 @@ brx_r23,setup_slack_ns,0.428728
 brx_r23,synth_cells,52647
 brx_r23,timed_endpoints,57153
 brx_r23,wire_length_um,4.39815e+06
+brx_r24,bench_decoder_mbps,510
+brx_r24,bench_full_end_ns,44675
+brx_r24,bench_full_start_ns,13883
+brx_r24,bench_idle_end_ns,11743
+brx_r24,bench_idle_start_ns,6743
+brx_r24,cell_area_um2,767825
+brx_r24,cell_power_mw,57.667
+brx_r24,core_area_um2,6.9806e+06
+brx_r24,die_area_um2,7.10015e+06
+brx_r24,excepted_endpoints,757
+brx_r24,exceptions,12
+brx_r24,hold_slack_ns,0.078503
+brx_r24,max_delays_ns,17.992
+brx_r24,period_ns,9.99
+brx_r24,power_mw,151.166
+brx_r24,setup_slack_ns,0.428728
+brx_r24,synth_cells,52346
+brx_r24,timed_endpoints,57153
+brx_r24,wire_length_um,4.40116e+06
