@@ -42,3 +42,4 @@ run,date,commit,stage reached,WNS ns,TNS ns,worst hold ns,overflow,DRC count,cor
 040,2026-12-22,34abe21,rtl,,,,,,,,decoder throughput of the workload run timed on a batch into an empty decoder: 510 MB/s at 82.5 MHz (a slowed Chien and Forney stage: 439 MB/s and fails; the old window on a held backlog gave 695 and 611 MB/s); probes inside the decoder read 657 MB/s but are barred from the bench
 041,2026-12-23,8cc61c9,rtl,,,,,,,,first-beat times of 71-byte frames over 4 lanes 20 bit offsets both disparities and 40 phases with 8 corrected bytes at random positions and in the last data bytes the first bytes and parity (latency bench copy): corrected 1035.2-1110.9 ns at 9.99 ns and 1218.6-1307.0 ns at 12.121 ns (last data bytes slowest); non-FEC 445.75-471.49 ns
 042,2026-12-23,f7ee94e,signoff,0.429,0.000,0.079,none,0,6980604,74173,release 2.4 as ECO 3 on the routed 2.3 database (final DEF 9635c3fd): 16 changed register inputs found and proved against 2.3's synthesis; 73 cells copied with 118 layout nets reused and 38 old cells removed; 229 nets touched and routed again with no DRC or antenna fault; timing ECO found nothing to repair; clock tree frozen against 2.3 (core_clk 3.478/0.549 ns); sign-off: every check passed but the cell area goal (767825 against 767253 um2; listed) and record (then written with --record); a fresh layout of the same RTL on 2.3's seeded settings missed core_clk insertion (3.589 ns) and was dropped
+043,2026-12-23,2aa2e94,signoff,0.429,0.000,0.079,none,0,6980604,74173,release runs of 2.4 in fresh clones of 2aa2e94 (empty home; env -i): make signoff SIGNOFF OPEN brx_r24 (30 passed incl. drc lvs gatesim mutants coverage frozen record; the cell area goal open and listed) with every own check and eco3-bench-test passing and failing on their bad inputs; make release-defs: 1.0 1.1 2.0 2.1 2.3 2.4 DEFs equal to runs 015 016 020 032 038 042; both first stopped for a full disk and were started again in the same clones; .ci/run 21 passed in 522 s

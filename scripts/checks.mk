@@ -21,7 +21,7 @@ ORFS_REPORTS  := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
         enable-check enable-check-test clock-report clock-report-test power-ratio power-ratio-test \
         outline-check outline-check-test scan-hops scan-hops-test
 
-# Releases 2.1 and 2.3 have clock gates that synthesis infers, with a bad
+# Releases 2.1, 2.3 and 2.4 have clock gates that synthesis infers, with a bad
 # input of their own, and the RTL of 2.1 is proven equal to that of 2.0.
 CHECK_INFERRED_GATES ?= $(filter lp r23 r24,$(GRADE))
 CHECK_RTL_EQUIV      ?= $(filter lp,$(GRADE))
