@@ -255,7 +255,7 @@ bytes at the end of the data take longest.
 Frame of 71 data bytes                      core_clk 12.121 ns  core_clk 9.99 ns
 =========================================== =================== ===================
 FEC, no byte corrected                      818 to 847 ns       705 to 732 ns
-FEC, 8 bytes corrected in its codeword      1,218 to 1,308 ns   1,035 to 1,111 ns
+FEC, 8 bytes corrected in its codeword      1,218 to 1,308 ns   1,035 to 1,112 ns
 Non-FEC                                     503 to 532 ns       445 to 472 ns
 =========================================== =================== ===================
 

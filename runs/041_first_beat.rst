@@ -49,9 +49,9 @@ FEC, 8 corrected in parity              1,035.22 - 1,060.96  1,218.59 - 1,246.41
 Non-FEC                                 445.75 - 471.49      503.34 - 531.15
 ======================================= ==================== ====================
 
-Every lane gave the same range. The Datasheet now states, rounded outward,
-1,035 to 1,111 ns and 1,218 to 1,308 ns for corrected frames, and 445 to 472
-ns for non-FEC frames at 9.99 ns (it stated 446). The other ranges are
+Every lane gave the same range. From this run the Datasheet stated, rounded
+outward, 1,035 to 1,111 ns and 1,218 to 1,308 ns for corrected frames, and 445
+to 472 ns for non-FEC frames at 9.99 ns (it stated 446). The other ranges were
 unchanged.
 
 4. Not covered
@@ -60,3 +60,9 @@ unchanged.
 Frames with fewer than 8 corrected bytes, and corrected bytes spread over
 several codewords, were not run. The runs used the bench's stimulus for
 REPORT frames only, one frame in flight at a time.
+
+The 40 phases missed the top of the range for the last data bytes at 9.99 ns:
+over 2,000 frames at random lane phases, found after this run and not repeated
+here, gave up to 1,111.09 ns against 1,110.91 ns above. The Datasheet gives
+1,035 to 1,112 ns for that row since; its other figures held over those
+frames.
